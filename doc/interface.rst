@@ -1,0 +1,502 @@
+Shaoxing-BFT interface
+======================
+
+Shaoxing-BFT takes spectra of eight antennas on a 256-bit stream, forms BEAMS
+beams for every bin, and sends a 64-bit trigger word for each block in which a
+beam's power rises above its noise level. It is configured over a byte-wide
+register ring. This page gives everything that can be seen at the ports and in
+the registers. The default build has BEAMS = 5 (see the plan for the choice).
+
+Ports
+-----
+
++-------------------+-----+-------+----------+-------------------------------------------+
+| Port              | Dir | Width | Clock    | Function                                  |
++===================+=====+=======+==========+===========================================+
+| clk               | in  | 1     |          | Core clock, 82.5 MHz                      |
++-------------------+-----+-------+----------+-------------------------------------------+
+| rst_n             | in  | 1     | async    | Core reset, active low                    |
++-------------------+-----+-------+----------+-------------------------------------------+
+| spec_valid        | in  | 1     | clk      | A beat is present                         |
++-------------------+-----+-------+----------+-------------------------------------------+
+| spec_data         | in  | 256   | clk      | Eight complex bins of one antenna         |
++-------------------+-----+-------+----------+-------------------------------------------+
+| spec_antenna      | in  | 3     | clk      | Antenna a of the beat                     |
++-------------------+-----+-------+----------+-------------------------------------------+
+| spec_group        | in  | 3     | clk      | Bin group g of the beat                   |
++-------------------+-----+-------+----------+-------------------------------------------+
+| spec_block        | in  | 16    | clk      | Block number of the beat                  |
++-------------------+-----+-------+----------+-------------------------------------------+
+| trig_valid        | out | 1     | clk      | A trigger word is offered                 |
++-------------------+-----+-------+----------+-------------------------------------------+
+| trig_data         | out | 64    | clk      | Trigger word                              |
++-------------------+-----+-------+----------+-------------------------------------------+
+| trig_ready        | in  | 1     | clk      | The controller takes the word             |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_clk          | in  | 1     |          | Ring clock, 10 MHz, asynchronous to clk   |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_rst_n        | in  | 1     | async    | Ring reset, active low                    |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_rx_valid     | in  | 1     | ring_clk | A ring byte is present                    |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_rx_data      | in  | 8     | ring_clk | Ring byte from the previous node          |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_tx_valid     | out | 1     | ring_clk | A ring byte is sent                       |
++-------------------+-----+-------+----------+-------------------------------------------+
+| ring_tx_data      | out | 8     | ring_clk | Ring byte to the next node                |
++-------------------+-----+-------+----------+-------------------------------------------+
+| scan_mode         | in  | 1     | static   | Test mode, 0 in functional operation      |
++-------------------+-----+-------+----------+-------------------------------------------+
+| scan_en           | in  | 1     | clk      | Scan shift enable, 0 in functional        |
+|                   |     |       |          | operation                                 |
++-------------------+-----+-------+----------+-------------------------------------------+
+| scan_in           | in  | 8     | clk,     | Scan chain inputs (chain 7 on ring_clk)   |
+|                   |     |       | ring_clk |                                           |
++-------------------+-----+-------+----------+-------------------------------------------+
+| scan_out          | out | 8     | clk,     | Scan chain outputs, low until the chains  |
+|                   |     |       | ring_clk | are stitched                              |
++-------------------+-----+-------+----------+-------------------------------------------+
+
+All ports are sampled or driven on the rising edge of their clock. Hold
+scan_mode and scan_en low in functional operation.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer. Call R the first rising edge of the clock at which the reset
+input is sampled high. The logic behind the reset stays in reset at R and at
+R+1, and runs from R+2 on. A beat or ring byte sampled at R or R+1 is ignored,
+and the one sampled at R+2 is the first that is taken.
+
+A reset of one domain leaves the other running.
+
++-----------------------------+--------------------------------+--------------------------------+
+| Item                        | rst_n (core)                   | ring_rst_n (ring)              |
++=============================+================================+================================+
+| Spectrum port               | Beats ignored. No block is     | Unaffected                     |
+|                             | filling and no slot is busy.   |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Blocks in flight, trigger   | Discarded. trig_valid is low   | Unaffected                     |
+| FIFO                        | from the assertion on.         |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Running medians, noise      | Cleared to 0. The first block  | Unaffected                     |
+| levels                      | after the reset reloads the    |                                |
+|                             | noise levels (warm-up).        |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Active setting              | Defaults (all fields 0, so     | Unaffected                     |
+|                             | every trigger is disabled)     |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Programmed setting          | Unaffected                     | Defaults (all fields 0)        |
++-----------------------------+--------------------------------+--------------------------------+
+| Status counters (clk side)  | Cleared                        | Unaffected                     |
++-----------------------------+--------------------------------+--------------------------------+
+| Holding registers as read   | Unaffected until the next      | Cleared to 0                   |
+| over the ring               | snapshot                       |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Discarded-run counter       | Unaffected                     | Cleared                        |
++-----------------------------+--------------------------------+--------------------------------+
+| STATUS.core_reset           | Set                            | Follows the clk side within    |
+|                             |                                | three ring_clk cycles          |
++-----------------------------+--------------------------------+--------------------------------+
+| Commit or snapshot in       | The request stays open and is  | The request is withdrawn. A    |
+| flight                      | served again after the reset,  | commit whose staging copy was  |
+|                             | from the programmed setting    | not yet kept is discarded      |
+|                             | as it then stands              |                                |
++-----------------------------+--------------------------------+--------------------------------+
+| Ring port                   | Unaffected                     | Nothing accepted or forwarded, |
+|                             |                                | ring_tx_valid low. After the   |
+|                             |                                | reset, bytes before the first  |
+|                             |                                | idle cycle are discarded as    |
+|                             |                                | one run                        |
++-----------------------------+--------------------------------+--------------------------------+
+
+Spectrum stream
+---------------
+
+The stream has no backpressure. A beat is taken at every rising edge of clk at
+which spec_valid is high. It carries bins 8g to 8g+7 of antenna a of block n,
+where a = spec_antenna, g = spec_group and n = spec_block. Bin 8g+k is in
+spec_data[32k+31:32k], with its real part in the low 16 bits and its
+imaginary part in the high 16 bits, both two's complement. Bin 0 of the block
+is the channelizer's bin for about 31 MHz.
+
+A block is the 64 beats of one block number, one for each (antenna, group)
+pair, in any order, with or without idle cycles between them. At most one beat
+is taken per cycle, so a block takes at least 64 cycles. The interface
+requires that the beats of a block end before the beats of the next block
+begin. Beats that break this rule are handled as below and never stall the
+block.
+
+Block tracking
+~~~~~~~~~~~~~~
+
+The design keeps the number F of the block that is filling (if any) and the
+number L of the block that started last. A block starts when its first beat is
+taken, and it is complete when all 64 (antenna, group) pairs of it have been
+taken. Block numbers compare in serial order modulo 2^16: the age of n is
+d = (L - n) mod 2^16. Each taken beat falls into exactly one case, checked in
+this order.
+
++---+------------------------------------+-------------------------------------+--------------------+
+| # | Beat                               | Outcome                             | Counter            |
++===+====================================+=====================================+====================+
+| 1 | n = F while F is filling, pair not | Written                             |                    |
+|   | seen yet                           |                                     |                    |
++---+------------------------------------+-------------------------------------+--------------------+
+| 2 | n = F while F is filling, pair     | Overwrites the earlier word of that | BEATS_REPEATED     |
+|   | seen already                       | pair                                |                    |
++---+------------------------------------+-------------------------------------+--------------------+
+| 3 | d from 0 to 4 (n is the last       | Dropped                             | BEATS_OLD          |
+|   | started block, not filling, or one |                                     |                    |
+|   | of the four before it)             |                                     |                    |
++---+------------------------------------+-------------------------------------+--------------------+
+| 4 | Any other n whose slot (n mod 4)   | Dropped. A filling block is not     | BEATS_BUSY         |
+|   | is busy                            | abandoned                           |                    |
++---+------------------------------------+-------------------------------------+--------------------+
+| 5 | Any other n                        | A filling block F is abandoned.     | BLOCKS_ABANDONED   |
+|   |                                    | Block n starts and the beat is      | (when F was        |
+|   |                                    | written                             | filling)           |
++---+------------------------------------+-------------------------------------+--------------------+
+
+Case 3 does not apply before the first block after a core reset starts, so the
+first beat taken after a core reset always starts a block. A jump of the block
+number by more than four, forwards or backwards (a channelizer restart, for
+example), starts a new block at once.
+
+A block is stored in slot n mod 4. The slot of a complete block is busy for the
+64 edges after the edge that took its last beat, while the block is read out.
+A block whose read could not start within four cycles of its completion would
+be dropped and counted in BLOCKS_LATE. The block rule and the 64-cycle read
+make this unreachable, so BLOCKS_LATE stays 0.
+
+Each complete block is counted in BLOCKS_COMPLETE and processed. Its trigger
+word, if any, carries n.
+
+Trigger port
+------------
+
+The port is a valid/ready stream. A word is transferred at each rising edge
+of clk at which trig_valid and trig_ready are both high. trig_valid stays
+high and trig_data stays unchanged until the word is transferred. trig_data
+has no meaning while trig_valid is low.
+
+Words wait in a FIFO of four. A word that is formed while the FIFO holds four
+words, and no word leaves at the same edge, is lost. It is counted in
+TRIGGERS_LOST, and the next word that enters the FIFO has its lost bit set.
+Every word that enters the FIFO is counted in TRIGGERS_SENT.
+
+Trigger word
+~~~~~~~~~~~~
+
++---------+-------------------+-------------------------------------------------------------+
+| Bits    | Field             | Value                                                       |
++=========+===================+=============================================================+
+| 15:0    | block             | Block number n                                              |
++---------+-------------------+-------------------------------------------------------------+
+| 20:16   | crossing          | Bit b is set when beam b crossed; bits at and above BEAMS   |
+|         |                   | are 0                                                       |
++---------+-------------------+-------------------------------------------------------------+
+| 23:21   | strongest         | The crossing beam with the largest block power; the lowest  |
+|         |                   | index wins a tie                                            |
++---------+-------------------+-------------------------------------------------------------+
+| 52:24   | power             | Block power E of the strongest beam                         |
++---------+-------------------+-------------------------------------------------------------+
+| 59:53   | masked            | Number of masked bins in the block, 0 to 64                 |
++---------+-------------------+-------------------------------------------------------------+
+| 62:60   |                   | 0                                                           |
++---------+-------------------+-------------------------------------------------------------+
+| 63      | lost              | One or more words were lost since the previous word entered |
+|         |                   | the FIFO                                                    |
++---------+-------------------+-------------------------------------------------------------+
+
+Latency
+~~~~~~~
+
+Count latency in clk cycles from the edge that takes a block's last beat to
+the edge that transfers its trigger word. With the FIFO empty and trig_ready
+high it is 75 cycles for every block (trig_valid rises after edge 74). The
+specification's limit is 80 cycles.
+
+Processing
+----------
+
+Every complete block goes through the same arithmetic, set out bit-exactly
+here. The model (model/) computes the same values. The block uses the setting
+that is active when its read starts (see Configuration). Integer division is
+never used; >> on a signed value is an arithmetic shift, which rounds towards
+minus infinity.
+
+Requantizer
+~~~~~~~~~~~
+
+Each 16-bit part x of antenna a is shifted by s = REQUANT.shift[a] (0 to 15):
+
+* s = 0: y = x
+* s > 0: y = (x + 2^(s-1)) >> s, computed with 17 bits
+
+y is then saturated to the range -7 to +7. The requantized sample of antenna a
+is (xr, xi), each in -7 to +7.
+
+Weights
+~~~~~~~
+
+Each beam b and antenna a has a 12-bit phase. For bin m (0 to 63) of the block
+
+    phi = (start[b][a] + m * increment[b][a]) mod 4096
+
+and p = phi >> 6 (0 to 63). The quarter-wave table holds
+T[i] = round(15 sin((i + 1/2) 2 pi / 64)) for i = 0 to 15:
+
+    1 2 4 5 6 8 9 10 11 12 13 14 14 15 15 15
+
+With q = p >> 4 and i = p mod 16, the sine is S(p) = T[i], T[15-i], -T[i] and
+-T[15-i] for q = 0, 1, 2 and 3. The weight is w = (wr, wi) = (S((p + 16) mod 64),
+S(p)), the cosine and sine of (p + 1/2) 2 pi / 64, each in -15 to +15.
+
+Beams and power
+~~~~~~~~~~~~~~~
+
+For each beam b and bin m:
+
+    re = sum over a of (xr[a] * wr[b][a] - xi[a] * wi[b][a])
+    im = sum over a of (xr[a] * wi[b][a] + xi[a] * wr[b][a])
+    P[b][m] = re^2 + im^2
+
+re and im lie in -1680 to +1680, and P below 2^23. The block power
+E[b] = sum of P[b][m] over the bins that are not masked, below 2^29.
+
+Bin mask
+~~~~~~~~
+
+For each bin m, v[m] = sum over a of (xr[a]^2 + xi[a]^2), 0 to 784. Each bin has
+a running median M[m], an unsigned value with 4 fractional bits (0 to 12798,
+in units of 1/16), cleared by a core reset. With t = CONTROL.median_step (units
+of 1/16) and V = 16 v[m], each block updates
+
+    M[m] = M[m] + t          when V > M[m]
+    M[m] = max(M[m] - t, 0)  when V < M[m]
+    M[m] unchanged            when V = M[m]
+
+Let M'[m] be the medians as they stood before the block's update and
+S = the sum of M'[m] over all 64 bins. With u = CONTROL.mask_multiple (units
+of 1/4), bin m is masked in this block when
+
+    256 * M'[m] > u * S
+
+that is, when its median exceeds u/4 times the mean median. With u = 0 every
+bin whose median is above 0 is masked.
+
+Noise level and compare
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam has a noise level N[b] (below 2^29) and the design has one warm-up
+count W. With k = CONTROL.noise_shift and h[b] = THRESHOLD[b] (units of 1/16):
+
+* A block that restarts the noise levels sets N[b] = E[b] for every beam and
+  W = 1. It does not trigger.
+* Any other block first evaluates, for each beam, crossing[b] = enable[b] and
+  W >= 2^k and 16 * E[b] > h[b] * N[b]. It then sets
+  N[b] = N[b] + ((E[b] - N[b]) >> k) and W = min(W + 1, 2^k).
+
+A block restarts the noise levels when it is the first block after a core
+reset, or the first block after an active setting took effect that changed
+REQUANT, any PHASE, any THRESHOLD, CONTROL.noise_shift or
+CONTROL.mask_multiple. Changes of CONTROL.enable or CONTROL.median_step alone do
+not restart it.
+
+A block with any crossing beam forms a trigger word. With h = 0 every enabled
+beam whose E is above 0 crosses once warm-up has ended.
+
+Register ring
+-------------
+
+Bytes
+~~~~~
+
+The ring carries one byte per ring_clk cycle with ring_rx_valid (ring_tx_valid)
+high. A run is a sequence of valid bytes between idle cycles. A frame is a run
+of exactly eight bytes:
+
++------+-----------------------------------------------------------+
+| Byte | Content                                                   |
++======+===========================================================+
+| 0    | Hop count                                                 |
++------+-----------------------------------------------------------+
+| 1    | Command: bit 7 response, bit 6 busy, bit 5 error,         |
+|      | bits 4:0 operation (0 read, 1 write)                      |
++------+-----------------------------------------------------------+
+| 2, 3 | Register address, bits 15:8 then 7:0                      |
++------+-----------------------------------------------------------+
+| 4-7  | Data, bits 31:24, 23:16, 15:8, 7:0                        |
++------+-----------------------------------------------------------+
+
+The node delays the stream by exactly nine ring_clk cycles: a byte sampled at
+edge t leaves on ring_tx_* in the cycle after edge t+9. A run of any length
+other than eight is neither executed nor forwarded, and is counted once in
+STATUS.discarded. So are the bytes that precede the first idle cycle after a
+ring reset. ring_tx_data is 0 while ring_tx_valid is low.
+
++----------------------------------+----------------------------------------------+
+| Frame                            | Forwarded as                                 |
++==================================+==============================================+
+| Response bit set                 | Unchanged                                    |
++----------------------------------+----------------------------------------------+
+| Response bit clear, hop count    | Hop count minus 1, otherwise unchanged       |
+| above 0                          |                                              |
++----------------------------------+----------------------------------------------+
+| Response bit clear, hop count 0  | Executed here. Response bit set, busy and    |
+|                                  | error bits as the table below gives. A read  |
+|                                  | that succeeds carries the register value in  |
+|                                  | bytes 4-7. Every other frame keeps its data  |
++----------------------------------+----------------------------------------------+
+
+An executed frame takes effect at the edge after its idle cycle is sampled.
+
++----------------------------------+---------+-------+------------------------------+
+| Executed frame                   | busy    | error | Effect                       |
++==================================+=========+=======+==============================+
+| Operation other than 0 or 1, or  | 0       | 1     | None                         |
+| unmapped address                 |         |       |                              |
++----------------------------------+---------+-------+------------------------------+
+| Read of a read-only address,     | 0       | 1     | None                         |
+| write of a write-only one, or    |         |       |                              |
+| the reverse                      |         |       |                              |
++----------------------------------+---------+-------+------------------------------+
+| Write while a request is open    | 1       | 0     | None                         |
++----------------------------------+---------+-------+------------------------------+
+| Read of a holding register while | 1       | 0     | None                         |
+| a request is open                |         |       |                              |
++----------------------------------+---------+-------+------------------------------+
+| Any other read                   | 0       | 0     | Returns the value            |
++----------------------------------+---------+-------+------------------------------+
+| Any other write                  | 0       | 0     | Writes the value             |
++----------------------------------+---------+-------+------------------------------+
+
+A request is open from the execution of a write to COMMIT or SNAPSHOT until the
+clk side has answered and the handshake has returned to idle
+(STATUS.commit_open or STATUS.snapshot_open). Reads of the programmed setting
+and of STATUS are always served, and return values that cannot change while a
+request is open.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Bits not listed read as 0 and ignore writes. RW
+registers hold the programmed setting, which takes effect only through a
+commit. b runs over the beams (0 to BEAMS-1) and a over the antennas (0 to 7).
+
++-----------------------+--------+------+-------------------------------------------------------+
+| Address               | Name   | Type | Fields                                                |
++=======================+========+======+=======================================================+
+| 0x0000                | ID     | RO   | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS           |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0001                | COMMIT | WO   | Any write starts a commit                             |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0002                | SNAPSHOT | WO | Any write starts a snapshot                           |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0003                | STATUS | RO   | 0 commit_open, 1 snapshot_open, 2 core_reset (a core  |
+|                       |        |      | reset since the last kept commit), 31:16 discarded    |
+|                       |        |      | (runs, wraps)                                         |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0010                | CONTROL| RW   | BEAMS-1:0 enable (trigger enable of each beam),       |
+|                       |        |      | 11:8 noise_shift, 23:16 median_step,                  |
+|                       |        |      | 31:24 mask_multiple                                   |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0011                | REQUANT| RW   | 4a+3:4a shift of antenna a                            |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0020 + b            | THRESHOLD[b] | RW | 7:0 threshold multiple                          |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0100 + 8b + a       | PHASE[b][a] | RW | 11:0 start, 27:16 increment                      |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0200                | BLOCKS_COMPLETE | H |                                                 |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0201                | BEATS_REPEATED | H |                                                  |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0202                | BLOCKS_ABANDONED | H |                                                |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0203                | BEATS_OLD | H |                                                       |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0204                | BEATS_BUSY | H |                                                      |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0205                | BLOCKS_LATE | H |                                                     |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0206                | TRIGGERS_SENT | H |                                                   |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0207                | TRIGGERS_LOST | H |                                                   |
++-----------------------+--------+------+-------------------------------------------------------+
+| 0x0210 + b            | NOISE_LEVEL[b] | H | 28:0 N[b]                                        |
++-----------------------+--------+------+-------------------------------------------------------+
+
+H marks a holding register (read-only). The counters are 16 bits (bits 15:0),
+wrap at 2^16 and are cleared by a core reset. A holding register returns the
+value of its counter or noise level at the last snapshot.
+
+Commit
+~~~~~~
+
+A write to COMMIT opens a commit request to the clk side through a four-phase
+handshake whose idle state is the reset state of both sides.
+
+1. The clk side copies the programmed setting into a staging copy within
+   three clk cycles of seeing the synchronized request.
+2. It keeps the staging copy only if the synchronized request is still high
+   three clk edges after the copy. Otherwise the copy is discarded, as after a
+   ring reset during the copy.
+3. A kept copy becomes active at the next block boundary, or on the next edge
+   when no block is in flight. The clk side then answers, and
+   STATUS.core_reset clears.
+4. The request closes when the handshake is idle again.
+
+A block's read starts two clk cycles after the edge that takes its last beat.
+A block is in flight from the start of its read to its trigger decision.
+Every block uses, in every stage, the setting that was active when its read
+started, so no block mixes two settings. The first block of a new setting is
+the first block whose read starts after the edge that keeps the staging copy.
+Blocks whose read started earlier finish with the old setting. The copy is
+kept between 3 and 12 clk cycles after the ring_clk edge at which the COMMIT
+frame takes effect.
+
+Snapshot
+~~~~~~~~
+
+A write to SNAPSHOT opens a snapshot request. The clk side copies every status
+counter and noise level into holding registers within three clk cycles of
+seeing the synchronized request, without waiting for a block boundary, and
+answers. The ring side then copies the holding registers into the values that
+it returns. An event counted at the same edge as the copy is not in the
+snapshot and appears in the next one.
+
+Collisions
+----------
+
++-----------------------------------------------+------------------------------------------+
+| Requests that meet                            | Outcome                                  |
++===============================================+==========================================+
+| Beat cases of block tracking                  | As the block tracking table gives        |
++-----------------------------------------------+------------------------------------------+
+| Write or holding-register read while a commit | Busy, nothing changes. Send it again     |
+| or snapshot is open                           | once STATUS shows no request open        |
++-----------------------------------------------+------------------------------------------+
+| Write to COMMIT or SNAPSHOT while a request   | Busy, no second request                  |
+| is open                                       |                                          |
++-----------------------------------------------+------------------------------------------+
+| Counter increments at the edge of a snapshot  | The snapshot holds the value before the  |
+|                                               | increment                                |
++-----------------------------------------------+------------------------------------------+
+| Commit with blocks in flight                  | Those blocks finish with the old setting |
++-----------------------------------------------+------------------------------------------+
+| Two kept commits before a block boundary      | Cannot occur: the second is busy until   |
+|                                               | the first is active                      |
++-----------------------------------------------+------------------------------------------+
+| New trigger word with the FIFO full           | Lost, counted, next word's lost bit set; |
+|                                               | a transfer at the same edge makes room   |
++-----------------------------------------------+------------------------------------------+
+| Beat, ring byte or trig_ready in the first    | Taken as in any other cycle (edge R+2    |
+| cycle after a reset ends                      | of the Resets section)                   |
++-----------------------------------------------+------------------------------------------+
+| Ring reset during a commit, before the        | Commit discarded, active setting         |
+| staging copy is kept                          | unchanged                                |
++-----------------------------------------------+------------------------------------------+
+| Core reset during a commit or snapshot        | Served again after the reset             |
++-----------------------------------------------+------------------------------------------+

@@ -1,0 +1,250 @@
+Shaoxing-BFT plan
+=================
+
+Shaoxing-BFT is the frequency-domain beamforming self-trigger of an
+air-shower radio station. The station digitizes eight antennas at 165 MS/s,
+and an upstream channelizer delivers 50%-overlapped 256-point spectra, of
+which the 64 bins from about 31 to 72 MHz reach this block. For every bin the
+block forms BEAMS beams from the eight antennas, accumulates each beam's power
+over the bins that are not masked as interference, and sends a trigger word
+when a beam's block power rises above its tracked noise level. The block runs
+on sky130hd at 82.5 MHz (12.121 ns, half the ADC rate) with eight 256x32
+SRAMs.
+
+This page is the specification of the implementation: its rates, pipeline,
+units, clocking, floorplan and budgets. What is seen at the ports and in the
+registers, with the arithmetic bit by bit, is in the interface page
+(interface.rst). The review of this plan is in design_review.rst.
+
+Rates
+-----
+
+One block is one spectrum of each antenna, 64 bins each, and arrives as 64
+beats of 256 bits (eight complex 16+16-bit bins of one antenna). A new block
+can arrive every 64 cycles (0.776 us). The block reads one bin of all eight
+antennas per cycle, so it takes one block every 64 cycles at any beam count,
+with no idle cycle. The stream has no backpressure, so every stage runs at one
+bin per cycle.
+
+Pipeline
+--------
+
+Edges count from the rising edge that takes a block's last beat (edge 0). The
+block's read starts at edge 2 (R in the unit descriptions below), and bin m
+runs m cycles behind bin 0.
+
++------+------------------------------------------------------------+---------------------------+
+| Edge | Stage (bin 0)                                              | Unit                      |
++======+============================================================+===========================+
+| 0    | Port register takes the last beat and its sideband         | spectrum_input            |
++------+------------------------------------------------------------+---------------------------+
+| 1    | Rotated words land in the bank write registers             | corner_turn               |
++------+------------------------------------------------------------+---------------------------+
+| 2    | SRAMs write the last beat; read address of bin 0 launches  | corner_turn,              |
+|      |                                                            | read_sequencer            |
++------+------------------------------------------------------------+---------------------------+
+| 3    | SRAMs sample the read address on port 1                    | sram_bank                 |
++------+------------------------------------------------------------+---------------------------+
+| 4    | Read registers take port 1 data (driven after the falling  | sram_bank                 |
+|      | edge)                                                      |                           |
++------+------------------------------------------------------------+---------------------------+
+| 5    | Read rotator and requantizer, 8 x (4+4) bits; weights      | corner_turn, requantizer, |
+|      |                                                            | phase_generator           |
++------+------------------------------------------------------------+---------------------------+
+| 6    | Complex products of sample and weight                      | beam_former               |
++------+------------------------------------------------------------+---------------------------+
+| 7    | Sum over the eight antennas                                | beam_former               |
++------+------------------------------------------------------------+---------------------------+
+| 8    | Power re^2 + im^2; bin mask decided                        | beam_power, rfi_mask      |
++------+------------------------------------------------------------+---------------------------+
+| 9    | Masked 32-bit accumulate                                   | beam_power                |
++------+------------------------------------------------------------+---------------------------+
+| 72   | Bin 63 accumulated                                         | beam_power                |
++------+------------------------------------------------------------+---------------------------+
+| 73   | Threshold compare, trigger word formed                     | beam_power,               |
+|      |                                                            | trigger_output            |
++------+------------------------------------------------------------+---------------------------+
+| 74   | trig_valid rises from the FIFO output register             | trigger_output            |
++------+------------------------------------------------------------+---------------------------+
+| 75   | Word transferred with trig_ready high                      |                           |
++------+------------------------------------------------------------+---------------------------+
+
+The latency limit is 80 cycles from the last beat to the transfer. The design
+budget is 76, and the pipeline above gives 75. The corner turn is fixed by the
+limit: the 64 bins of a block are read in 64 cycles, and the read cannot start
+before the last beat is written, so 66 of the 75 cycles are the write, the
+read and the accumulation. A stage may be split only while the total stays
+within 76.
+
+Slot and bank mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+Bin m = 8g + k of antenna a of a block in slot s (block number mod 4) is
+written to bank (k + a) mod 8 at address {s, g, a} (2 + 3 + 3 bits). A beat
+therefore writes one word in each of the eight banks, all at the same address,
+and the write rotator turns the beat's eight words by a. The read of bin m
+finds antenna a in bank (k + a) mod 8 at address {s, g, a}, so bank j reads
+address {s, g, (j - k) mod 8}, and the read rotator turns the eight read words
+back by k. Port 0 of each SRAM only writes, with every byte mask set, and
+port 1 only reads. A slot is written only while its block fills, so a read
+never meets a write at the same address.
+
+Units
+-----
+
+Each unit is one module in one file under rtl/. BEAMS is the one sizing
+parameter (3 to 5).
+
++------------------+---------------------------------------------------------------+
+| Module           | Function                                                      |
++==================+===============================================================+
+| shaoxing_bft     | Top: ports, reset synchronizers, scan ports                   |
++------------------+---------------------------------------------------------------+
+| spectrum_input   | Port register, block tracking, received-beat mask, counters   |
++------------------+---------------------------------------------------------------+
+| corner_turn      | Write rotator, bank write registers, read rotator             |
++------------------+---------------------------------------------------------------+
+| sram_bank        | sky130_sram_1kbyte_1rw1r_32x256_8 with its read register (x8) |
++------------------+---------------------------------------------------------------+
+| read_sequencer   | Read start, per-bank read addresses, bin counter, block       |
+|                  | boundary and in-flight tracking                               |
++------------------+---------------------------------------------------------------+
+| requantizer      | Per-antenna shift, rounding and saturation to 4+4 bits        |
++------------------+---------------------------------------------------------------+
+| phase_generator  | Phase accumulator and quarter-wave sine table (BEAMS x 8)     |
++------------------+---------------------------------------------------------------+
+| beam_former      | Complex multiply and antenna sum (BEAMS)                      |
++------------------+---------------------------------------------------------------+
+| beam_power       | Power, masked accumulator, noise level, compare (BEAMS)       |
++------------------+---------------------------------------------------------------+
+| rfi_mask         | Antenna-summed power, running median per bin, band mean, mask |
++------------------+---------------------------------------------------------------+
+| trigger_output   | Trigger word, 4-word FIFO, valid/ready port                   |
++------------------+---------------------------------------------------------------+
+| ring_node        | Ring frames, programmed setting, holding copy (ring_clk)      |
++------------------+---------------------------------------------------------------+
+| config_registers | Staging and active setting, status counters, holding          |
+|                  | registers (clk)                                               |
++------------------+---------------------------------------------------------------+
+| clock_gate       | sky130_fd_sc_hd__sdlclkp with its test enable on scan_en      |
++------------------+---------------------------------------------------------------+
+| sync_2ff         | Two-stage synchronizer                                        |
++------------------+---------------------------------------------------------------+
+| reset_sync       | Reset synchronizer, bypassed in scan_mode                     |
++------------------+---------------------------------------------------------------+
+
+Setting hand-over inside the clk domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+config_registers holds the active setting and loads it from the staging copy.
+The datapath tells it when blocks start, so that every block sees one
+setting.
+
++----------------+-----------------------------------------------------------------+
+| Signal         | Meaning                                                         |
++================+=================================================================+
+| read_start     | High in the cycle that ends at edge R, where a block's bin 0    |
+|                | read address launches                                           |
++----------------+-----------------------------------------------------------------+
+| block_boundary | High in the cycle that ends at edge R+2, where bin 0 enters the |
+|                | read registers                                                  |
++----------------+-----------------------------------------------------------------+
+| pipeline_idle  | High while no block is in flight (from R to its trigger         |
+|                | decision), low in any cycle with read_start high                |
++----------------+-----------------------------------------------------------------+
+| restart_taken  | High in the cycle that ends at the edge where beam_power takes  |
+|                | cfg_restart into the block's context                            |
++----------------+-----------------------------------------------------------------+
+
+A staging copy kept at edge K arms a load at the first read start after K,
+and the active setting loads at that block's boundary edge (R+2). The
+requantizer and the phase generators use the active setting directly from
+R+2 to R+65, and the next boundary is at least 64 cycles later, so they need
+no copy of it. The mask, compare and trigger stages take their few fields
+into a block context when bin 0 passes them. With no block in flight the kept
+copy loads on the next edge. cfg_restart is set by a load that changes a
+field of the restart list (interface page, Noise level and compare) and by a
+core reset, and is cleared by restart_taken.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The programmed setting lives in ring_node, in the ring_clk domain, and the
+staging and active copies in config_registers, in the clk domain. Commit and
+snapshot each use a four-phase request and acknowledge through sync_2ff, whose
+idle state is the reset state of both sides. The staging copy takes the
+programmed setting with an enable that follows the synchronized request, and
+the ring side's holding copy takes the clk side's holding registers with an
+enable that follows the synchronized acknowledge, so both are held data
+qualified by a synchronizer.
+
+A ring reset clears the programmed setting and the request at once, but the
+clk side sees the request fall only two or three edges later. A staging copy
+taken at edge E is therefore kept only if the synchronized request is still
+high at E+3, and neither the active load nor the acknowledge happens before.
+
+Clocks, resets and modes
+------------------------
+
++---------+----------+----------+-----------------------------+
+| Clock   | Port     | SDC name | Period                      |
++=========+==========+==========+=============================+
+| Core    | clk      | clk      | 12.121 ns (func), 50 ns     |
+|         |          |          | (shift)                     |
++---------+----------+----------+-----------------------------+
+| Ring    | ring_clk | ring_clk | 100 ns (func), 50 ns        |
+|         |          |          | (shift), asynchronous to clk|
++---------+----------+----------+-----------------------------+
+
+The modes are func and shift. In shift, scan_mode and scan_en are 1 and both
+clocks run at 20 MHz. Every flop is a scan flop. The shift constraints hold
+only scan_mode by case analysis and time scan_en as an input, so that both
+values of scan_en are timed. Clock gates are sky130_fd_sc_hd__sdlclkp cells
+with their test enable on scan_en. In scan_mode the flops' asynchronous resets
+follow the reset ports directly. There are eight chains: chains 0 to 6 hold
+clk flops and chain 7 holds ring_clk flops, so no chain crosses a domain.
+
+Size
+----
+
+The plan counts about 32,000 logic cells at four beams against the 39,000
+planned. The count at the first synthesis and the choice of BEAMS are
+recorded here once synthesized.
+
+Budgets
+-------
+
++---------------------------------------+--------------+----------------------------------+
+| Item                                  | Limit        | Design target                    |
++=======================================+==============+==================================+
+| Setup, ss 100C 1.60 V, 5% OCV, 0.35 ns| 0 ns         | +0.3 ns after routing; -0.6 ns   |
+| uncertainty                           |              | at placement                     |
++---------------------------------------+--------------+----------------------------------+
+| Hold, ff, 0.05 ns uncertainty         | 0 ns         | 0 ns in both modes               |
++---------------------------------------+--------------+----------------------------------+
+| SRAM read, falling edge to read       | half cycle,  | read register within 50 um of    |
+| register                              | 6.06 ns      | dout1                            |
++---------------------------------------+--------------+----------------------------------+
+| Trigger latency, port ready           | 80 cycles    | 76 cycles (75 built)             |
++---------------------------------------+--------------+----------------------------------+
+| Hold buffer area                      | 8% of cell   | 5%                               |
+|                                       | area         |                                  |
++---------------------------------------+--------------+----------------------------------+
+| Insertion delay, skew                 | 3.5 ns,      | 3.3 ns, 0.4 ns                   |
+|                                       | 0.6 ns       |                                  |
++---------------------------------------+--------------+----------------------------------+
+| Static IR drop per rail               | 3%           | 2%                               |
++---------------------------------------+--------------+----------------------------------+
+
+SRAM slack figures rest on typical-only models and are estimates.
+
+References
+----------
+
+* L. R. D'Addario, ATA Memo No. 40, Processing Architectures for Complex
+  Gain Tracking, section 3 and its Figure 1: the phase generator driving a
+  quarter-wave table, here cut to a 12-bit phase, a 6-bit table address and
+  5-bit weights.
+* G. S. Foster, Large-N Correlator Systems for Low Frequency Radio Astronomy,
+  sections 2.1.5 and 2.2: equalization and requantization to 4 bits ahead of
+  the multipliers, and section 2.1.6: the corner turn.
