@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it and recomputing its budgets. Each row is a
+case that broke the plan as it then stood, with the fix that is now in the
+specification and the bench run or flow step that covers it. Bench runs are
+named by their +test value (tb/README.rst).
+
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| ID    | Severity | Failing case                       | Fix                                | Covered by               |
++=======+==========+====================================+====================================+==========================+
+| DR-1  | Serious  | A write at hop 0 for an upstream   | Execute only at hop 0 with the     | ring                     |
+|       |          | node arrives here with the         | response bit clear. Response       |                          |
+|       |          | response bit set and hop 0, is     | frames pass unchanged.             |                          |
+|       |          | executed again, and a read returns |                                    |                          |
+|       |          | this block's data.                 |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-2  | Serious  | A commit waits up to 812 ns for a  | Four-phase request and acknowledge,| ring                     |
+|       |          | block boundary, and a write in the | staging copy at once, active copy  |                          |
+|       |          | next frame lands 800 ns later, so  | at the boundary (or at once with   |                          |
+|       |          | an uncommitted value can go live.  | no block in flight), snapshot at   |                          |
+|       |          | A snapshot read in the next frame  | once, busy answer to writes and    |                          |
+|       |          | can be stale or torn. With the     | holding reads while a request is   |                          |
+|       |          | stream idle the commit never       | open.                              |                          |
+|       |          | lands.                             |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-3  | Serious  | With toggle handshakes a core      | Four-phase handshake whose idle    | core_reset, ring_reset   |
+|       |          | reset after an odd number of       | state is the reset state of both   |                          |
+|       |          | commits makes a commit nobody      | sides. Staging copy kept only if   |                          |
+|       |          | sent, and a ring reset during the  | the request is still high after    |                          |
+|       |          | copy tears the active setting.     | it. STATUS shows an open commit    |                          |
+|       |          |                                    | and a core reset since the last    |                          |
+|       |          |                                    | commit.                            |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-4  | Serious  | Ring reset released during byte 3  | A frame is exactly eight valid     | ring, ring_reset         |
+|       |          | of back-to-back frames makes byte  | bytes and an idle cycle. Other     |                          |
+|       |          | 4 a hop count, data decodes as a   | runs are discarded and counted.    |                          |
+|       |          | command, and every later frame     | After reset the node waits for an  |                          |
+|       |          | stays misaligned.                  | idle cycle. The node delays the    |                          |
+|       |          |                                    | stream by nine cycles so that it   |                          |
+|       |          |                                    | knows a run's length before its    |                          |
+|       |          |                                    | first byte leaves.                 |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-5  | Serious  | Block N's last beat arrives seven  | A block's beats end before the     | beats                    |
+|       |          | cycles into block N+1; the reader  | next block's begin. One block      |                          |
+|       |          | never catches up and every later   | fills at a time, with the beat     |                          |
+|       |          | trigger comes 81 cycles after its  | outcome table of the interface and |                          |
+|       |          | last beat.                         | a counter for each case.           |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-6  | Serious  | Rebuilding hold delay from buf_1   | Swap each dlygate4sd3_1 in place   | ECO run (not yet built)  |
+|       |          | in the kit update takes 2.24 times | for clkdlybuf4s50_1 and add a      |                          |
+|       |          | the area, so 5% of hold buffers    | buffer only where hold is then     |                          |
+|       |          | becomes 11.2%, over the 8% limit.  | short.                             |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-7  | Minor    | The 74-cycle pipeline outlasts a   | Every stage uses the setting that  | commit                   |
+|       |          | 64-cycle block, so one copy edge   | was active when the block's read   |                          |
+|       |          | gives some block two settings.     | started. Late stages keep a block  |                          |
+|       |          |                                    | context.                           |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-8  | Minor    | A commit that lowers every shift   | A commit that changes a shift,     | gain                     |
+|       |          | by one raises beam power four      | phase, threshold or noise shift    |                          |
+|       |          | times, and every beam crosses on   | restarts the noise warm-up.        |                          |
+|       |          | noise alone for several blocks.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-9  | Minor    | A 16-entry quarter-wave table      | The table holds                    | phases, model self-test  |
+|       |          | without a cos 0 entry puts the     | round(15 sin((i + 1/2) 2 pi / 64)),|                          |
+|       |          | real part one step off the         | so the mirrors are exact.          |                          |
+|       |          | imaginary part.                    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-10 | Minor    | Holding scan_en at 1 in shift and  | The shift constraints hold only    | signoff --early in CI,   |
+|       |          | 0 in func leaves it untimed, and   | scan_mode. The reset bypass gets a | crossings check          |
+|       |          | the reset bypass reaches every     | crossing entry for shift alone.    |                          |
+|       |          | flop in shift.                     |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-11 | Minor    | addr1[1:3] sit on each macro's     | Each bank's read-address register  | Floorplan check in CI,   |
+|       |          | east side and addr1[4:7] on the    | at the mouth of the gap east of    | global route overflow    |
+|       |          | port 0 edge, so after R0 and MX    | its macro; the gaps stay routing   |                          |
+|       |          | seven read-address bits per bank   | channels.                          |                          |
+|       |          | face the outer channel.            |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-12 | Minor    | From the south pin, bank 4's clk0  | Target 3.3 ns. A planned trunk of  | Insertion and skew       |
+|       |          | is about 2.6 mm away, and a stock  | clkbuf_16 stages, clock gates at   | script after the clock   |
+|       |          | tree reaches 3.3 to 3.6 ns.        | the leaves.                        | tree (not yet built)     |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-13 | Serious  | ring_rst_n falls just before the   | The staging copy is kept only if   | ring_reset               |
+|       |          | staging copy edge E. The           | the synchronized request is still  |                          |
+|       |          | programmed registers are clearing, | high at E+3, and the active load   |                          |
+|       |          | but the synchronized request is    | and the acknowledge wait for that. |                          |
+|       |          | still high at E+1 and E+2, so a    |                                    |                          |
+|       |          | check there keeps a torn copy.     |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-14 | Serious  | Port delays "on clk" with a        | Port budgets count from the mean   | signoff sdc and timing   |
+|       |          | propagated clock place the         | clock arrival at this block's      | checks (at_mean_arrival),|
+|       |          | neighbours' launch at 0 ns,        | registers (at_mean_arrival). The   | derivation in the plan   |
+|       |          | although their trees are 3.5 ns:   | chip top balances the three trees, |                          |
+|       |          | trig_ready would get 8.4 ns on     | so that arrival is the             |                          |
+|       |          | paper and 4.9 ns on the chip, and  | neighbours' launch.                |                          |
+|       |          | hold would pad every input by the  |                                    |                          |
+|       |          | whole insertion delay.             |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-15 | Serious  | After a channelizer restart from   | Only numbers up to four blocks     | beats                    |
+|       |          | block 20,000 to 0, serial order    | older than the last started block  |                          |
+|       |          | calls every new number old, and    | are dropped as old. Any other new  |                          |
+|       |          | the trigger is blind for up to     | number starts a block. The first   |                          |
+|       |          | 32,767 blocks (25 ms).             | beat after a core reset always     |                          |
+|       |          |                                    | starts one.                        |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-16 | Minor    | Raising only the mask multiple     | mask_multiple joins the settings   | mask                     |
+|       |          | unmasks a steady carrier; beam     | whose change restarts the noise    |                          |
+|       |          | power jumps while the noise level  | warm-up.                           |                          |
+|       |          | stays low, and every block         |                                    |                          |
+|       |          | triggers for about 355 blocks.     |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-17 | Minor    | The mask of a block needs the sum  | The product is split into the sum  | workload (back-to-back   |
+|       |          | of all medians after the previous  | of the first 63 bins and the last  | blocks)                  |
+|       |          | block's last update, and           | bin's term, so no stage holds a    |                          |
+|       |          | back-to-back blocks leave one      | multiply and a compare.            |                          |
+|       |          | cycle for multiply and compare.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+
+Cases worked through that needed no change: the corner-turn bank and address
+mapping, back-to-back reads, the accumulator hand-over between blocks, the
+arithmetic widths (block power under 2^29), the trigger word at five beams,
+the half-cycle SRAM read, the write rotator to the far banks, the 32-bit
+accumulate, routing in the outer channels, and IR drop.
