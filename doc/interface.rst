@@ -162,7 +162,7 @@ this order.
 Case 3 does not apply before the first block after a core reset starts, so the
 first beat taken after a core reset always starts a block. A jump of the block
 number by more than four, forwards or backwards (a channelizer restart, for
-example), starts a new block at once.
+example), starts a new block at once, unless its slot is busy (case 4).
 
 A block is stored in slot n mod 4. The slot of a complete block is busy for the
 64 edges after the edge that took its last beat, while the block is read out.
@@ -181,8 +181,9 @@ of clk at which trig_valid and trig_ready are both high. trig_valid stays
 high and trig_data stays unchanged until the word is transferred. trig_data
 has no meaning while trig_valid is low.
 
-Words wait in a FIFO of four. A word that is formed while the FIFO holds four
-words, and no word leaves at the same edge, is lost. It is counted in
+Words wait in a FIFO of four. A block's word enters the FIFO at edge 74
+after the block's last beat (see Latency). A word that would enter while the
+FIFO holds four words, and no word leaves at the same edge, is lost. It is counted in
 TRIGGERS_LOST, and the next word that enters the FIFO has its lost bit set.
 Every word that enters the FIFO is counted in TRIGGERS_SENT.
 
