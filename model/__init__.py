@@ -1,0 +1,1 @@
+# Shaoxing-BFT reference model
