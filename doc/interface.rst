@@ -353,6 +353,8 @@ ring reset. ring_tx_data is 0 while ring_tx_valid is low.
 +----------------------------------+----------------------------------------------+
 
 An executed frame takes effect at the edge after its idle cycle is sampled.
+The rows below are taken in order, and the first that matches decides, so an
+error wins over busy.
 
 +----------------------------------+---------+-------+------------------------------+
 | Executed frame                   | busy    | error | Effect                       |
@@ -360,9 +362,9 @@ An executed frame takes effect at the edge after its idle cycle is sampled.
 | Operation other than 0 or 1, or  | 0       | 1     | None                         |
 | unmapped address                 |         |       |                              |
 +----------------------------------+---------+-------+------------------------------+
-| Read of a read-only address,     | 0       | 1     | None                         |
-| write of a write-only one, or    |         |       |                              |
-| the reverse                      |         |       |                              |
+| Write of a read-only address or  | 0       | 1     | None                         |
+| read of a write-only one         |         |       |                              |
+|                                  |         |       |                              |
 +----------------------------------+---------+-------+------------------------------+
 | Write while a request is open    | 1       | 0     | None                         |
 +----------------------------------+---------+-------+------------------------------+
@@ -443,10 +445,9 @@ handshake whose idle state is the reset state of both sides.
    three clk cycles of seeing the synchronized request.
 2. It keeps the staging copy only if the synchronized request is still high
    three clk edges after the copy. Otherwise the copy is discarded, as after a
-   ring reset during the copy.
+   ring reset during the copy. STATUS.core_reset clears when a copy is kept.
 3. A kept copy becomes active at the next block boundary, or on the next edge
-   when no block is in flight. The clk side then answers, and
-   STATUS.core_reset clears.
+   when no block is in flight. The clk side then answers.
 4. The request closes when the handshake is idle again.
 
 A block's read starts two clk cycles after the edge that takes its last beat.
