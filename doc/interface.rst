@@ -5,7 +5,7 @@ Shaoxing-BFT takes spectra of eight antennas on a 256-bit stream, forms BEAMS
 beams for every bin, and sends a 64-bit trigger word for each block in which a
 beam's power rises above its noise level. It is configured over a byte-wide
 register ring. This page gives everything that can be seen at the ports and in
-the registers. The default build has BEAMS = 5 (see the plan for the choice).
+the registers. The build has BEAMS = 3 (see the plan for the choice).
 
 Ports
 -----
@@ -388,6 +388,7 @@ Register map
 Addresses are word addresses. Bits not listed read as 0 and ignore writes. RW
 registers hold the programmed setting, which takes effect only through a
 commit. b runs over the beams (0 to BEAMS-1) and a over the antennas (0 to 7).
+The addresses of beams at and above BEAMS are unmapped.
 
 +-----------------------+--------+------+-------------------------------------------------------+
 | Address               | Name   | Type | Fields                                                |

@@ -207,9 +207,28 @@ clk flops and chain 7 holds ring_clk flops, so no chain crosses a domain.
 Size
 ----
 
-The plan counts about 32,000 logic cells at four beams against the 39,000
-planned. The count at the first synthesis and the choice of BEAMS are
-recorded here once synthesized.
+The specification plans 39,000 cells and lets BEAMS (three to five) set the
+size. The first synthesis, with the flow's delay-oriented mapping
+(flow/config.mk), gave the following logic cells (sign-off's size check,
+buffers and ties aside):
+
++-------+-------------+-----------+
+| BEAMS | Logic cells | Registers |
++=======+=============+===========+
+| 4     | 70,395      | 7,689     |
++-------+-------------+-----------+
+| 3     | 56,811      | 6,522     |
++-------+-------------+-----------+
+
+BEAMS = 3 comes nearest the planned count and is the build's value. No
+setting comes near 39,000. The plan's estimate of about 32,000 cells at four
+beams left out three costs that the RTL shows. Each beam needs two 12-bit
+squares per bin (about 1,300 cells a beam), the delay-oriented mapping uses
+about 1.5 times the cells of an area mapping for a few percent more area,
+and the configuration (programmed, staging and active copies of 1,057 bits
+with the restart comparator, and two holding copies) takes about 8,000 cells
+against 5,000 planned. The same RTL mapped for area gives about 37,000 cells
+at three beams.
 
 Budgets
 -------
