@@ -20,27 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.121, "target_ns": 12.121},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 12.121,
+      "target_ns": 12.121
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shaoxing_bft_tb",
-    "files": ["tb/shaoxing_bft_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/shaoxing_bft_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=beats",
+      "+test=commit",
+      "+test=gain",
+      "+test=mask",
+      "+test=phases",
+      "+test=limits",
+      "+test=fifo",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=arith"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/shaoxing_bft.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "L. R. D'Addario, ATA Memo No. 40, Processing Architectures for Complex Gain Tracking",
-    "G. S. Foster, Large-N Correlator Systems for Low Frequency Radio Astronomy"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "L. R. D'Addario, ATA Memo No. 40, Processing Architectures for Complex Gain Tracking",
+      "G. S. Foster, Large-N Correlator Systems for Low Frequency Radio Astronomy"
+    ]
+  }
 }

@@ -9,6 +9,6 @@ CASES_SOURCES := model/shaoxing_bft.py model/make_cases.py
 cases: $(CASES_SOURCES)
 	python3 -m model.make_cases --output $(CASES_DIR)
 
-# Run the model's self-test
+# Run the model's self-test against the case folder
 model-test:
-	python3 -m pytest model -q
+	python3 -m pytest model -q --cases $(CASES_DIR)

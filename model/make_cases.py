@@ -9,14 +9,13 @@ from pathlib import Path
 import numpy as np
 
 from model.shaoxing_bft import (
-    ANTENNAS, BEAMS, BINS, GROUPS, PAIRS, SLOT_BUSY_EDGES, WORD_EDGE,
+    ANTENNAS, BEAMS, BINS, GROUPS, MAX_BEAMS, MIN_BEAMS, PAIRS, SLOT_BUSY_EDGES, WORD_EDGE,
     BUSY, OLD, REPEATED, STARTED, WRITTEN,
     WEIGHT_IMAG, WEIGHT_REAL, Beat, Setting, block_record, holding_registers, pack_beat, run_fifo,
     run_stream, table_phases, word_fields,
 )
 
 COMMAND = "python3 -m model.make_cases"
-ALL_BEAMS = (1 << BEAMS) - 1
 
 
 @dataclass
@@ -69,10 +68,14 @@ def to_int16(spectrum):
     return real, imag
 
 
-def random_phases(rng):
-    starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, ANTENNAS)) for _ in range(BEAMS))
-    increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, ANTENNAS)) for _ in range(BEAMS))
+def random_phases(rng, beams):
+    starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, ANTENNAS)) for _ in range(beams))
+    increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, ANTENNAS)) for _ in range(beams))
     return starts, increments
+
+
+def all_beams(beams):
+    return (1 << beams) - 1
 
 
 def scale(shifts):
@@ -178,11 +181,12 @@ def require(condition, message):
 
 # Case 1, workload
 
-def make_workload(rng):
+def make_workload(rng, beams):
     shifts = (6, 7, 8, 7, 6, 8, 7, 7)
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=3, median_step=192, mask_multiple=12,
-                     shifts=shifts, thresholds=(40, 44, 40, 48, 44), starts=starts, increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=3, median_step=192,
+                     mask_multiple=12, shifts=shifts, thresholds=(40, 44, 40, 48, 44)[:beams],
+                     starts=starts, increments=increments)
     gain = scale(shifts)
     carrier_bins = (9, 37, 52)
     directions = [np.exp(1j * rng.uniform(0, 2 * np.pi, ANTENNAS)) for _ in carrier_bins]
@@ -192,7 +196,7 @@ def make_workload(rng):
         spectrum = noise(rng, 1.8 * gain)
         spectrum += carrier(rng, carrier_bins, 6.0 * gain, directions)
         if index >= 10 and rng.random() < 0.3:
-            spectrum += pulse(rng, config, int(rng.integers(BEAMS)), rng.uniform(1.0, 3.5) * gain)
+            spectrum += pulse(rng, config, int(rng.integers(beams)), rng.uniform(1.0, 3.5) * gain)
         real, imag = to_int16(spectrum)
         beats += block_beats(rng, first_block + index, real, imag)
     case = Case("workload", "Back-to-back blocks at one beat per cycle with noise, three steady "
@@ -213,17 +217,18 @@ def make_workload(rng):
 
 # Case 2, beat cases
 
-def make_beats(rng):
+def make_beats(rng, beams):
     shifts = (7,) * ANTENNAS
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=1, median_step=64, mask_multiple=32,
-                     shifts=shifts, thresholds=(32,) * BEAMS, starts=starts, increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=1, median_step=64,
+                     mask_multiple=32, shifts=shifts, thresholds=(32,) * beams, starts=starts,
+                     increments=increments)
     gain = scale(shifts)
 
     def spectrum_words(with_pulse):
         spectrum = noise(rng, 1.8 * gain)
         if with_pulse:
-            spectrum += pulse(rng, config, int(rng.integers(BEAMS)), 3.0 * gain)
+            spectrum += pulse(rng, config, int(rng.integers(beams)), 3.0 * gain)
         return block_words(*to_int16(spectrum))
 
     def gap():
@@ -350,15 +355,16 @@ def make_beats(rng):
 
 # Case 3, commit
 
-def make_commit(rng):
+def make_commit(rng, beams):
     shifts = (7,) * ANTENNAS
-    starts, increments = random_phases(rng)
-    starts2, increments2 = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=0, median_step=64, mask_multiple=32,
-                     shifts=shifts, thresholds=(40,) * BEAMS, starts=starts, increments=increments)
-    config2 = Setting(enable=ALL_BEAMS, noise_shift=0, median_step=64, mask_multiple=32,
-                      shifts=shifts, thresholds=(48, 32, 56, 40, 36), starts=starts2,
-                      increments=increments2)
+    starts, increments = random_phases(rng, beams)
+    starts2, increments2 = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=0, median_step=64,
+                     mask_multiple=32, shifts=shifts, thresholds=(40,) * beams, starts=starts,
+                     increments=increments)
+    config2 = Setting(beams=beams, enable=all_beams(beams), noise_shift=0, median_step=64,
+                      mask_multiple=32, shifts=shifts, thresholds=(48, 32, 56, 40, 36)[:beams],
+                      starts=starts2, increments=increments2)
     gain = scale(shifts)
     switch = 15
     beats = []
@@ -366,7 +372,7 @@ def make_commit(rng):
         spectrum = noise(rng, 1.8 * gain)
         if index % 3 == 2:
             setting = config if index < switch else config2
-            spectrum += pulse(rng, setting, int(rng.integers(BEAMS)), rng.uniform(2.0, 3.0) * gain)
+            spectrum += pulse(rng, setting, int(rng.integers(beams)), rng.uniform(2.0, 3.0) * gain)
         beats += block_beats(rng, 500 + index, *to_int16(spectrum))
     case = Case("commit", "Second setting committed mid-stream, with new thresholds and phases",
                 config, beats, config2=config2, switch_block=switch)
@@ -382,14 +388,15 @@ def make_commit(rng):
 
 # Case 4, gain
 
-def make_gain(rng):
+def make_gain(rng, beams):
     shifts = (7,) * ANTENNAS
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=3, median_step=32, mask_multiple=64,
-                     shifts=shifts, thresholds=(28,) * BEAMS, starts=starts, increments=increments)
-    config2 = Setting(enable=ALL_BEAMS, noise_shift=3, median_step=32, mask_multiple=64,
-                      shifts=tuple(s - 1 for s in shifts), thresholds=config.thresholds,
-                      starts=starts, increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=3, median_step=32,
+                     mask_multiple=64, shifts=shifts, thresholds=(28,) * beams, starts=starts,
+                     increments=increments)
+    config2 = Setting(beams=beams, enable=all_beams(beams), noise_shift=3, median_step=32,
+                      mask_multiple=64, shifts=tuple(s - 1 for s in shifts),
+                      thresholds=config.thresholds, starts=starts, increments=increments)
     gain = scale(shifts)
     switch = 14
     beats = []
@@ -418,14 +425,15 @@ def make_gain(rng):
 
 # Case 5, mask
 
-def make_mask(rng):
+def make_mask(rng, beams):
     shifts = (7,) * ANTENNAS
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=3, median_step=255, mask_multiple=32,
-                     shifts=shifts, thresholds=(24,) * BEAMS, starts=starts, increments=increments)
-    config2 = Setting(enable=ALL_BEAMS, noise_shift=3, median_step=255, mask_multiple=128,
-                      shifts=shifts, thresholds=config.thresholds, starts=starts,
-                      increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=3, median_step=255,
+                     mask_multiple=32, shifts=shifts, thresholds=(24,) * beams, starts=starts,
+                     increments=increments)
+    config2 = Setting(beams=beams, enable=all_beams(beams), noise_shift=3, median_step=255,
+                      mask_multiple=128, shifts=shifts, thresholds=config.thresholds,
+                      starts=starts, increments=increments)
     gain = scale(shifts)
     carrier_bin = 21
     direction = np.conj(beam_weights(config, 0)[:, carrier_bin])
@@ -464,11 +472,11 @@ def make_mask(rng):
 
 # Case 6, phases
 
-def covering_phases(rng):
+def covering_phases(rng, beams):
     """Starts and increments whose 64 bins visit every table phase."""
     starts = []
     increments = []
-    for _ in range(BEAMS):
+    for _ in range(beams):
         row_starts = []
         row_increments = []
         for _ in range(ANTENNAS):
@@ -499,7 +507,7 @@ def undetected_weights(setting, results):
     """(beam, antenna, phase, weight) whose change leaves every block power as it is."""
     phases = table_phases(setting)
     missed = []
-    for beam in range(BEAMS):
+    for beam in range(setting.beams):
         for antenna in range(ANTENNAS):
             for phase in range(64):
                 bin_index = int(np.nonzero(phases[beam, antenna] == phase)[0][0])
@@ -523,12 +531,12 @@ def power_changes(result, beam, antenna, bin_index, right, wrong):
     return after_real ** 2 + after_imag ** 2 != sum_real ** 2 + sum_imag ** 2
 
 
-def make_phases(rng):
+def make_phases(rng, beams):
     shift = 4
-    starts, increments = covering_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=0, median_step=16, mask_multiple=255,
-                     shifts=(shift,) * ANTENNAS, thresholds=(0,) * BEAMS, starts=starts,
-                     increments=increments)
+    starts, increments = covering_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=0, median_step=16,
+                     mask_multiple=255, shifts=(shift,) * ANTENNAS, thresholds=(0,) * beams,
+                     starts=starts, increments=increments)
     gap = 1500
     beats = []
     for index in range(4):
@@ -548,9 +556,10 @@ def make_phases(rng):
     case.notes.append(f"Each block after the first is preceded by {gap} idle cycles. With "
                       "noise_shift 0, NOISE_LEVEL[b] holds E[b] of the last block (the first block "
                       "too, as it restarts the noise levels). After each block's trigger decision "
-                      "(75 cycles after its last beat), write SNAPSHOT, wait until STATUS.snapshot_open clears and read 0x0210 to 0x0214 "
-                      "to get every beam's block power, and compare all five with the record. "
-                      "With threshold 0 every block after the first triggers.")
+                      "(75 cycles after its last beat), write SNAPSHOT, wait until "
+                      f"STATUS.snapshot_open clears and read 0x0210 to {0x0210 + beams - 1:#06x} "
+                      f"to get every beam's block power, and compare them with E0 to E{beams - 1} "
+                      "of the record. With threshold 0 every block after the first triggers.")
     case.notes.append("A wrong weight (any other table weight, a sign or swap of its parts, or a "
                       "part off by one) at any (beam, antenna, phase) changes some block power.")
     return case
@@ -558,12 +567,12 @@ def make_phases(rng):
 
 # Case 7, limits
 
-def make_limits(rng):
+def make_limits(rng, beams):
     shifts = (0, 15, 0, 0, 0, 15, 0, 0)
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=0, median_step=255, mask_multiple=0,
-                     shifts=shifts, thresholds=(0, 255, 0, 255, 128), starts=starts,
-                     increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=0, median_step=255,
+                     mask_multiple=0, shifts=shifts, thresholds=(0, 255, 0, 255, 128)[:beams],
+                     starts=starts, increments=increments)
     edges = np.array([-32768, 32767, -32767, 16383, 16384, -16384, -16385, 8, -8, 7])
     every = range(0, BINS)
     none = range(0, 0)
@@ -592,27 +601,30 @@ def make_limits(rng):
     run_case(case)
     results = case.first.results
     crossed = [r.crossing for r in results]
-    require(any(c & 0b01010 for c in crossed), "limits: no crossing at threshold 255")
-    require(any(c & 0b00101 and not c & 0b01010 for c in crossed), "limits: 255 never holds off")
+    highest = sum(1 << b for b, h in enumerate(config.thresholds) if h == 255)
+    lowest = sum(1 << b for b, h in enumerate(config.thresholds) if h == 0)
+    require(any(c & highest for c in crossed), "limits: no crossing at threshold 255")
+    require(any(c & lowest and not c & highest for c in crossed), "limits: 255 never holds off")
     require(any(r.energies[0] == 0 and not r.restart for r in results), "limits: no block with E = 0")
     require(max(max(r.energies) for r in results) >= 1 << 25, "limits: block power below 2^25")
     case.notes.append("Blocks switch groups of bins on from zero, so that with mask_multiple 0 "
                       "only bins whose median is still 0 count. The last two blocks are steered "
                       "at beam 2 at full scale after three empty blocks, for the largest block "
                       f"power of the set ({max(max(r.energies) for r in results)}).")
-    case.notes.append("Crossing bits per block, beam 4 first: " +
-                      ", ".join(f"{c:05b}" for c in crossed) + ".")
+    case.notes.append(f"Crossing bits per block, beam {beams - 1} first: " +
+                      ", ".join(f"{c:0{beams}b}" for c in crossed) + ".")
     case.notes.append("Masked bins per block: " + ", ".join(str(r.masked) for r in results) + ".")
     return case
 
 
 # Case 8, fifo
 
-def make_fifo(rng):
+def make_fifo(rng, beams):
     shifts = (7,) * ANTENNAS
-    starts, increments = random_phases(rng)
-    config = Setting(enable=ALL_BEAMS, noise_shift=0, median_step=64, mask_multiple=255,
-                     shifts=shifts, thresholds=(0,) * BEAMS, starts=starts, increments=increments)
+    starts, increments = random_phases(rng, beams)
+    config = Setting(beams=beams, enable=all_beams(beams), noise_shift=0, median_step=64,
+                     mask_multiple=255, shifts=shifts, thresholds=(0,) * beams, starts=starts,
+                     increments=increments)
     gain = scale(shifts)
     beats = []
     for index in range(16):
@@ -669,15 +681,17 @@ def write_case(root, case):
 
 # Case list
 
-INTRODUCTION = (
-    f"These files are generated by ``{COMMAND}`` (``make cases``) from the reference "
-    "model in model/. Do not edit them. Change the generator and run it again. The seeds are "
-    "fixed, so every run writes the same files, and the model's self-test fails when the "
-    "committed files differ from a fresh run.",
-    "Each folder holds one case for the BEAMS = 5 build and is played by the bench run named "
-    "after it (``+test=workload`` for example). Cycles are clk cycles of beats.hex, gaps "
-    "included.",
-)
+def introduction(beams):
+    return (
+        f"These files are generated by ``{COMMAND}`` (``make cases``) from the reference "
+        "model in model/. Do not edit them. Change the generator and run it again. The seeds "
+        "are fixed, so every run writes the same files, and the model's self-test fails when "
+        "the committed files differ from a fresh run.",
+        f"Each folder holds one case for the BEAMS = {beams} build and is played by the bench "
+        "run named after it (``+test=workload`` for example). The bench must be built with the "
+        "same BEAMS. Cycles are clk cycles of beats.hex, gaps included.",
+    )
+
 
 FORMATS = """\
 Files
@@ -708,10 +722,14 @@ zero-extended to the line width.
 +-------------+-------+-------------------------------------------------------+
 | final.hex   | 32    | Holding registers after a snapshot at the end of the  |
 |             |       | run, 0x0200 to 0x0207 then NOISE_LEVEL[0] to          |
-|             |       | NOISE_LEVEL[4]                                        |
+|             |       | NOISE_LEVEL[BEAMS-1]                                  |
 +-------------+-------+-------------------------------------------------------+
 
 The word in blocks.hex has its lost bit at 0 and is 0 when triggered is 0.
+The E fields of beams at and above BEAMS are 0, so a record has the same
+layout at every BEAMS. config.hex and config2.hex write THRESHOLD[b] and
+PHASE[b][a] only for b below BEAMS, because the other addresses are not
+mapped.
 
 Playing a case
 --------------
@@ -779,15 +797,16 @@ def case_table(cases):
 
 
 def setting_text(name, setting):
-    return (f"{name} sets enable {setting.enable:05b}, noise_shift {setting.noise_shift}, "
+    return (f"{name} sets enable {setting.enable:0{setting.beams}b}, "
+            f"noise_shift {setting.noise_shift}, "
             f"median_step {setting.median_step}, mask_multiple {setting.mask_multiple}, "
             f"shifts {' '.join(map(str, setting.shifts))} and thresholds "
             f"{' '.join(map(str, setting.thresholds))}.")
 
 
-def write_readme(root, cases):
+def write_readme(root, cases, beams):
     parts = ["Testbench cases", "===============", ""]
-    for text in INTRODUCTION:
+    for text in introduction(beams):
         parts += [paragraph(text), ""]
     parts += [case_table(cases), "", FORMATS, "Cases", "-----", ""]
     for case in cases:
@@ -811,12 +830,15 @@ CYCLE_BUDGET = 60000
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the testbench cases.")
     parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--beams", type=int, default=BEAMS, choices=range(MIN_BEAMS, MAX_BEAMS + 1),
+                        help=f"beam count of the build (default {BEAMS})")
     args = parser.parse_args(argv)
 
+    print(f"make_cases: BEAMS = {args.beams}", flush=True)
     cases = []
     for number, maker in enumerate(MAKERS):
         rng = np.random.default_rng([SEED, number])
-        case = maker(rng)
+        case = maker(rng, args.beams)
         write_case(args.output, case)
         cases.append(case)
         print(f"make_cases: {case.name:9s} {len(case.first.results):4d} blocks "
@@ -824,7 +846,7 @@ def main(argv=None):
 
     total = sum(case.first.length for case in cases)
     require(total <= CYCLE_BUDGET, f"{total} cycles in all, above {CYCLE_BUDGET}")
-    write_readme(args.output, cases)
+    write_readme(args.output, cases, args.beams)
     print(f"make_cases: {len(cases)} cases, {total} cycles, written to {args.output}")
     return 0
 

@@ -4,7 +4,9 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-BEAMS = 5
+BEAMS = 3
+MIN_BEAMS = 3
+MAX_BEAMS = 5
 ANTENNAS = 8
 GROUPS = 8
 BINS = 64
@@ -41,19 +43,42 @@ COUNTER_NAMES = (
 
 # Setting
 
+def check_beams(beams):
+    if not MIN_BEAMS <= beams <= MAX_BEAMS:
+        raise ValueError(f"BEAMS = {beams} is outside {MIN_BEAMS} to {MAX_BEAMS}")
+
+
 @dataclass(frozen=True)
 class Setting:
+    beams: int = BEAMS
     enable: int = 0
     noise_shift: int = 0
     median_step: int = 0
     mask_multiple: int = 0
     shifts: tuple = (0,) * ANTENNAS
-    thresholds: tuple = (0,) * BEAMS
-    starts: tuple = ((0,) * ANTENNAS,) * BEAMS
-    increments: tuple = ((0,) * ANTENNAS,) * BEAMS
+    thresholds: tuple = None
+    starts: tuple = None
+    increments: tuple = None
+
+    def __post_init__(self):
+        check_beams(self.beams)
+
+        # fill per-beam fields left out
+        zeros = ((0,) * ANTENNAS,) * self.beams
+        if self.thresholds is None:
+            object.__setattr__(self, "thresholds", (0,) * self.beams)
+        if self.starts is None:
+            object.__setattr__(self, "starts", zeros)
+        if self.increments is None:
+            object.__setattr__(self, "increments", zeros)
+
+        # check one entry per beam
+        for name in ("thresholds", "starts", "increments"):
+            if len(getattr(self, name)) != self.beams:
+                raise ValueError(f"{name} has {len(getattr(self, name))} beams, not {self.beams}")
 
     def control(self):
-        return ((self.enable & ((1 << BEAMS) - 1))
+        return ((self.enable & ((1 << self.beams) - 1))
                 | (self.noise_shift & 0xF) << 8
                 | (self.median_step & 0xFF) << 16
                 | (self.mask_multiple & 0xFF) << 24)
@@ -66,27 +91,28 @@ class Setting:
 
     def writes(self):
         registers = [(ADDRESS_CONTROL, self.control()), (ADDRESS_REQUANT, self.requant())]
-        for beam in range(BEAMS):
+        for beam in range(self.beams):
             registers.append((ADDRESS_THRESHOLD + beam, self.thresholds[beam] & 0xFF))
-        for beam in range(BEAMS):
+        for beam in range(self.beams):
             for antenna in range(ANTENNAS):
                 data = (self.starts[beam][antenna] & 0xFFF) | (self.increments[beam][antenna] & 0xFFF) << 16
                 registers.append((ADDRESS_PHASE + 8 * beam + antenna, data))
         return registers
 
     @classmethod
-    def from_writes(cls, writes):
+    def from_writes(cls, writes, beams=BEAMS):
         values = {address: data for address, data in writes}
         control = values.get(ADDRESS_CONTROL, 0)
         requant = values.get(ADDRESS_REQUANT, 0)
-        phases = [[values.get(ADDRESS_PHASE + 8 * b + a, 0) for a in range(ANTENNAS)] for b in range(BEAMS)]
+        phases = [[values.get(ADDRESS_PHASE + 8 * b + a, 0) for a in range(ANTENNAS)] for b in range(beams)]
         return cls(
-            enable=control & ((1 << BEAMS) - 1),
+            beams=beams,
+            enable=control & ((1 << beams) - 1),
             noise_shift=(control >> 8) & 0xF,
             median_step=(control >> 16) & 0xFF,
             mask_multiple=(control >> 24) & 0xFF,
             shifts=tuple((requant >> (4 * a)) & 0xF for a in range(ANTENNAS)),
-            thresholds=tuple(values.get(ADDRESS_THRESHOLD + b, 0) & 0xFF for b in range(BEAMS)),
+            thresholds=tuple(values.get(ADDRESS_THRESHOLD + b, 0) & 0xFF for b in range(beams)),
             starts=tuple(tuple(p & 0xFFF for p in row) for row in phases),
             increments=tuple(tuple((p >> 16) & 0xFFF for p in row) for row in phases),
         )
@@ -189,7 +215,7 @@ class BlockResult:
 def word_fields(word):
     return {
         "block": word & 0xFFFF,
-        "crossing": (word >> 16) & 0x1F,
+        "crossing": (word >> 16) & ((1 << MAX_BEAMS) - 1),
         "strongest": (word >> 21) & 0x7,
         "power": (word >> 24) & NOISE_MASK,
         "masked": (word >> 53) & 0x7F,
@@ -203,18 +229,22 @@ def word_fields(word):
 class Processor:
     """Arithmetic of complete blocks, with the state that spans blocks."""
 
-    def __init__(self, restart_on_change=True):
+    def __init__(self, beams=BEAMS, restart_on_change=True):
+        check_beams(beams)
+        self.beams = beams
         self.restart_on_change = restart_on_change
         self.reset()
 
     def reset(self):
         self.medians = np.zeros(BINS, dtype=np.int64)
-        self.noise = [0] * BEAMS
+        self.noise = [0] * self.beams
         self.warmup = 0
-        self.active = Setting()
+        self.active = Setting(beams=self.beams)
         self.restart_pending = True
 
     def activate(self, setting):
+        if setting.beams != self.beams:
+            raise ValueError(f"setting for {setting.beams} beams on a {self.beams}-beam build")
         changed = setting.restart_fields() != self.active.restart_fields()
         if changed and self.restart_on_change:
             self.restart_pending = True
@@ -231,7 +261,7 @@ class Processor:
             self.warmup = 1
         else:
             warm = self.warmup >= (1 << setting.noise_shift)
-            for beam in range(BEAMS):
+            for beam in range(self.beams):
                 enabled = (setting.enable >> beam) & 1
                 above = 16 * energies[beam] > setting.thresholds[beam] * self.noise[beam]
                 if enabled and warm and above:
@@ -243,7 +273,7 @@ class Processor:
         # pick the strongest crossing beam
         strongest = 0
         best = -1
-        for beam in range(BEAMS):
+        for beam in range(self.beams):
             if (crossing >> beam) & 1 and energies[beam] > best:
                 strongest = beam
                 best = energies[beam]
@@ -477,8 +507,11 @@ def run_stream(beats, schedule, ready=None, restart_on_change=True):
     schedule maps a completed-block index to the setting that is active from
     that block on; index 0 gives the setting committed before the stream.
     """
+    beams = {setting.beams for setting in schedule.values()}
+    if len(beams) != 1:
+        raise ValueError(f"schedule mixes beam counts {sorted(beams)}")
     tracker = BlockTracker()
-    processor = Processor(restart_on_change=restart_on_change)
+    processor = Processor(beams=beams.pop(), restart_on_change=restart_on_change)
     results = []
     outcomes = []
     for edge, beat in zip(beat_edges(beats), beats):
@@ -514,6 +547,9 @@ def block_record(result):
     value = value << 8 | int(result.triggered)
     value = value << 16 | result.block
     value = value << 8 | result.masked
-    for energy in result.energies:
+
+    # pad to five E fields, so the fields above them keep their bit positions
+    energies = list(result.energies) + [0] * (MAX_BEAMS - len(result.energies))
+    for energy in energies:
         value = value << 32 | energy
     return value

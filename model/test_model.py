@@ -2,20 +2,26 @@
 
 import filecmp
 import math
-from pathlib import Path
 
 import numpy as np
 import pytest
 
 from model import make_cases
 from model.shaoxing_bft import (
-    BEAMS, BINS, BUSY, OLD, REPEATED, STARTED, WRITTEN,
+    BEAMS, BINS, BUSY, MAX_BEAMS, MIN_BEAMS, OLD, REPEATED, STARTED, WRITTEN,
     BlockResult, BlockTracker, Processor, Setting, WEIGHT_IMAG, WEIGHT_REAL,
     bin_mask, block_record, median_update, pack_beat, requantize, run_fifo, sine,
     unpack_beat, weight, word_fields,
 )
 
-REPOSITORY = Path(__file__).resolve().parent.parent
+# The build's BEAMS and the widest one, which sets the record layout
+BEAM_COUNTS = sorted({BEAMS, MAX_BEAMS})
+
+
+def random_phases(rng, beams):
+    starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(beams))
+    increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(beams))
+    return starts, increments
 
 
 # Weights
@@ -78,13 +84,13 @@ def test_beam_sum_bounds():
     assert 64 * 2 * 1680 ** 2 < 2 ** 29
 
 
-def test_block_bounds_at_full_scale():
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_block_bounds_at_full_scale(beams):
     rng = np.random.default_rng(1)
     for _ in range(20):
-        starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
-        increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
-        setting = Setting(mask_multiple=255, starts=starts, increments=increments)
-        processor = Processor()
+        starts, increments = random_phases(rng, beams)
+        setting = Setting(beams=beams, mask_multiple=255, starts=starts, increments=increments)
+        processor = Processor(beams)
         processor.activate(setting)
         real = np.where(rng.random((8, BINS)) < 0.5, -32768, 32767)
         imag = np.where(rng.random((8, BINS)) < 0.5, -32768, 32767)
@@ -105,14 +111,14 @@ def test_median_bound():
     assert median_update(np.array([12543]), np.array([784]), 255)[0] == 12798
 
 
-def test_block_matches_scalar_formulas():
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_block_matches_scalar_formulas(beams):
     rng = np.random.default_rng(3)
-    starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
-    increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
+    starts, increments = random_phases(rng, beams)
     shifts = tuple(int(v) for v in rng.integers(0, 16, 8))
-    setting = Setting(mask_multiple=6, median_step=40, shifts=shifts, starts=starts,
+    setting = Setting(beams=beams, mask_multiple=6, median_step=40, shifts=shifts, starts=starts,
                       increments=increments)
-    processor = Processor()
+    processor = Processor(beams)
     processor.activate(setting)
     processor.medians = rng.integers(0, 12799, BINS)
     medians = [int(v) for v in processor.medians]
@@ -122,14 +128,14 @@ def test_block_matches_scalar_formulas():
 
     # recompute every bin from the formulas
     total = sum(medians)
-    energies = [0] * BEAMS
+    energies = [0] * beams
     for m in range(BINS):
         samples = [(int(requantize(real[a, m], shifts[a])), int(requantize(imag[a, m], shifts[a])))
                    for a in range(8)]
         masked = 256 * medians[m] > 6 * total
         assert bool(result.mask[m]) == masked
         assert result.antenna_power[m] == sum(x * x + y * y for x, y in samples)
-        for b in range(BEAMS):
+        for b in range(beams):
             re = im = 0
             for a, (x, y) in enumerate(samples):
                 p = ((starts[b][a] + m * increments[b][a]) % 4096) >> 6
@@ -181,58 +187,90 @@ def test_mask_uses_medians_before_update():
 # Noise level and compare
 
 def track(processor, setting, energies):
-    return [processor.compare([energy] * BEAMS, setting) for energy in energies]
+    return [processor.compare([energy] * setting.beams, setting) for energy in energies]
 
 
-def test_noise_shift_zero():
-    setting = Setting(enable=(1 << BEAMS) - 1, noise_shift=0, thresholds=(32,) * BEAMS)
-    processor = Processor()
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_noise_shift_zero(beams):
+    every = (1 << beams) - 1
+    setting = Setting(beams=beams, enable=every, noise_shift=0, thresholds=(32,) * beams)
+    processor = Processor(beams)
     results = track(processor, setting, [100, 201, 200, 100, 0, 1])
     crossings = [crossing for crossing, _, _ in results]
     assert results[0][2] and crossings[0] == 0
-    assert crossings[1:] == [0x1F, 0, 0, 0, 0x1F]
-    assert processor.noise == [1] * BEAMS
+    assert crossings[1:] == [every, 0, 0, 0, every]
+    assert processor.noise == [1] * beams
     assert processor.warmup == 1
 
 
-def test_noise_shift_three_warmup():
-    setting = Setting(enable=(1 << BEAMS) - 1, noise_shift=3, thresholds=(0,) * BEAMS)
-    processor = Processor()
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_noise_shift_three_warmup(beams):
+    every = (1 << beams) - 1
+    setting = Setting(beams=beams, enable=every, noise_shift=3, thresholds=(0,) * beams)
+    processor = Processor(beams)
     results = track(processor, setting, [100] * 10)
     crossings = [crossing for crossing, _, _ in results]
-    assert crossings == [0] * 8 + [0x1F, 0x1F]
+    assert crossings == [0] * 8 + [every, every]
     assert processor.warmup == 8
 
     # average rounds towards minus infinity
-    processor = Processor()
+    processor = Processor(beams)
     track(processor, setting, [100, 0, 0, 107])
     assert processor.noise[0] == ((100 - 13) - 11) + 3
 
 
-def test_restart_fields():
-    base = Setting(enable=1, noise_shift=2, median_step=4, mask_multiple=8)
-    processor = Processor()
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_restart_fields(beams):
+    base = Setting(beams=beams, enable=1, noise_shift=2, median_step=4, mask_multiple=8)
+    processor = Processor(beams)
     processor.activate(base)
     track(processor, base, [10, 10])
-    processor.activate(Setting(enable=3, noise_shift=2, median_step=9, mask_multiple=8))
+    processor.activate(Setting(beams=beams, enable=3, noise_shift=2, median_step=9,
+                               mask_multiple=8))
     assert not processor.restart_pending
-    for changed in (Setting(enable=1, noise_shift=3, median_step=4, mask_multiple=8),
-                    Setting(enable=1, noise_shift=2, median_step=4, mask_multiple=9),
-                    Setting(enable=1, noise_shift=2, median_step=4, mask_multiple=8,
-                            thresholds=(1, 0, 0, 0, 0))):
-        processor = Processor()
+    last_threshold = (0,) * (beams - 1) + (1,)
+    for changed in (Setting(beams=beams, enable=1, noise_shift=3, median_step=4, mask_multiple=8),
+                    Setting(beams=beams, enable=1, noise_shift=2, median_step=4, mask_multiple=9),
+                    Setting(beams=beams, enable=1, noise_shift=2, median_step=4, mask_multiple=8,
+                            thresholds=last_threshold)):
+        processor = Processor(beams)
         processor.activate(base)
         track(processor, base, [10])
         processor.activate(changed)
         assert processor.restart_pending
 
 
-def test_strongest_lowest_index_wins_tie():
-    setting = Setting(enable=0b11110, thresholds=(0,) * BEAMS)
-    processor = Processor()
-    processor.compare([1] * BEAMS, setting)
-    crossing, strongest, _ = processor.compare([9, 5, 7, 7, 6], setting)
-    assert crossing == 0b11110 and strongest == 2
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_strongest_lowest_index_wins_tie(beams):
+    setting = Setting(beams=beams, enable=(1 << beams) - 2, thresholds=(0,) * beams)
+    processor = Processor(beams)
+    processor.compare([1] * beams, setting)
+    crossing, strongest, _ = processor.compare([9, 5] + [7] * (beams - 2), setting)
+    assert crossing == (1 << beams) - 2 and strongest == 2
+    crossing, strongest, _ = processor.compare([9] + [7] * (beams - 1), setting)
+    assert crossing == (1 << beams) - 2 and strongest == 1
+
+
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_crossing_bits_above_beams_stay_clear(beams):
+    setting = Setting(beams=beams, enable=0xFF, thresholds=(0,) * beams)
+    assert setting.control() & 0xFF == (1 << beams) - 1
+    processor = Processor(beams)
+    processor.compare([1] * beams, setting)
+    crossing, _, _ = processor.compare([2] * beams, setting)
+    assert crossing == (1 << beams) - 1
+
+
+def test_beam_count_limits():
+    for beams in (MIN_BEAMS - 1, MAX_BEAMS + 1):
+        with pytest.raises(ValueError):
+            Setting(beams=beams)
+        with pytest.raises(ValueError):
+            Processor(beams)
+    with pytest.raises(ValueError):
+        Setting(beams=3, thresholds=(0,) * 5)
+    with pytest.raises(ValueError):
+        Processor(3).activate(Setting(beams=5))
 
 
 def test_word_layout():
@@ -249,18 +287,43 @@ def test_word_layout():
     assert (record >> 64) & 0xFFFFFFFF == (1 << 29) - 1
 
 
+@pytest.mark.parametrize("beams", range(MIN_BEAMS, MAX_BEAMS + 1))
+def test_record_keeps_five_energy_fields(beams):
+    energies = [0x1000001 * (b + 1) for b in range(beams)]
+    result = BlockResult(block=0x1234, energies=energies, masked=7, crossing=1 << (beams - 1),
+                         strongest=beams - 1, restart=False)
+    record = block_record(result)
+    assert record < 1 << 256
+    assert record >> 192 == result.word(lost=False)
+    assert (record >> 184) & 0xFF == 1
+    assert (record >> 168) & 0xFFFF == 0x1234
+    assert (record >> 160) & 0xFF == 7
+    fields = [(record >> (128 - 32 * b)) & 0xFFFFFFFF for b in range(MAX_BEAMS)]
+    assert fields == energies + [0] * (MAX_BEAMS - beams)
+
+
 # Registers and beats
 
-def test_register_round_trip():
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_register_round_trip(beams):
     rng = np.random.default_rng(2)
-    starts = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
-    increments = tuple(tuple(int(v) for v in rng.integers(0, 4096, 8)) for _ in range(BEAMS))
-    setting = Setting(enable=0b10110, noise_shift=9, median_step=200, mask_multiple=17,
-                      shifts=(0, 1, 2, 3, 12, 13, 14, 15), thresholds=(0, 1, 128, 254, 255),
-                      starts=starts, increments=increments)
-    assert Setting.from_writes(setting.writes()) == setting
-    assert dict(setting.writes())[0x0010] == 0x11C80916
+    starts, increments = random_phases(rng, beams)
+    enable = 0b10110 & ((1 << beams) - 1)
+    setting = Setting(beams=beams, enable=enable, noise_shift=9, median_step=200,
+                      mask_multiple=17, shifts=(0, 1, 2, 3, 12, 13, 14, 15),
+                      thresholds=(0, 1, 128, 254, 255)[:beams], starts=starts,
+                      increments=increments)
+    assert Setting.from_writes(setting.writes(), beams) == setting
+    assert dict(setting.writes())[0x0010] == 0x11C80900 | enable
     assert dict(setting.writes())[0x0011] == 0xFEDC3210
+
+
+@pytest.mark.parametrize("beams", BEAM_COUNTS)
+def test_writes_stay_in_the_register_map(beams):
+    addresses = [address for address, _ in Setting(beams=beams).writes()]
+    expected = ([0x0010, 0x0011] + [0x0020 + b for b in range(beams)]
+                + [0x0100 + 8 * b + a for b in range(beams) for a in range(8)])
+    assert addresses == expected
 
 
 def test_beat_packing():
@@ -394,7 +457,7 @@ def test_counters_wrap():
 # Trigger FIFO
 
 def crossing_block(number):
-    return BlockResult(block=number, energies=[5, 0, 0, 0, 0], masked=0, crossing=1,
+    return BlockResult(block=number, energies=[5] + [0] * (BEAMS - 1), masked=0, crossing=1,
                        strongest=0, restart=False)
 
 
@@ -416,12 +479,52 @@ def test_fifo_transfer_makes_room():
 
 # Generated cases
 
-def test_cases_are_current(tmp_path):
-    committed = REPOSITORY / "tests" / "cases"
-    assert committed.is_dir(), "tests/cases is missing"
-    make_cases.main(["--output", str(tmp_path)])
-    generated = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*") if p.is_file())
+@pytest.fixture(scope="module")
+def fresh_cases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cases")
+    make_cases.main(["--output", str(folder)])
+    return folder
+
+
+def test_cases_are_current(fresh_cases, pytestconfig):
+    committed = pytestconfig.getoption("cases").resolve()
+    assert committed.is_dir(), f"{committed} is missing"
+    generated = sorted(p.relative_to(fresh_cases) for p in fresh_cases.rglob("*") if p.is_file())
     present = sorted(p.relative_to(committed) for p in committed.rglob("*") if p.is_file())
     assert generated == present
     for name in generated:
-        assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
+        assert filecmp.cmp(fresh_cases / name, committed / name, shallow=False), name
+
+
+def read_hex(path):
+    values = [int(line, 16) for line in path.read_text().split()]
+    assert values[0] == len(values) - 1, path
+    return values[1:]
+
+
+def test_case_files_follow_beams(fresh_cases):
+    folders = [p for p in sorted(fresh_cases.iterdir()) if p.is_dir()]
+    assert len(folders) == len(make_cases.MAKERS)
+    for folder in folders:
+        print(f"checking {folder.name}")
+        assert len(read_hex(folder / "final.hex")) == 8 + BEAMS
+        for name in ("config.hex", "config2.hex"):
+            if (folder / name).exists():
+                writes = read_hex(folder / name)
+                assert len(writes) == 2 + 9 * BEAMS
+                setting = Setting.from_writes([(w >> 32, w & 0xFFFFFFFF) for w in writes])
+                assert [w >> 32 for w in writes] == [a for a, _ in setting.writes()]
+        for name in ("blocks.hex", "blocks2.hex"):
+            if not (folder / name).exists():
+                continue
+            for record in read_hex(folder / name):
+                assert record >> 256 == 0
+                assert record >> (192 + 16 + BEAMS) & ((1 << (MAX_BEAMS - BEAMS)) - 1) == 0
+                assert record & ((1 << (32 * (MAX_BEAMS - BEAMS))) - 1) == 0
+
+
+# run every generator check at the other beam counts, with no files to compare
+@pytest.mark.parametrize("beams", [b for b in range(MIN_BEAMS, MAX_BEAMS + 1) if b != BEAMS])
+def test_cases_build_at_other_beams(beams, tmp_path):
+    assert make_cases.main(["--beams", str(beams), "--output", str(tmp_path)]) == 0
+    assert len(read_hex(tmp_path / "workload" / "final.hex")) == 8 + beams

@@ -1,7 +1,7 @@
 // Beam power, noise level and threshold compare
 
 module beam_power #(
-  parameter int BEAMS = 5
+  parameter int BEAMS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,7 +1,7 @@
 // Configuration and status registers
 
 module config_registers #(
-  parameter int BEAMS = 5
+  parameter int BEAMS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,7 +1,7 @@
 // Register ring node
 
 module ring_node #(
-  parameter int BEAMS = 5
+  parameter int BEAMS = 3
 ) (
   input  logic                 ring_clk,
   input  logic                 ring_rst_n,

@@ -1,7 +1,7 @@
 // Shaoxing-BFT top
 
 module shaoxing_bft #(
-  parameter int BEAMS = 5
+  parameter int BEAMS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Trigger word FIFO and port
 
 module trigger_output #(
-  parameter int BEAMS = 5
+  parameter int BEAMS = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
