@@ -1,0 +1,98 @@
+# Shaoxing-BFT build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 8
+CONFIG = flow/config.mk
+SIGNOFF_CONFIG ?= signoff/shaoxing_bft.toml
+
+export TMPDIR ?= /tmp
+export PDK_ROOT ?= /opt/pdk
+
+BUILD_PATH = $(abspath $(BUILD))
+RTL = $(sort $(wildcard rtl/*.sv rtl/*.svh))
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+HOOKS = $(wildcard flow/*.tcl)
+STAGE = scripts/stage.sh
+
+# ORFS for one stage, with its own folder under $(BUILD)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) BUILD_DIR=$(BUILD_PATH) NUM_CORES=$(THREADS) \
+	WORK_HOME=$(BUILD_PATH)/$(1) RESULTS_DIR=$(BUILD_PATH)/$(1)/results LOG_DIR=$(BUILD_PATH)/$(1)/logs \
+	REPORTS_DIR=$(BUILD_PATH)/$(1)/reports OBJECTS_DIR=$(BUILD_PATH)/$(1)/objects
+
+# Copy the previous stage's results into a stage folder
+handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
+
+.PHONY: all views synth floorplan place cts route final signoff check-floorplan early image clean
+
+all: place
+
+views:
+	@$(STAGE) $(BUILD)/views scripts/sram_views.py -- \
+	  python3 scripts/sram_views.py --out $(BUILD)/views
+
+synth: views
+	@$(STAGE) $(BUILD)/synth $(BUILD)/views/stamp $(RTL) $(CONFIG) constraints/func.sdc -- \
+	  $(call orfs,synth) do-yosys-canonicalize do-yosys do-1_synth
+	@cp $(BUILD)/synth/results/1_2_yosys.v $(BUILD)/synth/shaoxing_bft.v
+
+floorplan: synth
+	@$(STAGE) $(BUILD)/floorplan $(BUILD)/synth/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	  sh -c '$(call handover,synth,floorplan,1_synth.odb 1_synth.sdc) && $(call orfs,floorplan) do-floorplan'
+	@cp $(BUILD)/floorplan/results/2_floorplan.odb $(BUILD)/floorplan/shaoxing_bft.odb
+
+place: floorplan
+	@$(STAGE) $(BUILD)/place $(BUILD)/floorplan/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	  sh -c '$(call handover,floorplan,place,2_floorplan.odb 2_floorplan.sdc) && $(call orfs,place) do-place do-3_6_place_repair_timing && cp $(BUILD)/place/results/3_6_place_repair_timing.odb $(BUILD)/place/results/3_place.odb'
+	@cp $(BUILD)/place/results/3_place.odb $(BUILD)/place/shaoxing_bft.odb
+
+cts: place
+	@$(STAGE) $(BUILD)/cts $(BUILD)/place/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	  sh -c '$(call handover,place,cts,3_place.odb 3_place.sdc) && $(call orfs,cts) do-cts'
+	@cp $(BUILD)/cts/results/4_cts.odb $(BUILD)/cts/shaoxing_bft.odb
+
+route: cts
+	@$(STAGE) $(BUILD)/route $(BUILD)/cts/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	  sh -c '$(call handover,cts,route,4_cts.odb 4_cts.sdc) && $(call orfs,route) do-route'
+	@cp $(BUILD)/route/results/5_route.odb $(BUILD)/route/shaoxing_bft.odb
+
+final: route
+	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish'
+	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
+	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+check-floorplan: place
+	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/shaoxing_bft.odb --out $(BUILD)/signoff/early
+
+# Sign-off groups that need only the sources
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+four-state:
+	scripts/four_state.sh
+
+# Continuous integration: the README's test command
+ci:
+	$(MAKE) model-test
+	$(MAKE) function
+	$(MAKE) four-state
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+image: place
+	IMAGE_ODB=$(BUILD)/place/shaoxing_bft.odb IMAGE_PNG=runs/img/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route final)
+
+-include model/cases.mk

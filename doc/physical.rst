@@ -1,0 +1,450 @@
+Physical design
+===============
+
+Shaoxing-BFT is laid out flat on sky130hd in a 2586.72 x 1724.48 um die. The
+eight SRAMs stand in two rows of four across the middle of the die, and the
+standard cells fill the central band between the rows, the two outer channels
+and the sides. The spectrum stream enters on the west edge, the trigger port
+leaves on the east edge, and the clocks, resets, ring and scan ports are on
+the south edge. Signals are routed on met1 to met4. met5 carries only the
+power straps.
+
+Outline
+-------
+
+The outline is a 3:2 rectangle sized for 44% utilization at the floorplan,
+counting the synthesized standard cells and the eight macros over the core
+area. The figures below come from synthesis at the build's BEAMS = 3
+(build/synth/reports/synth_stat.txt).
+
++--------------------------------------+--------------------------+
+| Item                                 | Value                    |
++======================================+==========================+
+| Synthesized standard cells           | 58,416 cells, 397,739 um2|
++--------------------------------------+--------------------------+
+| Eight SRAMs, 479.78 x 397.5 um each  | 1,525,700 um2            |
++--------------------------------------+--------------------------+
+| Core area at 44%                     | 4,371,453 um2            |
++--------------------------------------+--------------------------+
+| Core                                 | 2566.34 x 1702.72 um at  |
+|                                      | (10.12, 10.88)           |
++--------------------------------------+--------------------------+
+| Die                                  | 2586.72 x 1724.48 um     |
++--------------------------------------+--------------------------+
+| Utilization at the floorplan         | 44.02%                   |
++--------------------------------------+--------------------------+
+
+The core height is a whole number of 2.72 um rows and the core width a whole
+number of 0.46 um sites. The core starts 10.12 um from the west edge and
+10.88 um from the south edge, with the same margins (to the nearest site) on
+the other sides, and the die keeps the 3:2 ratio exactly. The core height is
+the number of rows (626) that comes nearest to 44%. Scan replacement,
+placement buffers and tap cells add to the cells after this point, and the
+floorplan leaves room for them (see Placement).
+
+If the synthesized area moves by more than one point of utilization, derive
+DIE_AREA and CORE_AREA in flow/config.mk again in the same way. The outline is
+fixed at RTL freeze.
+
+Macros
+------
+
+flow/floorplan.tcl places the SRAMs. It finds them as the block masters in
+the netlist, takes the bank number from each instance name, and derives every
+location from the core and the macro size.
+
++--------+----------------+-------------+--------------------------------------+
+| Row    | Banks, west to | Orientation | Edge facing the central band         |
+|        | east           |             |                                      |
++========+================+=============+======================================+
+| South  | 0, 1, 2, 3     | R0          | Port 1 (dout1, clk1, addr1[0])       |
++--------+----------------+-------------+--------------------------------------+
+| North  | 4, 5, 6, 7     | MX          | Port 1 (dout1, clk1, addr1[0])       |
++--------+----------------+-------------+--------------------------------------+
+
+Every port 0 edge (din0, addr0[0], wmask0, clk0) faces an outer channel,
+where the bank write registers sit. The four columns are centred in the core
+with 60 um gaps between them. Each outer channel is about 100 um deep. A
+macro's top edge is put 0.8 um above a multiple of 6.9 um, which is the height
+that routed cleanly on this kit, so the channels come out at 103.02 um (south)
+and 105.10 um (north). The central band is 699.6 um high and 233.68 um of core
+is left on each side. Every macro edge faces at least 59.8 um of rows, so no
+row beside a macro is shorter than the 14 um that a tap needs.
+
++------+-------------------+------------------+
+| Bank | Lower left (um)   | Orientation      |
++======+===================+==================+
+| 0    | 243.80, 113.90    | R0               |
++------+-------------------+------------------+
+| 1    | 783.38, 113.90    | R0               |
++------+-------------------+------------------+
+| 2    | 1323.42, 113.90   | R0               |
++------+-------------------+------------------+
+| 3    | 1863.00, 113.90   | R0               |
++------+-------------------+------------------+
+| 4    | 243.80, 1211.00   | MX               |
++------+-------------------+------------------+
+| 5    | 783.38, 1211.00   | MX               |
++------+-------------------+------------------+
+| 6    | 1323.42, 1211.00  | MX               |
++------+-------------------+------------------+
+| 7    | 1863.00, 1211.00  | MX               |
++------+-------------------+------------------+
+
+Macro x positions are rounded to the 0.46 um site grid, so the gaps measure
+59.80 or 60.26 um.
+
+Gaps and SRAM registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gaps between columns are routing channels. A soft placement blockage
+covers each gap except 100 um at its outer mouth and 20 um at its inner mouth,
+so the placer keeps logic out while repair can still drop a buffer there.
+
+After global placement, flow/sram_registers.tcl follows the SRAM pins to their
+registers and moves three kinds of them next to the macros, where detailed
+placement then legalizes them.
+
++------------------------+-------------------------------------------------------+
+| Registers              | Place                                                 |
++========================+=======================================================+
+| Read address (addr1)   | Outer mouth of the gap east of the bank, 10 um out    |
+|                        | from the east edge and 40 um in from the port 0 edge  |
++------------------------+-------------------------------------------------------+
+| Read data (dout1)      | 10 um into the central band, beside the pin           |
++------------------------+-------------------------------------------------------+
+| Bank write data (din0) | 10 um into the outer channel, beside the pin          |
++------------------------+-------------------------------------------------------+
+
+addr1[1:3] sit on each macro's east side, 68 to 83 um from the port 0 edge,
+and addr1[4:7] sit near the east end of the port 0 edge, hence the mouth.
+dout1 is driven only after the falling edge, so the read register has half a
+cycle and must be within 50 um of its pin. The write registers take the
+rotated words that the write rotator drives into both outer channels from the
+west. At 5 um from the edge the write registers crowded the routing cells
+along the port 0 edge, and global routing overflowed there, so both kinds sit
+10 um out. Only registers that serve a single SRAM are moved. In the present RTL
+the slot, group and select bits of the read address are shared by all eight
+banks and stay where global placement put them, so one address register per
+bank is moved.
+
+Pins
+----
+
+flow/pins.tcl places every port by script, in bit order, centred on the
+middle of its edge. Horizontal pins are on met3 and vertical pins on met2,
+each 2 um long.
+
++-----------------------------+-------+-------+-----------+-------------------------------+
+| Ports                       | Edge  | Layer | Pitch     | Position                      |
++=============================+=======+=======+===========+===============================+
+| spec_data[127:0], then      | West  | met3  | 2.04 um   | 567 um span centred on the    |
+| spec_valid, spec_antenna,   |       |       |           | middle of the edge, inside    |
+| spec_group, spec_block,     |       |       |           | the central band              |
+| then spec_data[255:128]     |       |       |           |                               |
++-----------------------------+-------+-------+-----------+-------------------------------+
+| trig_data, trig_valid,      | East  | met3  | 2.04 um   | Centred on the middle of the  |
+| trig_ready                  |       |       |           | edge                          |
++-----------------------------+-------+-------+-----------+-------------------------------+
+| clk                         | South | met2  |           | Middle of the edge, below the |
+|                             |       |       |           | gap between banks 1 and 2     |
++-----------------------------+-------+-------+-----------+-------------------------------+
+| scan_mode, scan_en,         | South | met2  | 10 um     | West of clk                   |
+| scan_in, scan_out, rst_n    |       |       |           |                               |
++-----------------------------+-------+-------+-----------+-------------------------------+
+| ring_clk, ring_rst_n,       | South | met2  | 10 um     | East of clk                   |
+| ring_rx_*, ring_tx_*        |       |       |           |                               |
++-----------------------------+-------+-------+-----------+-------------------------------+
+
+Power grid
+----------
+
+flow/pdn.tcl builds one grid for VDD and VSS. The SRAM supplies vccd1 and
+vssd1 join VDD and VSS.
+
++-------+-----------------+--------+-----------+--------------------------------+
+| Layer | Direction       | Width  | Pitch     | Extent                         |
++=======+=================+========+===========+================================+
+| met1  | Horizontal      | 0.48   | 2.72 rows | Rails on every row             |
++-------+-----------------+--------+-----------+--------------------------------+
+| met4  | Vertical        | 1.6    | 54.28     | Over the standard cells, cut   |
+|       |                 |        |           | at the macros                  |
++-------+-----------------+--------+-----------+--------------------------------+
+| met5  | Horizontal      | 1.6    | 27.2      | Across the whole core, over    |
+|       |                 |        |           | the macros too. These are the  |
+|       |                 |        |           | block's supply pins            |
++-------+-----------------+--------+-----------+--------------------------------+
+
+All widths and pitches are in um, and a pitch is that of each net. A macro
+grid on every SRAM adds met4 to met5 vias where the met5 straps cross the
+macro's vccd1 and vssd1 pins, which run the full height of both its west and
+east sides on met4. Each SRAM is crossed by 14 or 15 straps of each net.
+The met4 pitch is twice the kit's default to leave more met4 tracks for
+signals, which cannot cross the macros on met4.
+
+The static drop target is 2% per rail (36 mV) against the 3% limit, with each
+SRAM taken as 5 mW. A met1 rail between two met4 straps of its net is 54 um
+long and carries the current of about 150 um2 of cells, so its own drop is a
+few microvolts. Most of the drop is therefore in the via stacks and in the
+feed above met5, which the sign-off ir check measures. No drop analysis has
+been run yet.
+
+Clock tree
+----------
+
+The tree is built after placement. clk enters at the middle of the south edge
+and runs north through the gap between banks 1 and 2 into the central band.
+The farthest sinks are the clk0 pins of banks 4 and 7, on the north channel,
+about 2.7 mm of routing from the pin. The plan is a trunk of clkbuf_16 stages
+about 1 mm apart with leaf clusters and the clock gates at the leaves, for a
+target of 3.3 ns insertion and 0.4 ns skew at every corner in both modes (3.5
+ns and 0.6 ns are the limits).
+
+Timing constraints
+------------------
+
+constraints/func.sdc and constraints/shift.sdc hold the two modes. The flow
+reads func.sdc.
+
++---------------------+-------------------------+-----------------------------+
+| Item                | func                    | shift                       |
++=====================+=========================+=============================+
+| clk                 | 12.121 ns               | 50 ns                       |
++---------------------+-------------------------+-----------------------------+
+| ring_clk            | 100 ns, asynchronous    | 50 ns, asynchronous         |
++---------------------+-------------------------+-----------------------------+
+| Case analysis       | scan_mode = 0,          | scan_mode = 1 only          |
+|                     | scan_en = 0             |                             |
++---------------------+-------------------------+-----------------------------+
+| Uncertainty         | 0.35 ns setup, 0.05 ns hold, both clocks              |
++---------------------+-------------------------+-----------------------------+
+| Derates             | 5% early and late on cells and nets, 10% on the SRAM  |
+|                     | cells, which have a typical view only                 |
++---------------------+-------------------------+-----------------------------+
+| Drivers and loads   | sky130_fd_sc_hd__buf_4 on every input, clocks         |
+|                     | included, 10 fF on every output                       |
++---------------------+-------------------------+-----------------------------+
+| Max transition      | 1.0 ns on the design                                  |
++---------------------+-------------------------+-----------------------------+
+
+Port budgets
+~~~~~~~~~~~~
+
++--------------------------------+-----------+-------------+-----------------+
+| Ports                          | Clock     | func (ns)   | shift (ns)      |
++================================+===========+=============+=================+
+| spec_* in                      | clk       | 5.5         | 5.5             |
++--------------------------------+-----------+-------------+-----------------+
+| trig_ready in, trig_valid and  | clk       | 6.7         | 6.7             |
+| trig_data out                  |           |             |                 |
++--------------------------------+-----------+-------------+-----------------+
+| ring_rx_* in, ring_tx_* out    | ring_clk  | 40          | 40              |
++--------------------------------+-----------+-------------+-----------------+
+| scan_in[6:0], scan_out[6:0]    | clk       | 4.8         | 20              |
++--------------------------------+-----------+-------------+-----------------+
+| scan_in[7], scan_out[7]        | ring_clk  | 40          | 20              |
++--------------------------------+-----------+-------------+-----------------+
+| scan_en in                     | clk and   | held at 0   | 20              |
+|                                | ring_clk  |             |                 |
++--------------------------------+-----------+-------------+-----------------+
+
+Every minimum delay is 0. The scan ports leave 40% of their clock's period to
+the outside in both modes (20 ns in shift, 4.8 ns on clk and 40 ns on ring_clk
+in func), because the chip top routes them to its test pins. scan_en reaches
+flops of both domains, so it carries a delay on each clock. In shift mode the
+functional ports keep their functional budgets, so that capture cycles see the
+same outside as in operation.
+
+Every budget counts from the mean clock arrival at this block's registers.
+The SDCs take the clock reference from at_mean_arrival in
+/opt/signoff/sdc.tcl, which gives '-clock clk' while the clocks are ideal and
+adds a -reference_pin at the register nearest the mean arrival once the tree
+is built. The channelizer and the station controller have clock trees of 3.5
+ns, and the chip top balances all three blocks, so the neighbours launch when
+this block's registers are clocked. Counting from the mean arrival therefore
+counts from the neighbours' launch. With this block's tree at its 3.3 ns
+target the figures are as follows.
+
++--------------------------+--------------------------+--------------------------+
+| Path                     | Plain '-clock clk' after | at_mean_arrival          |
+|                          | the tree                 |                          |
++==========================+==========================+==========================+
+| spec_* launch outside    | 0 ns                     | 3.3 ns                   |
++--------------------------+--------------------------+--------------------------+
+| spec_* at the pin        | 5.5 ns                   | 8.8 ns                   |
++--------------------------+--------------------------+--------------------------+
+| Capture at the port      | 3.3 + 12.121 - 0.35 =    | 15.071 ns                |
+| register                 | 15.071 ns                |                          |
++--------------------------+--------------------------+--------------------------+
+| Left for pin to register | 9.571 ns, 3.3 ns too     | 6.271 ns                 |
+|                          | generous                 |                          |
++--------------------------+--------------------------+--------------------------+
+| trig_data required at    | 12.121 - 6.7 - 0.35 =    | 3.3 + 12.121 - 6.7 -     |
+| the pin                  | 5.071 ns                 | 0.35 = 8.371 ns          |
++--------------------------+--------------------------+--------------------------+
+| Left for register to pin | 1.771 ns, 3.3 ns too     | 5.071 ns                 |
+| after the 3.3 ns launch  | tight                    |                          |
++--------------------------+--------------------------+--------------------------+
+
+A plain '-clock clk' port delay would place the outside launch at 0 ns, at the
+clock pin, and so give inputs 3.3 ns that the channelizer does not leave and
+take 3.3 ns from outputs that the controller does leave. at_mean_arrival
+removes both errors at every corner. Sign-off measures the mean arrival on the
+routed block, checks that each port budget counts from it, and checks that
+the registers on port paths are clocked within 3% of the period (or 500 ps) of
+that mean. The flow must read the SDC again once the tree is built, with
+::clock_tree_built set to 1, so that repair after the tree sees the same
+reference.
+
+Exceptions
+~~~~~~~~~~
+
++------------------------------------+-----------------------------+------------------------------+
+| Paths                              | Constraint                  | Reason                       |
++====================================+=============================+==============================+
+| rst_n, ring_rst_n to every         | set_max_delay               | Asynchronous reset inputs,   |
+| endpoint                           | -ignore_clock_latency of    | released through reset_sync. |
+|                                    | 6 ns (func, synchronizers   | In shift they reach every    |
+|                                    | only) or 25 ns (shift),     | flop and change at most once |
+|                                    | set_false_path -hold        | a cycle                      |
++------------------------------------+-----------------------------+------------------------------+
+| clk to ring_clk, ring_clk to clk   | set_max_delay               | Asynchronous clocks. Every   |
+|                                    | -ignore_clock_latency of    | crossing ends in sync_2ff or |
+|                                    | one clk period (12.121 ns   | in held data whose enable    |
+|                                    | func, 50 ns shift),         | follows a synchronizer       |
+|                                    | set_false_path -hold        |                              |
++------------------------------------+-----------------------------+------------------------------+
+
+The shift bound is 50 ns because scan_en, with its 20 ns budget on clk, also
+reaches the ring_clk flops of chain 7. No clock groups and no full false paths
+are used.
+
+SRAM views
+----------
+
+The flow reads its own copies of the SRAM views, which scripts/sram_views.py
+writes into build/views at build time from the kit's typical Liberty file and
+LEF.
+
++---------+------------------------------------------------------------+
+| View    | Change                                                     |
++=========+============================================================+
+| Liberty | max_transition of 0.04 ns removed from addr0, wmask0 and   |
+|         | addr1                                                      |
++---------+------------------------------------------------------------+
+| LEF     | ANTENNAGATEAREA 0.06 on every input pin                    |
++---------+------------------------------------------------------------+
+
+No cell meets the 0.04 ns limit at the slow corner, and it stops repair. The
+SDC's 1.0 ns maximum transition holds those pins instead, and sign-off must
+list them as macro pins. The kit's LEF has no antenna values, so without the
+gate area the router would not protect the nets into the macros.
+
+Running the flow
+----------------
+
+The Makefile at the root runs OpenROAD-flow-scripts one stage at a time, each
+in its own folder under build/.
+
++------------------------+------------------------+-----------------------------------+
+| Target                 | Folder                 | Main result                       |
++========================+========================+===================================+
+| make views             | build/views            | SRAM run-time views               |
++------------------------+------------------------+-----------------------------------+
+| make synth             | build/synth            | shaoxing_bft.v                    |
++------------------------+------------------------+-----------------------------------+
+| make floorplan         | build/floorplan        | shaoxing_bft.odb                  |
++------------------------+------------------------+-----------------------------------+
+| make place             | build/place            | shaoxing_bft.odb                  |
++------------------------+------------------------+-----------------------------------+
+| make cts, route, final | build/cts, build/route,| shaoxing_bft.odb (and .gds after  |
+|                        | build/final            | final)                            |
++------------------------+------------------------+-----------------------------------+
+| make check-floorplan   |                        | The floorplan check below         |
++------------------------+------------------------+-----------------------------------+
+| make early, signoff    | build/signoff          | signoff run, early or whole       |
++------------------------+------------------------+-----------------------------------+
+| make image             | runs/img               | placement.png of the placed       |
+|                        |                        | design                            |
++------------------------+------------------------+-----------------------------------+
+
+A stage runs again only when the content of its inputs changes.
+scripts/stage.sh hashes the input files, the stage's command, the variables
+given on make's command line and the tool versions into build/STAGE/stamp, and
+skips the stage while the stamp matches.
+File dates are never used, because the checkout is laid anew in every session
+while build/ is kept. A stage that runs starts from an empty folder. Every
+stage uses 8 threads (THREADS in the Makefile). Global placement has no seed,
+and detailed routing takes the fixed seed OR_SEED.
+
+The flow repairs at two corners, ss_100C_1v60 and ff_n40C_1v95, with the SRAM
+view in both. Synthesis maps against the slow corner. It uses ABC's area
+script (which maps for delay), no adder map and SYNTH_ARGS = -noabc. At five
+beams the stock script with the adder map gave half the cells but left a
+25.8 ns path in the beam power accumulator, where this mapping had 2 ns to
+spare before placement.
+
+Placement
+~~~~~~~~~
+
+The placement stage runs global placement (timing and routability driven, at
+a density of 0.5), the SRAM register moves, repair_design, detailed placement
+and repair_timing at both corners. POST_FLOORPLAN_TCL runs scan_replace ahead
+of the power grid, so every flop is already a scan flop when the design is
+placed and placed timing includes the scan multiplexers. The chains are
+stitched later. scan_replace turns the 6,568 sequential cells from 144,796
+um2 into 195,254 um2, 12.7% of the synthesized cell area, which the outline
+leaves room for. conb_1 cells get a site of padding on each side before every
+legalization, because they break npc.2 beside some cells. After repair, every
+new cell is joined to the supplies.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+scripts/check_floorplan holds the placed database and flow/config.mk to the
+floorplan. It prints each item and exits with 1 if any fails. You run it as
+make check-floorplan, or directly with a database and a synthesis report.
+
++-------------------+----------------------------------------------------------+
+| Item              | Rule                                                     |
++===================+==========================================================+
+| outline           | Die width to height 3:2 within 0.5%                      |
++-------------------+----------------------------------------------------------+
+| utilization       | Synthesized area over core area 44% within one point     |
++-------------------+----------------------------------------------------------+
+| macro count       | Banks 0 to 7, numbered from the instance names           |
++-------------------+----------------------------------------------------------+
+| macro rows        | Banks 0-3 R0 in the south row, 4-7 MX above them, fixed, |
+|                   | gaps of 60 um within 1 um                                |
++-------------------+----------------------------------------------------------+
+| macro edges       | Outer channels 90 to 120 um, top edges 0.8 um above a    |
+|                   | multiple of 6.9 um, no row under 14 um beside a macro,   |
+|                   | manufacturing grid                                       |
++-------------------+----------------------------------------------------------+
+| keep-outs         | Each gap blocked over 60 to 90% of the macro height,     |
+|                   | cells on at most 10% of the blocked area                 |
++-------------------+----------------------------------------------------------+
+| pin sides         | spec_* west and trig_* east inside the central band,     |
+|                   | all other ports south, clk within 30 um of the middle,   |
+|                   | no pin above met4                                        |
++-------------------+----------------------------------------------------------+
+| read address      | Registers of one bank within 40 um of their mouth        |
++-------------------+----------------------------------------------------------+
+| read registers    | Every dout1 pin reaches its own register within 50 um    |
++-------------------+----------------------------------------------------------+
+| write registers   | Every din0 pin is driven by its own register within      |
+|                   | 50 um                                                    |
++-------------------+----------------------------------------------------------+
+| routing layers    | MIN_ROUTING_LAYER met1 and MAX_ROUTING_LAYER met4, no    |
+|                   | signal wire above met4, met5 only supply                 |
++-------------------+----------------------------------------------------------+
+| power grid        | Every supply pin connected, met5 straps across each SRAM |
++-------------------+----------------------------------------------------------+
+| scan flops        | Every flop a scan flop when scan.tcl is in the flow      |
++-------------------+----------------------------------------------------------+
+| placed area       | Cells and macros under 60% of the core after placement   |
++-------------------+----------------------------------------------------------+
+| scan chains       | SCAN_CHAINS chains from scan_in[i] to scan_out[i] that   |
+|                   | hold every flop. Skipped, with a printed line, while     |
+|                   | flow/config.mk sets no SCAN_CHAINS                       |
++-------------------+----------------------------------------------------------+

@@ -1,0 +1,61 @@
+# Shaoxing-BFT flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+KIT_SC = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS = $(BUILD_DIR)/views
+
+# Design
+export DESIGN_NAME = shaoxing_bft
+export DESIGN_NICKNAME = shaoxing_bft
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM views, the LEF and Liberty copies written by scripts/sram_views.py
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(KIT_SRAM)/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SC)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_SC)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesize against the slow corner. override keeps the platform from resetting it to typical.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 12121
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan, derived in doc/physical.rst
+export DIE_AREA = 0 0 2586.72 1724.48
+export CORE_AREA = 10.12 10.88 2576.46 1713.60
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.05
+
+# Detailed routing seed
+export OR_SEED = 7

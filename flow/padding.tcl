@@ -1,0 +1,4 @@
+# Tie cell padding
+
+# Keep a site free on each side of conb_1, which breaks npc.2 beside some cells.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
