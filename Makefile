@@ -91,6 +91,7 @@ ci:
 image: place
 	IMAGE_ODB=$(BUILD)/place/shaoxing_bft.odb IMAGE_PNG=runs/img/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route final)

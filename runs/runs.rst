@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per flow run that decided something. Figures are at the ss corner
+(ss_100C_1v60, 5% OCV, 10% on the SRAMs, 0.35 ns setup uncertainty) with
+ideal clocks before the clock tree, and hold at ff_n40C_1v95. Overflow is
+from a global route of the placed database on met1 to met4. Area is the
+standard-cell area with scan flops, taps and repair buffers, macros aside.
+
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| Run | Commit | BEAMS | Stage     | WNS (ns)    | TNS     | Hold (ns) | Overflow | DRC | Area      | Record                        |
+|     |        |       | reached   |             | (ns)    |           |          |     | (um2)     |                               |
++=====+========+=======+===========+=============+=========+===========+==========+=====+===========+===============================+
+| r01 | none   | 5     | placement | 0 (worst    | 0       | not read  | not run  | -   | not read  | r01_placement_registers.rst   |
+|     |        |       |           | +0.21)      |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r02 | 7b448c9| 3     | placement | 0 (worst    | 0       | +0.05     | 0        | -   | 550,640   | r02_placement_beams3.rst      |
+|     |        |       |           | +0.151)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+
+DRC is counted after detailed routing, which no run has reached yet.
