@@ -230,6 +230,43 @@ with the restart comparator, and two holding copies) takes about 8,000 cells
 against 5,000 planned. The same RTL mapped for area gives about 37,000 cells
 at three beams.
 
+Floorplan, clock tree and power grid
+------------------------------------
+
+The die is a 3:2 rectangle sized for 44% utilization at the floorplan
+(synthesized cells and the eight macros over the core area). With the first
+synthesis at BEAMS = 3 (1,923,439 um2 including 1,525,700 um2 of SRAM) that
+gives the outline below. The derivation, the macro and pin placement, the
+power grid, the clock tree plan and the constraints are in physical.rst.
+
++------------------------------+-------------------------------------------+
+| Item                         | Size                                      |
++==============================+===========================================+
+| Die                          | 2586.72 x 1724.48 um (4.461 mm2)          |
++------------------------------+-------------------------------------------+
+| Core                         | 2566.34 x 1702.72 um at (10.12, 10.88)    |
++------------------------------+-------------------------------------------+
+| SRAM rows                    | Banks 0-3 south (R0), banks 4-7 north     |
+|                              | (MX), port 1 edges facing the band        |
++------------------------------+-------------------------------------------+
+| Outer channels               | 103.0 um (south) and 105.1 um (north)     |
++------------------------------+-------------------------------------------+
+| Gaps between macro columns   | 59.8 to 60.3 um, kept as routing channels |
++------------------------------+-------------------------------------------+
+| Central band                 | 699.6 um high                             |
++------------------------------+-------------------------------------------+
+| Pins                         | 279 west (spectrum), 66 east (trigger),   |
+|                              | 40 south (clocks, resets, ring, scan)     |
++------------------------------+-------------------------------------------+
+
+The clk tree enters at the middle of the south edge and runs north through the
+gap between banks 1 and 2 as a trunk of clkbuf_16 stages about 1 mm apart,
+with leaf clusters and the clock gates at the leaves. An ideal tree reaches
+the far banks in about 2.8 ns at ss, so the design targets are 3.3 ns
+insertion and 0.4 ns skew against the 3.5 ns and 0.6 ns limits. The grid has
+met1 rails, met4 straps over the standard cells and met5 straps across the
+core that cross each SRAM's met4 supply pins.
+
 Budgets
 -------
 
