@@ -390,47 +390,46 @@ registers hold the programmed setting, which takes effect only through a
 commit. b runs over the beams (0 to BEAMS-1) and a over the antennas (0 to 7).
 The addresses of beams at and above BEAMS are unmapped.
 
-+-----------------------+--------+------+-------------------------------------------------------+
-| Address               | Name   | Type | Fields                                                |
-+=======================+========+======+=======================================================+
-| 0x0000                | ID     | RO   | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS           |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0001                | COMMIT | WO   | Any write starts a commit                             |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0002                | SNAPSHOT | WO | Any write starts a snapshot                           |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0003                | STATUS | RO   | 0 commit_open, 1 snapshot_open, 2 core_reset (a core  |
-|                       |        |      | reset since the last kept commit), 31:16 discarded    |
-|                       |        |      | (runs, wraps)                                         |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0010                | CONTROL| RW   | BEAMS-1:0 enable (trigger enable of each beam),       |
-|                       |        |      | 11:8 noise_shift, 23:16 median_step,                  |
-|                       |        |      | 31:24 mask_multiple                                   |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0011                | REQUANT| RW   | 4a+3:4a shift of antenna a                            |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0020 + b            | THRESHOLD[b] | RW | 7:0 threshold multiple                          |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0100 + 8b + a       | PHASE[b][a] | RW | 11:0 start, 27:16 increment                      |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0200                | BLOCKS_COMPLETE | H |                                                 |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0201                | BEATS_REPEATED | H |                                                  |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0202                | BLOCKS_ABANDONED | H |                                                |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0203                | BEATS_OLD | H |                                                       |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0204                | BEATS_BUSY | H |                                                      |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0205                | BLOCKS_LATE | H |                                                     |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0206                | TRIGGERS_SENT | H |                                                   |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0207                | TRIGGERS_LOST | H |                                                   |
-+-----------------------+--------+------+-------------------------------------------------------+
-| 0x0210 + b            | NOISE_LEVEL[b] | H | 28:0 N[b]                                        |
-+-----------------------+--------+------+-------------------------------------------------------+
++-------------------+--------------------+--------+------------------------------------------------------+
+| Address           | Name               | Type   | Fields                                               |
++===================+====================+========+======================================================+
+| 0x0000            | ID                 | RO     | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS          |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0001            | COMMIT             | WO     | Any write starts a commit                            |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0002            | SNAPSHOT           | WO     | Any write starts a snapshot                          |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0003            | STATUS             | RO     | 0 commit_open, 1 snapshot_open, 2 core_reset (a core |
+|                   |                    |        | reset since the last kept commit), 31:16 discarded   |
+|                   |                    |        | (runs, wraps)                                        |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0010            | CONTROL            | RW     | BEAMS-1:0 enable (trigger enable of each beam), 11:8 |
+|                   |                    |        | noise_shift, 23:16 median_step, 31:24 mask_multiple  |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0011            | REQUANT            | RW     | 4a+3:4a shift of antenna a                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0020 + b        | THRESHOLD[b]       | RW     | 7:0 threshold multiple                               |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0100 + 8b + a   | PHASE[b][a]        | RW     | 11:0 start, 27:16 increment                          |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0200            | BLOCKS_COMPLETE    | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0201            | BEATS_REPEATED     | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0202            | BLOCKS_ABANDONED   | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0203            | BEATS_OLD          | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0204            | BEATS_BUSY         | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0205            | BLOCKS_LATE        | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0206            | TRIGGERS_SENT      | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0207            | TRIGGERS_LOST      | H      | 15:0 count                                           |
++-------------------+--------------------+--------+------------------------------------------------------+
+| 0x0210 + b        | NOISE_LEVEL[b]     | H      | 28:0 N[b]                                            |
++-------------------+--------------------+--------+------------------------------------------------------+
 
 H marks a holding register (read-only). The counters are 16 bits (bits 15:0),
 wrap at 2^16 and are cleared by a core reset. A holding register returns the
