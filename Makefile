@@ -59,7 +59,7 @@ route: cts
 
 final: route
 	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
-	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish'
+	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 
@@ -79,6 +79,9 @@ function:
 four-state:
 	scripts/four_state.sh
 
+scan-shift: place
+	scripts/scan_shift.sh $(BUILD)/place/shaoxing_bft.odb $(BUILD)/scan_shift
+
 # Continuous integration: the README's test command
 ci:
 	$(MAKE) model-test
@@ -86,6 +89,7 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
 	$(MAKE) early
 
 image: place

@@ -53,8 +53,8 @@ Ports
 | scan_in           | in  | 8     | clk,     | Scan chain inputs (chain 7 on ring_clk)   |
 |                   |     |       | ring_clk |                                           |
 +-------------------+-----+-------+----------+-------------------------------------------+
-| scan_out          | out | 8     | clk,     | Scan chain outputs, low until the chains  |
-|                   |     |       | ring_clk | are stitched                              |
+| scan_out          | out | 8     | clk,     | Scan chain outputs (tied low in the RTL,  |
+|                   |     |       | ring_clk | driven by the chains in the layout)       |
 +-------------------+-----+-------+----------+-------------------------------------------+
 
 All ports are sampled or driven on the rising edge of their clock. Hold

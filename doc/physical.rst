@@ -192,13 +192,236 @@ been run yet.
 Clock tree
 ----------
 
-The tree is built after placement. clk enters at the middle of the south edge
-and runs north through the gap between banks 1 and 2 into the central band.
-The farthest sinks are the clk0 pins of banks 4 and 7, on the north channel,
-about 2.7 mm of routing from the pin. The plan is a trunk of clkbuf_16 stages
-about 1 mm apart with leaf clusters and the clock gates at the leaves, for a
-target of 3.3 ns insertion and 0.4 ns skew at every corner in both modes (3.5
-ns and 0.6 ns are the limits).
+The tree is built after placement, for a target of 3.3 ns insertion and 0.4
+ns skew at every corner in both modes (3.5 ns and 0.6 ns are the limits).
+clk enters at the middle of the south edge, below the gap between banks 1
+and 2. A trunk of two clkbuf_16 stages carries it north through that gap to
+the middle of the band, and the tree builder (OpenROAD's clock_tree_synthesis)
+builds the branches and leaf clusters below the trunk. The clock gates are
+copied so that each copy serves up to 24 nearby flops through a small tree
+of its own, and the SRAM clock pins hang on the register tree's leaves. ring_clk gets an ordinary tree from
+the tree builder.
+
++-------------------+---------------------+---------------------------------+------------------------------+
+| Stage             | Cell                | Place                           | Drives                       |
++===================+=====================+=================================+==============================+
+| Root              | clkbuf_16           | At the clk pin (1293.3 um), in  | The trunk wire, about 850 um |
+|                   | (clk_trunk_root)    | the first row                   | north through the gap        |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Band stage        | clkbuf_16           | Middle of the band (1293.3,     | The flops' branches, the     |
+|                   | (clk_trunk_band)    | 861.2 um)                       | SRAM clock pins through them |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Gate stage        | clkbuf_16           | 10 um north of the band stage   | The gates' branches          |
+|                   | (clk_trunk_gates)   |                                 |                              |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Branches          | clkbuf_16           | Tree builder, H-tree with a     | Leaf buffers or gates        |
+|                   |                     | buffer at most every 500 um     |                              |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Leaves            | clkbuf_16           | Tree builder                    | Up to 24 flops within 60 um  |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Clock gates       | sdlclkp_4           | Centre of their own flops       | One or two buffers for up to |
+|                   |                     |                                 | 24 flops                     |
++-------------------+---------------------+---------------------------------+------------------------------+
+
+The settings are in flow/config.mk under the clock tree heading
+(CLOCK_GATE_FANOUT, CLOCK_GATE_STAGE and CLOCK_TREE_ARGS).
+
+Building the tree
+~~~~~~~~~~~~~~~~~
+
+flow/cts_trunk.tcl runs before the tree builder (PRE_CTS_TCL). It finds
+the band from the macro rows and the trunk line from the clk pin, places the
+root and the two band stages, and moves every sink of clk to the band stage.
+It then splits the loads of each clk gate in halves across the longer side
+of their spread until no part has more than CLOCK_GATE_FANOUT flops, and
+gives each part its own copy of the gate at the centre of its flops. Every
+copy takes the gate's own CLK, GATE and SCE nets, so the logic is unchanged.
+The gates move to the gate stage. The 16 clk gates of the netlist become 181.
+
+The tree builder gets the band stage's net, the gate stage's net, the output
+of every gate copy, ring_clk and the gated ring_clk nets by -clk_nets, so the
+trunk is not buffered again and each gate copy gets a small tree of its own.
+A gate copy that drove its flops directly gave them up to 0.5 ns of slew at
+the typical corner, against sign-off's 150 ps.
+
+flow/cts_leaves.tcl runs after the tree builder, from flow/cts_repair.tcl
+(POST_CTS_TCL), and finishes the tree in three steps:
+
+* The tree builder puts its own root buffer next to each band stage. The
+  script removes it and lets the band stage drive the first branches, which
+  takes about 0.2 ns from every path at the slow corner.
+* The tree builder leaves some flops (about 50) on branch nets, a stage
+  ahead of the rest. They move to the nearest leaf net.
+* The 16 SRAM clock pins are taken off clk before the tree builder runs,
+  because it would give them a macro tree of their own. In the stock tree
+  that tree clocked them 0.5 to 2.0 ns after the earliest flop at the slow
+  corner. Each pin is then connected to the leaf net whose buffer is
+  nearest. The north row's clk0 pins, about 2.6 mm from the clk pin, reach
+  leaves in the north channel, where the bank write registers sit.
+
+The gates have a band stage of their own because, on one net with the flops,
+the tree builder would treat them as macros, build them a second tree and add
+a buffer and delay cells to balance the two. On their own net the 181 gates
+get a tree one or two stages shallower than the flops' tree, and the gate with
+its own small tree makes up the difference.
+
+The tree builder adds no dummy loads (-dont_use_dummy_load). Without them
+the slow-corner skew was 0.02 ns lower, and the five dummy loads that stood
+in the row along bank 1's top edge, where global routing is tight, are gone.
+
+The tree is built without non-default rules (-apply_ndr none). With them,
+repair after the tree can stop with ODB-0445, and global routing with
+GRT-0183 on a clock net.
+
+Delay and skew
+~~~~~~~~~~~~~~
+
+At ss_100C_1v60 a clkbuf_16 stage takes 0.45 to 0.85 ns, depending on its
+load, and an sdlclkp_4 gate that drives one buffer about 0.45 ns. A path
+from the pin is the port (0.05 ns), the root (0.5 ns), the band stage (0.65
+ns), three branch stages and a leaf, about 3.7 ns. A gated path has the gate
+stage, three branch stages, the gate and one or two lightly loaded buffers.
+At the typical and fast corners the same tree is 2.2 and 1.5 ns deep, so only
+the slow corner comes near the 3.5 ns limit.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own repair in the tree step is off (SKIP_CTS_REPAIR_TIMING = 1),
+and flow/cts_repair.tcl does it instead:
+
+#. It finishes the tree (flow/cts_leaves.tcl).
+#. It sets ::clock_tree_built to 1 and reads the SDC again from
+   CLOCK_TREE_SDC, so that the port budgets count from the built tree's mean
+   arrival.
+#. It writes the database before repair (4_1_pre_repair.odb) for the hold
+   buffer count.
+#. It repairs setup and hold at the slow and fast corners in func mode, with
+   HOLD_SLACK_MARGIN.
+#. It frees scan_en, gives it its shift-mode minimum delay on both clocks and
+   repairs hold again, then holds scan_en at 0 again. The other shift settings
+   either match func for hold or only remove hold checks, and reading
+   shift.sdc on top of func.sdc would keep func's exceptions in the written
+   SDC.
+#. It legalizes the new cells and joins them to the supplies.
+
+Checking the tree
+~~~~~~~~~~~~~~~~~
+
+scripts/clock_tree_report measures the tree of a database in both modes
+(func.sdc and shift.sdc) at the slow, typical and fast corners, each with
+the SRAM's typical view. You run it with the database, by default
+build/cts/shaoxing_bft.odb::
+
+    scripts/clock_tree_report build/cts/shaoxing_bft.odb
+
+The sinks are every flop clock pin and the 16 SRAM clock pins, and the clock
+gates are left out. A sink's latency is taken midway between its early and
+late arrival, as sign-off takes it, so the 5% derates do not add to the skew.
+Insertion is the latest sink and skew is the latest less the earliest, at
+each corner. Parasitics are the placement estimate (clock wires on met3), so
+on a routed database the figures are still estimates.
+
++-------------------------------+-------------+-------------+
+| Figure                        | Limit       | Target      |
++===============================+=============+=============+
+| clk insertion, every corner   | 3.5 ns      | 3.3 ns      |
++-------------------------------+-------------+-------------+
+| clk skew, every corner        | 0.6 ns      | 0.4 ns      |
++-------------------------------+-------------+-------------+
+| Clock pin slew at typical     | 150 ps      | 150 ps      |
++-------------------------------+-------------+-------------+
+
+Each figure is printed as PASS, MISS (over the target) or FAIL (over the
+limit), and the script exits with 1 if any figure fails, if any sink sees no
+propagated clock or if it does not find 16 SRAM clock pins. ring_clk is
+printed for information. On the stock tree (clock_tree_synthesis with the
+flow's default settings) it fails with 6.20 ns and 2.01 ns at the slow corner.
+
+scripts/hold_buffer_area gives the hold buffers' share of the standard-cell
+area, against a limit of 8% and a target of 5%. Hold buffers are the cells
+that repair_timing names hold<N>. Given the database before repair as well,
+it counts only the hold buffers that are new since then::
+
+    scripts/hold_buffer_area build/cts/shaoxing_bft.odb build/cts/results/4_1_pre_repair.odb
+
+It exits with 1 over the limit or when a database is missing.
+
+Scan
+----
+
+Every flop is a scan flop, and eight chains connect them. flow/scan.tcl swaps
+the flops for their scan versions ahead of the power grid, and
+flow/scan_chains.tcl stitches the chains by location after global placement
+(PRE_RESIZE_TCL). The scan nets are therefore not seen by global placement,
+but they are seen by repair_design, detailed placement and repair_timing.
+The earlier hook after global placement without the pins
+(POST_GLOBAL_PLACE_SKIP_IO_TCL) would see no cell locations, because that
+step is skipped when pins.tcl has placed every pin.
+
++-------+----------+------------+-----------------------------+
+| Chain | Clock    | Flops      | Ports                       |
++=======+==========+============+=============================+
+| 0-6   | clk      | 790 or 791 | scan_in[0:6], scan_out[0:6] |
++-------+----------+------------+-----------------------------+
+| 7     | ring_clk | 986        | scan_in[7], scan_out[7]     |
++-------+----------+------------+-----------------------------+
+
+The hook takes every sequential cell with an SCD pin and follows its clock
+pin back through buffers and sdlclkp clock gates to clk or ring_clk. Every
+flop is clocked on the rising edge, and no chain crosses a clock, so no
+lockup latch is needed. A flop with any other clock stops the flow with an
+error. The clk flops are sorted by x and cut into seven strips of equal count,
+so the seven lengths differ by at most one. Each strip, and the ring_clk flops
+of chain 7, is threaded in a U: north through its west half and back south
+through its east half, in bands about one flop pitch high. Both ends of each
+chain therefore lie near the south edge, where the scan pins are.
+
+A chain must not end on the first stage of a synchronizer (first_stage in
+sync_2ff and reset_sync), because scan_out would then carry a possibly
+metastable value out of the block. If the order ends on one, the last other
+flop is moved to the end of the chain.
+
+Every SCE pin is connected to scan_en, which also drives the test enable of
+the 46 clock gates, so the gated flops are clocked in shift. The RTL ties
+scan_out low. The hook removes those tie cells and drives each scan_out
+through a sky130_fd_sc_hd__buf_2 from the chain's last flop. The chains are
+listed in build/place/reports/scan_chains.rpt.
+
+func.sdc holds scan_en at 0, and repair_design would then leave its 6,568
+loads on one unbuffered net. The hook therefore removes that case analysis for
+the rest of its session, and repair_design builds a tree of about 300
+buffers. The SDC file is not changed. Later stages read it again, so they do
+not time the shift paths, which are timed only in the sign-off shift mode.
+
+A full load takes 986 shifts (chain 7), or 49.3 us at the 20 MHz shift rate.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+scripts/scan_shift.sh flushes every chain of a database in simulation. You
+give it the database and a work folder (by default build/place/shaoxing_bft.odb
+and build/scan_shift):
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh build/place/shaoxing_bft.odb /tmp/scan_shift
+
+It writes the netlist with OpenROAD and traces each chain back from
+scan_out[i] to scan_in[i] through Q, SCD and buffers, which gives the
+lengths. It then compiles tb/scan_shift_tb.sv with the netlist, the kit's
+functional cell models and tb/sram_model.v in Icarus Verilog. The bench holds
+scan_mode and scan_en at 1 and both resets released, runs clk and ring_clk at
+50 ns, and shifts 256 bits into every chain (1100 four times over, 10 eight
+times over, then random bits). Each bit must appear at scan_out exactly the
+traced length of shifts later. A chain that cannot be traced, a netlist that
+does not compile, and any wrong or unknown bit fail the run with
+``SCAN SHIFT FAIL`` and exit status 1. The run passes only when the bench
+prints ``SCAN SHIFT PASS``. It takes about half a minute.
+
+The flops are given a 1 ns clock-to-Q (UNIT_DELAY) so that a flop behind a
+clock gate, whose edge arrives a few zero-delay steps later than that of an
+ungated neighbour, still samples the neighbour's old value.
 
 Timing constraints
 ------------------
@@ -392,7 +615,7 @@ a density of 0.5), the SRAM register moves, repair_design, detailed placement
 and repair_timing at both corners. POST_FLOORPLAN_TCL runs scan_replace ahead
 of the power grid, so every flop is already a scan flop when the design is
 placed and placed timing includes the scan multiplexers. The chains are
-stitched later. scan_replace turns the 6,568 sequential cells from 144,796
+stitched after global placement (see Scan). scan_replace turns the 6,568 sequential cells from 144,796
 um2 into 195,254 um2, 12.7% of the synthesized cell area, which the outline
 leaves room for. conb_1 cells get a site of padding on each side before every
 legalization, because they break npc.2 beside some cells. After repair, every
@@ -444,7 +667,9 @@ make check-floorplan, or directly with a database and a synthesis report.
 +-------------------+----------------------------------------------------------+
 | placed area       | Cells and macros under 60% of the core after placement   |
 +-------------------+----------------------------------------------------------+
-| scan chains       | SCAN_CHAINS chains from scan_in[i] to scan_out[i] that   |
-|                   | hold every flop. Skipped, with a printed line, while     |
-|                   | flow/config.mk sets no SCAN_CHAINS                       |
+| scan chains       | SCAN_CHAINS chains from scan_in[i] to scan_out[i], each  |
+|                   | flop on exactly one, clk on all but the last chain and   |
+|                   | ring_clk on the last, no chain ending on a first_stage,  |
+|                   | clk lengths within one, every SCE on scan_en. Fails      |
+|                   | when flow/config.mk sets no SCAN_CHAINS                  |
 +-------------------+----------------------------------------------------------+

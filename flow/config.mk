@@ -50,12 +50,29 @@ export MAX_ROUTING_LAYER = met4
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
+export SCAN_CHAINS = 8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
+# Clock tree, see the Clock tree section of doc/physical.rst
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export CLOCK_GATE_FANOUT = 24
+export CLOCK_GATE_STAGE = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -distance_between_buffers 500 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
 # Repair
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
+# The stock repair after global routing has no margin, so flow/route_antennas.tcl takes its place.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing seed
 export OR_SEED = 7

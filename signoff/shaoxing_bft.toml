@@ -21,6 +21,13 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sram_model.v"]
 
+# Chains are stitched during placement and replace the RTL's tied scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so only the placed netlist has them"
+
 # Shift mode keeps the functional budgets, so that capture cycles see the same outside
 [[timing.port]]
 name = "spec_*"
