@@ -17,19 +17,18 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | r02 | 7b448c9| 3     | placement | 0 (worst    | 0       | +0.05     | 0        | -   | 550,640   | r02_placement_beams3.rst      |
 |     |        |       |           | +0.151)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r03 | working| 3     | placement | 0 (worst    | 0       | +0.053    | not run  | -   | 558,647   | r03_scan.rst                  |
-|     | tree   |       | (scan     | +0.198)     |         |           |          |     |           |                               |
+| r03 | adf783e| 3     | placement | 0 (worst    | 0       | +0.053    | not run  | -   | 558,647   | r03_scan.rst                  |
+|     |        |       | (scan     | +0.198)     |         |           |          |     |           |                               |
 |     |        |       | stitched) |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r04 | working| 3     | clock tree| 0 (worst    | 0       | +0.054    | -        | -   | not read  | r04_cts.rst                   |
-|     | tree   |       | on r02    | +0.032)     |         |           |          |     |           |                               |
+| r04 | adf783e| 3     | clock tree| 0 (worst    | 0       | +0.054    | -        | -   | not read  | r04_cts.rst                   |
+|     |        |       | on r02    | +0.032)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r05 | working| 3     | global    | not read    | -       | -         | 31       | -   | -         | r05_route.rst                 |
-|     | tree   |       | route     |             |         |           | (failed) |     |           |                               |
+| r05 | adf783e| 3     | global    | not read    | -       | -         | 31       | -   | -         | r05_route.rst                 |
+|     |        |       | route     |             |         |           | (failed) |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
-r03 to r05 were run on the working tree that the commit after 345b0be holds
-(the flow hooks as committed there). r04 and r05 started from r02's placed
+r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
 propagated clocks. DRC is counted after detailed routing, which no run has
 reached yet.
