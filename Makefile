@@ -12,7 +12,11 @@ export PDK_ROOT ?= /opt/pdk
 BUILD_PATH = $(abspath $(BUILD))
 RTL = $(sort $(wildcard rtl/*.sv rtl/*.svh))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-HOOKS = $(wildcard flow/*.tcl)
+FLOORPLAN_HOOKS = flow/floorplan.tcl flow/band_edges.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_HOOKS = flow/sram_registers.tcl flow/scan_chains.tcl flow/padding.tcl flow/supplies.tcl
+CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/padding.tcl
+ROUTE_HOOKS = $(wildcard flow/route_*.tcl) flow/padding.tcl
+FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 STAGE = scripts/stage.sh
 
 # ORFS for one stage, with its own folder under $(BUILD)
@@ -38,33 +42,36 @@ synth: views
 	@cp $(BUILD)/synth/results/1_2_yosys.v $(BUILD)/synth/shaoxing_bft.v
 
 floorplan: synth
-	@$(STAGE) $(BUILD)/floorplan $(BUILD)/synth/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	@$(STAGE) $(BUILD)/floorplan $(BUILD)/synth/stamp $(CONFIG) $(CONSTRAINTS) $(FLOORPLAN_HOOKS) -- \
 	  sh -c '$(call handover,synth,floorplan,1_synth.odb 1_synth.sdc) && $(call orfs,floorplan) do-floorplan'
 	@cp $(BUILD)/floorplan/results/2_floorplan.odb $(BUILD)/floorplan/shaoxing_bft.odb
 
 place: floorplan
-	@$(STAGE) $(BUILD)/place $(BUILD)/floorplan/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	@$(STAGE) $(BUILD)/place $(BUILD)/floorplan/stamp $(CONFIG) $(CONSTRAINTS) $(PLACE_HOOKS) -- \
 	  sh -c '$(call handover,floorplan,place,2_floorplan.odb 2_floorplan.sdc) && $(call orfs,place) do-place do-3_6_place_repair_timing && cp $(BUILD)/place/results/3_6_place_repair_timing.odb $(BUILD)/place/results/3_place.odb'
 	@cp $(BUILD)/place/results/3_place.odb $(BUILD)/place/shaoxing_bft.odb
 
 cts: place
-	@$(STAGE) $(BUILD)/cts $(BUILD)/place/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	@$(STAGE) $(BUILD)/cts $(BUILD)/place/stamp $(CONFIG) $(CONSTRAINTS) $(CTS_HOOKS) -- \
 	  sh -c '$(call handover,place,cts,3_place.odb 3_place.sdc) && $(call orfs,cts) do-cts'
 	@cp $(BUILD)/cts/results/4_cts.odb $(BUILD)/cts/shaoxing_bft.odb
 
 route: cts
-	@$(STAGE) $(BUILD)/route $(BUILD)/cts/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	@$(STAGE) $(BUILD)/route $(BUILD)/cts/stamp $(CONFIG) $(CONSTRAINTS) $(ROUTE_HOOKS) -- \
 	  sh -c '$(call handover,cts,route,4_cts.odb 4_cts.sdc) && $(call orfs,route) do-route'
 	@cp $(BUILD)/route/results/5_route.odb $(BUILD)/route/shaoxing_bft.odb
 
 final: route
-	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(HOOKS) -- \
+	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
 	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 
+# Full sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  scripts/own_checks.sh $(BUILD) || status=1; \
+	  exit $$status
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
@@ -74,7 +81,7 @@ early: place
 
 # Sign-off groups that need only the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 four-state:
 	scripts/four_state.sh

@@ -101,6 +101,17 @@ The gaps between columns are routing channels. A soft placement blockage
 covers each gap except 100 um at its outer mouth and 20 um at its inner mouth,
 so the placer keeps logic out while repair can still drop a buffer there.
 
+A hard placement blockage covers the rows within 6 um of each band-facing macro
+edge, across the macro's full width, and ends on a row boundary (8.12 um deep
+in the south row, 6.04 um in the north row). The routing cells along the
+dout1 pins then carry only the pins' own nets. Without the strips, global
+routing overflowed in the row of routing cells along bank 1's top edge once
+the clock tree had added its buffers and wires there (run r05).
+flow/band_edges.tcl makes the strips after the tap cells (POST_TAPCELL_TCL)
+and removes the 346 tap cells inside them, because the detailed placer counts
+a cell under a hard blockage as outside every row. No other cell stands in
+those rows, so they need no taps.
+
 After global placement, flow/sram_registers.tcl follows the SRAM pins to their
 registers and moves three kinds of them next to the macros, where detailed
 placement then legalizes them.
@@ -646,6 +657,9 @@ make check-floorplan, or directly with a database and a synthesis report.
 +-------------------+----------------------------------------------------------+
 | keep-outs         | Each gap blocked over 60 to 90% of the macro height,     |
 |                   | cells on at most 10% of the blocked area                 |
++-------------------+----------------------------------------------------------+
+| band edge strips  | A hard blockage at least 6 um deep along each            |
+|                   | band-facing macro edge, with no cell in it               |
 +-------------------+----------------------------------------------------------+
 | pin sides         | spec_* west and trig_* east inside the central band,     |
 |                   | all other ports south, clk within 30 um of the middle,   |

@@ -40,6 +40,7 @@ export CORE_AREA = 10.12 10.88 2576.46 1713.60
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/band_edges.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Routing layers

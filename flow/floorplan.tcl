@@ -78,3 +78,4 @@ foreach entry $placed {
   set blockage [odb::dbBlockage_create $block [$west xMax] $low [$east xMin] $high]
   $blockage setSoft
 }
+
