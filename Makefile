@@ -12,6 +12,7 @@ export PDK_ROOT ?= /opt/pdk
 BUILD_PATH = $(abspath $(BUILD))
 RTL = $(sort $(wildcard rtl/*.sv rtl/*.svh))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
+SYNTH_HOOKS = flow/synth_memories.tcl
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/band_edges.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_HOOKS = flow/sram_registers.tcl flow/scan_chains.tcl flow/padding.tcl flow/supplies.tcl
 CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/padding.tcl
@@ -37,7 +38,7 @@ views:
 	  python3 scripts/sram_views.py --out $(BUILD)/views
 
 synth: views
-	@$(STAGE) $(BUILD)/synth $(BUILD)/views/stamp $(RTL) $(CONFIG) constraints/func.sdc -- \
+	@$(STAGE) $(BUILD)/synth $(BUILD)/views/stamp $(RTL) $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
 	  $(call orfs,synth) do-yosys-canonicalize do-yosys do-1_synth
 	@cp $(BUILD)/synth/results/1_2_yosys.v $(BUILD)/synth/shaoxing_bft.v
 

@@ -618,6 +618,15 @@ beams the stock script with the adder map gave half the cells but left a
 25.8 ns path in the beam power accumulator, where this mapping had 2 ns to
 spare before placement.
 
+Unpacked arrays are mapped to one register per element before synthesis
+starts (flow/synth_memories.tcl, run as SYNTH_CANONICALIZE_TCL). Otherwise the
+Yosys memory passes widen an array that is written whole every cycle
+(product_real, product_imag, store, energy, delay_line) into a few long words,
+and each flop is named after its word and bit instead of its element and bit.
+The sign-off rtl check pairs registers by name first, so a widened
+product_imag[1][0], which holds antenna 4, would be compared with the RTL's
+product_imag[1][0] of antenna 1.
+
 Placement
 ~~~~~~~~~
 

@@ -29,6 +29,7 @@ override export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
