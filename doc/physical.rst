@@ -203,97 +203,103 @@ been run yet.
 Clock tree
 ----------
 
-The tree is built after placement, for a target of 3.3 ns insertion and 0.4
-ns skew at every corner in both modes (3.5 ns and 0.6 ns are the limits).
-clk enters at the middle of the south edge, below the gap between banks 1
-and 2. A trunk of two clkbuf_16 stages carries it north through that gap to
-the middle of the band, and the tree builder (OpenROAD's clock_tree_synthesis)
-builds the branches and leaf clusters below the trunk. The clock gates are
-copied so that each copy serves up to 24 nearby flops through a small tree
-of its own, and the SRAM clock pins hang on the register tree's leaves. ring_clk gets an ordinary tree from
-the tree builder.
+The clk tree is built by script after placement, for a target of 3.3 ns
+insertion and 0.4 ns skew at every corner in both modes (3.5 ns and 0.6 ns are
+the limits). clk enters at the middle of the south edge, below the gap between
+banks 1 and 2. A root buffer at the pin drives band stages at the middle of the
+band and a south stage beside itself, and three levels of buffers below them
+reach the flops, the clock gates and the SRAM clock pins. flow/cts_trunk.tcl
+builds the whole clk tree before the tree builder runs (PRE_CTS_TCL), and the
+tree builder (OpenROAD's clock_tree_synthesis) builds only ring_clk.
 
 +-------------------+---------------------+---------------------------------+------------------------------+
 | Stage             | Cell                | Place                           | Drives                       |
 +===================+=====================+=================================+==============================+
-| Root              | clkbuf_16           | At the clk pin (1293.3 um), in  | The trunk wire, about 850 um |
-|                   | (clk_trunk_root)    | the first row                   | north through the gap        |
+| Root              | clkbuf_16           | At the clk pin (1293.3 um), in  | The band stages, about 850   |
+|                   | (clk_trunk_root)    | the first row                   | um north through the gap,    |
+|                   |                     |                                 | and the south stage          |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Band stage        | clkbuf_16           | Middle of the band (1293.3,     | The flops' branches, the     |
-|                   | (clk_trunk_band)    | 861.2 um)                       | SRAM clock pins through them |
+| Band stages       | clkbuf_16           | Middle of the band (1293.3,     | Up to 3 level-2 buffers each |
+|                   | (clk_trunk_band_N)  | 861.2 um)                       |                              |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Gate stage        | clkbuf_16           | 10 um north of the band stage   | The gates' branches          |
-|                   | (clk_trunk_gates)   |                                 |                              |
+| South stage       | clkbuf_16           | Beside the root                 | The south channel's level-2  |
+|                   | (clk_trunk_south)   |                                 | buffers                      |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Branches          | clkbuf_16           | Tree builder, H-tree with a     | Leaf buffers or gates        |
-|                   |                     | buffer at most every 500 um     |                              |
+| Level 2           | clkbuf_16           | Centre of its loads             | Up to 4 level-1 buffers or   |
+|                   | (clk_level_2_N)     |                                 | clock gates within 800 um    |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Leaves            | clkbuf_16           | Tree builder                    | Up to 24 flops within 60 um  |
+| Level 1           | clkbuf_16           | Centre of its loads             | Up to 8 leaves within 400 um |
+|                   | (clk_level_1_N)     |                                 |                              |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Clock gates       | sdlclkp_4           | Centre of their own flops       | One or two buffers for up to |
-|                   |                     |                                 | 24 flops                     |
+| Leaves            | clkbuf_16           | Centre of its flops             | Up to 20 flops within 250    |
+|                   | (clk_leaf_N)        |                                 | um, or one SRAM clock pin    |
++-------------------+---------------------+---------------------------------+------------------------------+
+| Clock gates       | sdlclkp_4           | Centre of its flops, on level 2 | Its own leaf buffer for up   |
+|                   |                     |                                 | to 24 flops within 200 um    |
 +-------------------+---------------------+---------------------------------+------------------------------+
 
-The settings are in flow/config.mk under the clock tree heading
-(CLOCK_GATE_FANOUT, CLOCK_GATE_STAGE and CLOCK_TREE_ARGS).
+Spans are width plus height of the loads' spread. flow/config.mk sets
+CLOCK_GATE_FANOUT, CLOCK_GATE_STAGE (the buffer behind each gate copy) and
+CLOCK_TREE_ARGS (the tree builder's flags for ring_clk). The level sizes, the
+band fanout and the balancing figures are set in flow/cts_trunk.tcl at the
+step that uses them.
 
 Building the tree
 ~~~~~~~~~~~~~~~~~
 
-flow/cts_trunk.tcl runs before the tree builder (PRE_CTS_TCL). It finds
-the band from the macro rows and the trunk line from the clk pin, places the
-root and the two band stages, and moves every sink of clk to the band stage.
-It then splits the loads of each clk gate in halves across the longer side
-of their spread until no part has more than CLOCK_GATE_FANOUT flops, and
-gives each part its own copy of the gate at the centre of its flops. Every
-copy takes the gate's own CLK, GATE and SCE nets, so the logic is unchanged.
-The gates move to the gate stage. The 16 clk gates of the netlist become 181.
+flow/cts_trunk.tcl first copies every clk gate so that each copy serves at
+most CLOCK_GATE_FANOUT flops within 200 um, at the centre of its flops, and
+gives each copy a CLOCK_GATE_STAGE buffer (clkbuf_16) beside it that drives
+those flops.
+Every copy takes the gate's own CLK, GATE and SCE nets, so the logic is
+unchanged. A gate that drove even 12 flops itself gave them more than 150 ps
+of slew at the typical corner.
 
-The tree builder gets the band stage's net, the gate stage's net, the output
-of every gate copy, ring_clk and the gated ring_clk nets by -clk_nets, so the
-trunk is not buffered again and each gate copy gets a small tree of its own.
-A gate copy that drove its flops directly gave them up to 0.5 ns of slew at
-the typical corner, against sign-off's 150 ps.
+It then takes every load off clk and builds the levels from the leaves up.
+At each level the loads are split in halves across the longer side of their
+spread, in proportion to the parts on each side, until no part has more
+loads or a larger span than the level allows, and each part gets a
+clkbuf_16 at its centre. A part never spans a macro row, so the south
+channel, the band and the north channel have separate branches. A buffer that
+would land on a macro moves 5 um past the macro's nearest edge. Each of the
+16 SRAM clock pins gets a leaf of its own, because the SRAM's Liberty
+measures slew from 10% to 90% where the cells use 20% to 80%, and a pin on a
+shared leaf read over 150 ps. The gate copies join at level 2, because a
+gate and its leaf buffer take about as long as a level-1 buffer and a leaf.
 
-flow/cts_leaves.tcl runs after the tree builder, from flow/cts_repair.tcl
-(POST_CTS_TCL), and finishes the tree in three steps:
+The root at the pin drives the band stages and the south stage. The south
+channel is fed from the pin directly, not from the band and back down
+through the gaps.
 
-* The tree builder puts its own root buffer next to each band stage. The
-  script removes it and lets the band stage drive the first branches, which
-  takes about 0.2 ns from every path at the slow corner.
-* The tree builder leaves some flops (about 50) on branch nets, a stage
-  ahead of the rest. They move to the nearest leaf net.
-* The 16 SRAM clock pins are taken off clk before the tree builder runs,
-  because it would give them a macro tree of their own. In the stock tree
-  that tree clocked them 0.5 to 2.0 ns after the earliest flop at the slow
-  corner. Each pin is then connected to the leaf net whose buffer is
-  nearest. The north row's clk0 pins, about 2.6 mm from the clk pin, reach
-  leaves in the north channel, where the bank write registers sit.
+Balancing
+~~~~~~~~~
 
-The gates have a band stage of their own because, on one net with the flops,
-the tree builder would treat them as macros, build them a second tree and add
-a buffer and delay cells to balance the two. On their own net the 181 gates
-get a tree one or two stages shallower than the flops' tree, and the gate with
-its own small tree makes up the difference.
+The split gives branches of different lengths, so the script balances the
+tree at the slow corner on the placement estimate of the wires, stage by
+stage from the band stages down, for up to five rounds. A
+buffer or gate whose latest sink is more than 0.15 ns
+ahead of the tree's latest sink gets the next smaller cell (clkbuf_16, 8, 4,
+2, 1, or sdlclkp_4, 2, 1). The change is taken back if the cell's output
+slew at the slow corner would pass 0.18 ns (about 130 ps at typical) or a
+sink below it would become the latest. A cell that is still more than 0.3 ns
+early and can get no smaller gets a
+clkbuf_1 in front of it. Smaller cells alone left the skew at 0.64 to 0.68
+ns. The pads closed it.
 
-The tree builder adds no dummy loads (-dont_use_dummy_load). Without them
-the slow-corner skew was 0.02 ns lower, and the five dummy loads that stood
-in the row along bank 1's top edge, where global routing is tight, are gone.
-
-The tree is built without non-default rules (-apply_ndr none). With them,
-repair after the tree can stop with ODB-0445, and global routing with
-GRT-0183 on a clock net.
+The tree builder then gets ring_clk and the gated ring_clk nets by
+-clk_nets with CLOCK_TREE_ARGS, so it builds no second tree on clk.
 
 Delay and skew
 ~~~~~~~~~~~~~~
 
-At ss_100C_1v60 a clkbuf_16 stage takes 0.45 to 0.85 ns, depending on its
-load, and an sdlclkp_4 gate that drives one buffer about 0.45 ns. A path
-from the pin is the port (0.05 ns), the root (0.5 ns), the band stage (0.65
-ns), three branch stages and a leaf, about 3.7 ns. A gated path has the gate
-stage, three branch stages, the gate and one or two lightly loaded buffers.
-At the typical and fast corners the same tree is 2.2 and 1.5 ns deep, so only
-the slow corner comes near the 3.5 ns limit.
+At ss_100C_1v60 a clkbuf_16 stage takes 0.35 to 0.65 ns, depending on its
+load and input slew. A far branch from the pin is the port (0.05 ns), the
+root (0.5 ns), a band stage (0.66 ns), level 2 (0.52 ns), level 1 (0.35 ns)
+and a leaf (0.32 ns), about 2.5 ns. Balancing slows the near branches to
+about 2.9 ns. A fourth level, or heavier stages, was slower (3.0 to 3.2 ns).
+The earlier tree, a two-stage trunk with the tree builder's H-tree below it,
+took seven clkbuf_16 stages and reached 3.70 ns (run r04). Run r07 records
+the change.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +307,6 @@ Repair after the tree
 The flow's own repair in the tree step is off (SKIP_CTS_REPAIR_TIMING = 1),
 and flow/cts_repair.tcl does it instead:
 
-#. It finishes the tree (flow/cts_leaves.tcl).
 #. It sets ::clock_tree_built to 1 and reads the SDC again from
    CLOCK_TREE_SDC, so that the port budgets count from the built tree's mean
    arrival.

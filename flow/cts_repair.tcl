@@ -1,6 +1,5 @@
 # Repair on the built tree
 
-source [file join [file dirname [info script]] cts_leaves.tcl]
 global env
 
 # Read the constraints again, so that port budgets count from the built tree's mean arrival

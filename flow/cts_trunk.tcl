@@ -1,19 +1,23 @@
-# Clock trunk
+# Clock tree
 
 source [file join [file dirname [info script]] padding.tcl]
 
-global env
+global env block dbu macro_boxes buffer_master south_top north_bottom level_buffers tree_buffers latest_cache
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 # Find the band between the macro rows and the clock pin
 set south_top 0
-set north_bottom [[$block getCoreArea] yMax]
+set north_bottom [$core yMax]
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box yMin] < [[$block getCoreArea] yCenter]} {
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box yMin] < [$core yCenter]} {
     set south_top [expr {max($south_top, [$box yMax])}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
@@ -23,132 +27,401 @@ set pin_box [[$block findBTerm clk] getBBox]
 set trunk_x [$pin_box xCenter]
 set band_y [expr {($south_top + $north_bottom) / 2}]
 
-# Take the SRAM clock pins off the net. They are hung on the nearest leaves once the tree is built,
-# because the tree builder would give them a macro tree of their own that arrives far from the flops.
-global clock_macro_pins
-set clock_macro_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend clock_macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+# Move a point that falls on a macro to the nearest macro edge, 5 um out
+proc free_spot {x y} {
+  global macro_boxes dbu
+  set margin [expr {5 * $dbu}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y1 [expr {$y1 + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    return [lrange [lindex [lsort -integer -index 0 $moves] 0] 1 2]
   }
+  return [list $x $y]
 }
-puts "clock trunk: [llength $clock_macro_pins] SRAM clock pins held back"
 
-# Place a trunk buffer, feed it from one net and give it a new output net
-proc trunk_stage {name master x y input} {
-  upvar block block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+# Place a clock buffer, feed it from a net if given, and give it a new output net
+proc clock_buffer {name x y input {master ""}} {
+  global block buffer_master
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [free_spot $x $y] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
 }
 
-# Root at the pin, then one stage north through the gap to the middle of the band
-set root_net [trunk_stage clk_trunk_root sky130_fd_sc_hd__clkbuf_16 $trunk_x [expr {[[$block getCoreArea] yMin] + 2 * $dbu}] $clock_net]
-set tap_net [trunk_stage clk_trunk_band sky130_fd_sc_hd__clkbuf_16 $trunk_x $band_y $root_net]
-
-# Move the sinks to the band stage
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_trunk_root"} {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-}
-puts [format "clock trunk: root at %.1f um, band stage at %.1f, %.1f um, %d sinks on %s" \
-  [expr {double($trunk_x) / $dbu}] [expr {double($trunk_x) / $dbu}] [expr {double($band_y) / $dbu}] \
-  [llength [$tap_net getITerms]] [$tap_net getName]]
-
-# Split a list of {iterm x y} in halves across its longer side until no part has more than size
-proc split_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# Split a list of {iterm x y} into parts of at most size loads, each no wider plus higher than span.
+# The cut runs across the longer side, in proportion to the parts on each side, so parts come out even.
+proc split_loads {loads size span} {
+  set count [llength $loads]
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts == 1 && $count > 1 && $width + $height > $span} {
+    set parts 2
+  }
+  if {$parts <= 1} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
+  set cut [expr {($count * ($parts / 2) + $parts / 2) / $parts}]
+  return [concat [split_loads [lrange $sorted 0 $cut-1] $size $span] \
+    [split_loads [lrange $sorted $cut end] $size $span]]
 }
 
-# Copy every clk gate so that each copy sits beside the flops it serves and needs only a
-# small tree below it. Every copy takes the gate's CLK, GATE and SCE nets, so the logic is unchanged.
-set gate_fanout $env(CLOCK_GATE_FANOUT)
-set clones 0
-foreach iterm [$tap_net getITerms] {
-  set gate [$iterm getInst]
-  if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
-  set loads {}
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load getIoType] ne "INPUT"} continue
-    lassign [[$load getInst] getLocation] x y
-    lappend loads [list $load $x $y]
+# Return the centre of a list of {iterm x y}
+proc centre {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Name the region of a height: south channel, band or north channel.
+# The SRAM clock pins on the band edges count as band, so that no group spans a macro row.
+proc region {y} {
+  global south_top north_bottom dbu
+  if {$y < $south_top - 5 * $dbu} {
+    return south
+  } elseif {$y > $north_bottom + 5 * $dbu} {
+    return north
   }
-  if {![llength $loads]} continue
-  set groups [split_loads $loads $gate_fanout]
+  return band
+}
+
+# Give each group of loads a buffer at its centre, region by region, and return the buffers' inputs
+proc buffer_level {loads size span prefix} {
+  global block level_buffers
+  set regions [dict create south {} band {} north {}]
+  foreach load $loads {
+    dict lappend regions [region [lindex $load 2]] $load
+  }
+  set inputs {}
+  set level_buffers {}
   set index 0
-  foreach group $groups {
-    set xs [lmap load $group {lindex $load 1}]
-    set ys [lmap load $group {lindex $load 2}]
-    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  dict for {name part} $regions {
+    if {![llength $part]} continue
+    foreach group [split_loads $part $size $span] {
+      lassign [centre $group] x y
+      set output [clock_buffer ${prefix}_$index $x $y ""]
+      foreach load $group {
+        [lindex $load 0] connect $output
+      }
+      set buffer [$block findInst ${prefix}_$index]
+      lappend level_buffers $buffer
+      lassign [$buffer getLocation] x y
+      lappend inputs [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+  }
+  return $inputs
+}
+
+# Collect the loads of a net as {iterm x y}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [$iterm getBBox]
+    lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+  }
+  return $loads
+}
+
+# Copy every clk gate so that each copy sits beside the flops it serves, and give each copy a
+# buffer that drives its flops. Every copy takes the gate's CLK, GATE and SCE nets, so the logic
+# is unchanged. A gate that drove 12 flops itself gave them more than 150 ps of slew at typical.
+set gate_fanout $env(CLOCK_GATE_FANOUT)
+set gate_span [expr {200 * $dbu}]
+set gate_stage [[ord::get_db] findMaster $env(CLOCK_GATE_STAGE)]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  }
+}
+set gate_copies {}
+set gate_leaves {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group [split_loads [net_loads $gated_net] $gate_fanout $gate_span] {
     if {$index == 0} {
       set copy $gate
+      set output $gated_net
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set output [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_$index"]
+      set output [odb::dbNet_create $block "[$gated_net getName]_$index"]
       $output setSigType CLOCK
       [$copy findITerm GCLK] connect $output
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $output
-      }
-      incr clones
     }
-    $copy setLocation $x $y
+    lassign [free_spot {*}[centre $group]] x y
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
     $copy setPlacementStatus PLACED
+    set leaf_net [clock_buffer [$copy getName]_leaf $x $y $output $gate_stage]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $leaf_net
+    }
+    lappend gate_copies $copy
+    lappend gate_leaves [$block findInst [$copy getName]_leaf]
     incr index
   }
 }
-puts "clock trunk: $clones gate copies added, at most $gate_fanout flops a gate"
+puts "clock tree: [llength $gates] gates become [llength $gate_copies], at most $gate_fanout flops a gate"
 
-# Feed the gates from a band stage of their own. On one net with the flops, the tree builder
-# would give them a separate macro tree and add a buffer and delay cells to balance the two.
-set gate_net [trunk_stage clk_trunk_gates $env(CLOCK_GATE_STAGE) $trunk_x [expr {$band_y + 10 * $dbu}] $root_net]
-foreach iterm [$tap_net getITerms] {
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm disconnect
-    $iterm connect $gate_net
+# Take every load off clk
+set loads {}
+set gate_loads {}
+set sram_loads {}
+foreach load [net_loads $clock_net] {
+  set master [[[lindex $load 0] getInst] getMaster]
+  if {[string match *sdlclkp* [$master getName]]} {
+    lappend gate_loads $load
+  } elseif {[$master isBlock]} {
+    lappend sram_loads $load
+  } else {
+    lappend loads $load
+  }
+  [lindex $load 0] disconnect
+}
+puts "clock tree: [llength $loads] flops, [llength $sram_loads] SRAM clock pins, [llength $gate_loads] gates"
+
+# Build the levels from the leaves up, each with at most so many loads within a span
+# (width plus height, um). A gate and its buffer take about as long as a level-1 buffer
+# and a leaf, so the gates join at level 2.
+set tree_levels_spec {20 250 8 400 4 800}
+set gate_level 2
+set level 0
+foreach {size span} $tree_levels_spec {
+  if {$level == $gate_level} {
+    lappend loads {*}$gate_loads
+  }
+  set prefix [expr {$level == 0 ? "clk_leaf" : "clk_level_$level"}]
+  set loads [buffer_level $loads $size [expr {$span * $dbu}] $prefix]
+  set tree_levels($level) $level_buffers
+
+  # Give each SRAM clock pin a leaf of its own. The SRAM's liberty measures slew from 10% to 90%,
+  # against 20% to 80% for the cells, so a pin on a shared leaf read over 150 ps at typical.
+  if {$level == 0} {
+    lappend loads {*}[buffer_level $sram_loads 1 0 clk_sram_leaf]
+    lappend tree_levels(0) {*}$level_buffers
+  }
+  puts "clock tree: level $level, [llength $loads] buffers of at most $size loads within $span um"
+  incr level
+}
+
+# Place the root at the pin, the band stages at the middle of the band and a south stage
+# beside the root. The south channel is fed from the pin, not back down from the band.
+set root_net [clock_buffer clk_trunk_root $trunk_x [expr {[$core yMin] + 2 * $dbu}] $clock_net]
+set south_loads {}
+set band_loads {}
+foreach load $loads {
+  if {[region [lindex $load 2]] eq "south"} {
+    lappend south_loads $load
+  } else {
+    lappend band_loads $load
   }
 }
-
-# List the nets to build: the band stages, every gate copy, ring_clk and the gated ring clocks
-set clock_nets [list [$tap_net getName] [$gate_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
-foreach iterm [$gate_net getITerms] {
-  if {[$iterm getIoType] ne "INPUT"} continue
-  lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+set trunk_stages {}
+if {[llength $south_loads]} {
+  set south_net [clock_buffer clk_trunk_south $trunk_x [expr {[$core yMin] + 8 * $dbu}] $root_net]
+  lappend trunk_stages [$block findInst clk_trunk_south]
+  foreach load $south_loads {
+    [lindex $load 0] connect $south_net
+  }
 }
-foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+set index 0
+set band_fanout 3
+foreach group [split_loads $band_loads $band_fanout [expr {[$core dx] + [$core dy]}]] {
+  set band_net [clock_buffer clk_trunk_band_$index $trunk_x $band_y $root_net]
+  lappend trunk_stages [$block findInst clk_trunk_band_$index]
+  foreach load $group {
+    [lindex $load 0] connect $band_net
+  }
+  incr index
+}
+puts [format "clock tree: root at %.1f um, %d band stages at %.1f um, %d loads on the south stage" \
+  [expr {double($trunk_x) / $dbu}] $index [expr {double($band_y) / $dbu}] [llength $south_loads]]
+
+# Order the stages from the trunk down to the leaves for balancing
+set stages [list $trunk_stages]
+foreach level [lsort -integer -decreasing [array names tree_levels]] {
+  lappend stages $tree_levels($level)
+}
+lset stages end-1 [concat [lindex $stages end-1] $gate_copies]
+lset stages end [concat [lindex $stages end] $gate_leaves]
+set tree_buffers {}
+foreach inst [concat {*}$stages] {
+  dict set tree_buffers [$inst getName] 1
+}
+
+# Estimate the wires and update arrivals. A swapped cell drops the estimate of its nets.
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Return the latest clk arrival at a pin at the slow corner
+proc slow_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set latest 0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+      set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Return the latest sink arrival below a buffer or gate
+proc latest_below {inst} {
+  global latest_cache tree_buffers
+  set name [$inst getName]
+  if {[info exists latest_cache($name)]} {
+    return $latest_cache($name)
+  }
+  set latest 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[dict exists $tree_buffers [[$iterm getInst] getName]]} {
+      set latest [expr {max($latest, [latest_below [$iterm getInst]])}]
+    } else {
+      set latest [expr {max($latest, [slow_arrival $iterm])}]
+    }
+  }
+  set latest_cache($name) $latest
+  return $latest
+}
+
+# Return the clock input of a buffer or gate
+proc clock_input {inst} {
+  expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}
+}
+
+# Balance the tree at the slow corner, stage by stage from the trunk down, for up to five
+# rounds. A buffer or gate whose latest sink is more than 0.15 ns ahead of the tree's latest
+# sink gets the next smaller cell, unless its output slew at the slow corner would pass 0.18 ns
+# (about 130 ps at typical). One that is still more than 0.3 ns ahead and can get no smaller
+# gets a clkbuf_1 in front. A change that would clock a sink after the latest is taken back.
+set_propagated_clock [get_clocks clk]
+set window 0.15
+set slew_limit 0.18
+set pad_early 0.3
+set balance_rounds 5
+set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set sizes {}
+foreach size {16 8 4 2 1} {
+  lappend sizes sky130_fd_sc_hd__clkbuf_$size
+}
+foreach size {4 2 1} {
+  lappend sizes sky130_fd_sc_hd__sdlclkp_$size
+}
+set root [$block findInst clk_trunk_root]
+set stuck {}
+set pads 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set swaps 0
+  set padded 0
+  foreach stage $stages {
+    update_arrivals
+    array unset latest_cache
+    set latest [latest_below $root]
+
+    # Shrink or pad the early cells of the stage
+    set tried {}
+    set added {}
+    foreach inst $stage {
+      set early [expr {$latest - [latest_below $inst]}]
+      if {$early <= $window} continue
+      set name [[$inst getMaster] getName]
+      set next [lindex $sizes [expr {[lsearch $sizes $name] + 1}]]
+      if {[regsub {\d+$} $next ""] eq [regsub {\d+$} $name ""] && ![dict exists $stuck [$inst getName]]} {
+        lappend tried [list $inst [$inst getMaster]]
+        $inst swapMaster [[ord::get_db] findMaster $next]
+      } elseif {$early > $pad_early} {
+        set input [clock_input $inst]
+        set feed [$input getNet]
+        set pad_name clk_pad_$pads
+        incr pads
+        set pad_net [clock_buffer $pad_name {*}[$inst getLocation] $feed]
+        [$block findInst $pad_name] swapMaster $pad_master
+        $input disconnect
+        $input connect $pad_net
+        dict set tree_buffers $pad_name 1
+        lappend added [list $inst $pad_name $feed]
+      }
+    }
+
+    # Take back the changes that break the slew limit or clock a sink late
+    update_arrivals
+    array unset latest_cache
+    foreach entry $tried {
+      lassign $entry inst master
+      set output [lindex [[sta::find_pin "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"] vertices] 0]
+      set slew [string trim [$output slew_scenes_string rise [sta::scenes] max 0 4]]
+      if {$slew > $slew_limit || [latest_below $inst] > $latest} {
+        $inst swapMaster $master
+        dict set stuck [$inst getName] 1
+      } else {
+        incr swaps
+      }
+    }
+    foreach entry $added {
+      lassign $entry inst pad_name feed
+      if {[latest_below $inst] > $latest} {
+        set input [clock_input $inst]
+        set pad_net [$input getNet]
+        $input disconnect
+        $input connect $feed
+        dict unset tree_buffers $pad_name
+        odb::dbInst_destroy [$block findInst $pad_name]
+        odb::dbNet_destroy $pad_net
+      } else {
+        incr padded
+      }
+    }
+  }
+  update_arrivals
+  array unset latest_cache
+  puts [format "clock tree: balance round %d, %d cells made smaller, %d pads, latest sink %.3f ns" \
+    $round $swaps $padded [latest_below $root]]
+  if {!$swaps && !$padded} break
+}
+unset_propagated_clock [get_clocks clk]
+
+# List ring_clk and its gated nets for the tree builder
+set ring_net [[$block findBTerm ring_clk] getNet]
+set clock_nets [list [$ring_net getName]]
+foreach iterm [$ring_net getITerms] {
   set inst [$iterm getInst]
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-puts "clock trunk: [llength $clock_nets] nets for the tree builder"
+puts "clock tree: [llength $clock_nets] ring_clk nets for the tree builder"
 
 # Hand the nets to the tree builder through CTS_ARGS, which the flow reads after this hook.
-# Without -clk_nets the trunk would be buffered again, and a gated net gets a tree only when listed.
+# Without -clk_nets it would build a second tree on clk.
 set env(CTS_ARGS) [list -clk_nets [join $clock_nets] {*}$env(CLOCK_TREE_ARGS)]
-
-# Keep the trunk nets for the finishing step
-global clock_trunk_nets
-set clock_trunk_nets [list [$tap_net getName] [$gate_net getName]]
