@@ -64,7 +64,7 @@ route: cts
 
 final: route
 	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
-	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish gds'
+	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish do-gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 

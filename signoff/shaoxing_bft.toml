@@ -3,14 +3,16 @@ include = "signoff/shaoxing_bft.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final stage by default; -D stage=place or route judges an earlier database while working
+# The build folder and the final stage by default. -D stage=place judges an earlier
+# database while working, and -D build=FOLDER another build folder.
 [vars]
+build = "build"
 stage = "final"
 
 [files]
-synth = "build/synth/shaoxing_bft.v"
-odb = "build/$stage/shaoxing_bft.odb"
-gds = "build/final/shaoxing_bft.gds"
+synth = "$build/synth/shaoxing_bft.v"
+odb = "$build/$stage/shaoxing_bft.odb"
+gds = "$build/final/shaoxing_bft.gds"
 
 [[mode]]
 name = "func"
