@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it and recomputing its budgets. Each row is a
 case that broke the plan as it then stood, with the fix that is now in the
 specification and the bench run or flow step that covers it. Bench runs are
-named by their +test value (tb/README.rst).
+named by their +test value (tb/README.rst). DR-17 and DR-18 were found later,
+in the RTL and in the clock tree, and are kept in the same form.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -117,6 +118,14 @@ named by their +test value (tb/README.rst).
 |       |          | block's last update, and           | bin's term, so no stage holds a    |                          |
 |       |          | back-to-back blocks leave one      | multiply and a compare.            |                          |
 |       |          | cycle for multiply and compare.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-18 | Minor    | The planned trunk with the tree    | flow/cts_trunk.tcl builds clk by   | r07, scripts/clock_tree_ |
+|       |          | builder's H-tree below it took     | script: root at the pin, band      | report on the final      |
+|       |          | seven clkbuf_16 stages and 3.68 ns | stages, a south stage, three       | database with extracted  |
+|       |          | at ss (r06), over the 3.5 ns       | levels, and balancing at ss. Gate  | parasitics (2.844 ns,    |
+|       |          | limit. A gate at the leaves that   | copies sit at level 2 with their   | 0.543 ns at ss)          |
+|       |          | drives even 12 flops gives them    | own leaf buffer, not at the        |                          |
+|       |          | over 150 ps of slew at typical.    | leaves.                            |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
 Cases worked through that needed no change: the corner-turn bank and address

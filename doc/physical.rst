@@ -335,8 +335,15 @@ The sinks are every flop clock pin and the 16 SRAM clock pins, and the clock
 gates are left out. A sink's latency is taken midway between its early and
 late arrival, as sign-off takes it, so the 5% derates do not add to the skew.
 Insertion is the latest sink and skew is the latest less the earliest, at
-each corner. Parasitics are the placement estimate (clock wires on met3), so
-on a routed database the figures are still estimates.
+each corner. Without a second argument the parasitics are the placement
+estimate (clock wires on met3). For a routed database you give the folder of
+a sign-off run's extracted parasitics (one SPEF per corner, named after the
+corner's Liberty), as scripts/own_checks.sh does::
+
+    scripts/clock_tree_report build/final/shaoxing_bft.odb build/signoff/shaoxing_bft/parasitics
+
+On r07 the estimate gave 2.874 ns and 0.399 ns at ss, and the extracted
+parasitics 2.844 ns and 0.543 ns.
 
 +-------------------------------+-------------+-------------+
 | Figure                        | Limit       | Target      |
@@ -579,6 +586,70 @@ SDC's 1.0 ns maximum transition holds those pins instead, and sign-off must
 list them as macro pins. The kit's LEF has no antenna values, so without the
 gate area the router would not protect the nets into the macros.
 
+Routing
+-------
+
+Signals are routed on met1 to met4 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER),
+and clock nets from met3 up (MIN_CLK_ROUTING_LAYER). flow/route_setup.tcl,
+run before global routing, keeps 20% of met1 and 10% of met2 to met4 in
+reserve instead of the stock 20% on every layer, because the rows of routing
+cells along the macro edges have few tracks left. With the band edge strips,
+global routing ends with no overflow at about 21% usage.
+
+flow/route_antennas.tcl runs after global routing. It repairs every net over
+its antenna ratio with a 30% margin, by layer jumpers first and then diodes.
+The diodes at the SRAM pins crowd the rows along the macro edges, so the
+repair may leave a few routing cells over capacity, which detailed routing
+clears. The SRAM views carry an antenna gate area on every input pin
+(scripts/sram_views.py), because the kit's LEF has none and the check would
+otherwise pass nets that break the rule in the layout. After detailed routing
+the flow checks every net again with no margin and, for each net still over,
+adds diodes and routes the block again, up to five rounds. Each round takes
+10 to 25 minutes at this size (runs r06 and r07).
+
+Detailed routing uses the fixed seed OR_SEED and 8 threads, and takes about
+40 minutes for the first pass. The route stage then places filler cells.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage to the GDS, runs
+``signoff run signoff/shaoxing_bft.toml`` and then scripts/own_checks.sh, which
+runs the project's own checks on the final database:
+
++--------------------+--------------------------------------------------------+
+| Key                | Check                                                  |
++====================+========================================================+
+| scan_shift         | scripts/scan_shift.sh, every chain flushed in          |
+|                    | simulation                                             |
++--------------------+--------------------------------------------------------+
+| four_state         | scripts/four_state.sh, no unknown control output after |
+|                    | reset                                                  |
++--------------------+--------------------------------------------------------+
+| clock_tree         | scripts/clock_tree_report with the sign-off run's      |
+|                    | extracted parasitics, both modes, every corner         |
++--------------------+--------------------------------------------------------+
+| hold_buffer_area   | scripts/hold_buffer_area against the database before   |
+|                    | the tree's repair                                      |
++--------------------+--------------------------------------------------------+
+| floorplan          | scripts/check_floorplan (outline, utilization, pin     |
+|                    | sides, macros, chains, layers)                         |
++--------------------+--------------------------------------------------------+
+
+Each check's log is kept in build/signoff/own/. A check that fails is
+accepted only while signoff/pending lists its key, and the target fails
+otherwise. The same file lists every open sign-off item as
+shaoxing_bft:CHECK or shaoxing_bft:CHECK:ITEM with its figure.
+
+The configuration takes the database from build/final by default. While
+working, ``-D stage=place`` (or cts, route) judges an earlier stage, and
+``-D build=FOLDER`` another build folder. signoff/shaoxing_bft.toml lists the
+clock-domain crossings (the commit and snapshot handshakes through sync_2ff,
+the staging and holding copies that they qualify, the two reset
+synchronizers in func mode, and the reset bypass of scan_mode in shift
+mode), and allows the trigger-word bits that are 0 at BEAMS = 3 as constant
+outputs.
+
 Running the flow
 ----------------
 
@@ -601,7 +672,8 @@ in its own folder under build/.
 +------------------------+------------------------+-----------------------------------+
 | make check-floorplan   |                        | The floorplan check below         |
 +------------------------+------------------------+-----------------------------------+
-| make early, signoff    | build/signoff          | signoff run, early or whole       |
+| make early, signoff    | build/signoff          | signoff run, early or whole, and  |
+|                        |                        | the own checks (Sign-off)         |
 +------------------------+------------------------+-----------------------------------+
 | make image             | runs/img               | placement.png of the placed       |
 |                        |                        | design                            |

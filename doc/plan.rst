@@ -234,17 +234,22 @@ Floorplan, clock tree and power grid
 ------------------------------------
 
 The die is a 3:2 rectangle sized for 44% utilization at the floorplan
-(synthesized cells and the eight macros over the core area). With the first
-synthesis at BEAMS = 3 (1,923,439 um2 including 1,525,700 um2 of SRAM) that
-gives the outline below. The derivation, the macro and pin placement, the
-power grid, the clock tree plan and the constraints are in physical.rst.
+(synthesized cells and the eight macros over the core area). The outline was
+derived from the first synthesis at BEAMS = 3 and is fixed at RTL freeze. The
+synthesis at freeze (1,921,606 um2, of which 1,525,700 um2 are SRAM) gives the
+starting utilization below. The derivation, the macro and pin placement, the
+power grid, the clock tree and the constraints are in physical.rst.
 
 +------------------------------+-------------------------------------------+
 | Item                         | Size                                      |
 +==============================+===========================================+
-| Die                          | 2586.72 x 1724.48 um (4.461 mm2)          |
+| Die                          | 2586.72 x 1724.48 um, 4,460,732 um2       |
 +------------------------------+-------------------------------------------+
-| Core                         | 2566.34 x 1702.72 um at (10.12, 10.88)    |
+| Core                         | 2566.34 x 1702.72 um at (10.12, 10.88),   |
+|                              | 4,369,758 um2                             |
++------------------------------+-------------------------------------------+
+| Starting utilization         | 43.98% (synthesized cells and macros      |
+|                              | over the core)                            |
 +------------------------------+-------------------------------------------+
 | SRAM rows                    | Banks 0-3 south (R0), banks 4-7 north     |
 |                              | (MX), port 1 edges facing the band        |
@@ -259,13 +264,14 @@ power grid, the clock tree plan and the constraints are in physical.rst.
 |                              | 40 south (clocks, resets, ring, scan)     |
 +------------------------------+-------------------------------------------+
 
-The clk tree enters at the middle of the south edge and runs north through the
-gap between banks 1 and 2 as a trunk of clkbuf_16 stages about 1 mm apart,
-with leaf clusters and the clock gates at the leaves. An ideal tree reaches
-the far banks in about 2.8 ns at ss, so the design targets are 3.3 ns
-insertion and 0.4 ns skew against the 3.5 ns and 0.6 ns limits. The grid has
-met1 rails, met4 straps over the standard cells and met5 straps across the
-core that cross each SRAM's met4 supply pins.
+The clk tree enters at the middle of the south edge. A root buffer at the pin
+drives band stages about 850 um north, at the middle of the band, and a south
+stage for the south channel, and three levels of buffers below them reach the
+flops, the clock gates and the SRAM clock pins. An ideal tree reaches the far
+banks in about 2.8 ns at ss, so the design targets are 3.3 ns insertion and
+0.4 ns skew against the 3.5 ns and 0.6 ns limits. The grid has met1 rails,
+met4 straps over the standard cells and met5 straps across the core that
+cross each SRAM's met4 supply pins.
 
 Budgets
 -------

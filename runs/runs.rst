@@ -27,8 +27,20 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | r05 | adf783e| 3     | global    | not read    | -       | -         | 31       | -   | -         | r05_route.rst                 |
 |     |        |       | route     |             |         |           | (failed) |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r06 | 56cd2d8| 3     | GDS, full | -0.074      | -0.084  | +0.038    | 0        | 0   | 556,226   | r06_route.rst                 |
+|     |        |       | sign-off  | (shift ss); |         |           |          |     |           |                               |
+|     |        |       |           | func +0.229 |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r07 | df54b98| 3     | GDS, full | -0.205      | -0.254  | R07HOLD   | 0        | R07D| R07AREA   | r07_tree.rst                  |
+|     |        |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
-propagated clocks. DRC is counted after detailed routing, which no run has
-reached yet.
+propagated clocks. From r06 on, the figures are the full sign-off run's, on
+extracted parasitics, in both modes at ss, tt and ff: WNS and TNS are the
+worst setup slack and the sum of the misses, hold is the worst hold slack, DRC
+is the kit's KLayout deck on the GDS, and area is sign-off's standard-cell
+area without fill, decap and taps. r06 ran with flow/route_antennas.tcl as in
+a681ae3, and its final stage was run with the ORFS command line of `make
+final` by hand, because its stage stamps followed the older flow/config.mk.

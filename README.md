@@ -9,46 +9,64 @@ of the band mean, and sends a 64-bit trigger word when a beam's block power
 rises above its tracked noise level. It is configured over a byte-wide
 register ring. It is one block on sky130hd at 82.5 MHz.
 
-![Placed layout](runs/img/layout.png)
+![Routed layout, run r07](runs/img/layout.png)
 
 ## Status
 
 The design is not signed off. The RTL, its specification, the reference model
-and the testbench are complete at full size, and the flow reaches detailed
-placement on the designed floorplan with eight stitched scan chains. The clock
-tree is built from the plan but misses the insertion limit at ss, and global
-routing after the tree still overflows, so there is no routed database, GDS
-or full `signoff` run yet. The kit-update ECO has not started. RTL freeze has
-not been declared. Bench figures come from commit 6ff8369, placement figures
-from run r02 at commit 7b448c9, scan, clock-tree and routing figures from
-runs r03 to r05 (runs/runs.rst).
+and the testbench are complete at full size, and RTL freeze is declared (see
+below). The flow takes the design from RTL to a routed GDS with eight scan
+chains, a scripted clock tree, no global-routing overflow and no DRC or LVS
+fault. Two full `signoff` runs have been made, on r06 and on r07, and the misses
+of the newer one stand in `signoff/pending` with their figures. The open
+items are a 0.2 ns setup miss, slew at ss on 1,898 pins, four unbuffered
+scan inputs and 18 ring_clk pins over the 150 ps clock slew, none of which
+the flow yet repairs after detailed routing. The kit-update ECO has not
+started.
 
-| Target | Limit | Measured | Source | State |
+Figures come from runs r06 (commit 56cd2d8, first routed database, full
+sign-off) and r07 (commit df54b98, the present flow, full sign-off), listed
+in runs/runs.rst. Bench figures are the same on both.
+
+| Target | Limit | Measured (r07 unless noted) | Source | State |
 |---|---|---|---|---|
-| Throughput | one block per 64 cycles | 64 cycles per block | bench, workload run | met on RTL |
-| Trigger latency, port ready | 80 cycles | 75 cycles, every block of every run | bench | met on RTL |
-| Size | 39,000 cells planned, BEAMS 3 to 5 | 56,811 logic cells at BEAMS = 3 (nearest) | signoff size, first synthesis | recorded in doc/plan.rst |
-| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | worst +0.198 ns placed (ideal clocks), +0.032 ns after the tree (placement parasitics) | r03, r04 | open until routed |
-| Hold, ff, 0.05 ns | 0 ns | worst +0.054 ns after the tree | r04 | open until routed |
-| Ring clock 10 MHz | 0 ns | worst +51.2 ns | r02, placement | open until routed |
-| Outline | 3:2 at 44% | 2586.72 x 1724.48 um, 44.0% | check_floorplan, r02 | met |
-| Pins | spectrum west, trigger east, ring and scan south | as required | check_floorplan, r02 | met |
-| Scan | full scan, 8 chains, none across domains | 7 x 790-791 clk flops, 986 ring_clk flops; shift simulation passes | r03, scripts/scan_shift.sh | met at placement |
-| Layers | signals met1 to met4, met5 power only | flow settings and power grid | check_floorplan | open until routed |
-| Clock tree insertion | 3.5 ns | 3.70 ns ss, 2.18 tt, 1.51 ff | r04, scripts/clock_tree_report | missed at ss |
-| Clock skew | 0.6 ns | 0.44 ns ss, 0.29 tt, 0.21 ff | r04 | met on r02's placement |
-| Hold buffers | 8% of cell area | 0.49% | r04, scripts/hold_buffer_area | met on r02's placement |
-| Global route | no overflow | 31 overflows at bank 1's band edge | r05 | open |
-| Static IR drop | 3% per rail | not run | | open |
-| Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival | signoff --early, both modes | open until routed |
-| Bench, coverage, mutants | signoff function checks | pass; two mutant survivors | signoff --only bench,coverage,mutants | met on RTL |
+| Throughput | one block per 64 cycles | 64 cycles per block | signoff bench, workload run | met |
+| Trigger latency, port ready | 80 cycles | 75 cycles, every block of every run | signoff bench | met |
+| Size | 39,000 cells planned, BEAMS 3 to 5 | 56,811 logic cells at BEAMS = 3 (nearest) | signoff size | recorded in doc/plan.rst |
+| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | -0.205 ns func (2 endpoints), shift met; r06: +0.229 func, -0.074 shift | signoff slack, extracted | open |
+| Hold, ff and ss, 0.05 ns | 0 ns | met in both modes at every corner | signoff slack | met |
+| Outline | 3:2 at 44% | 2586.72 x 1724.48 um, 43.98% at the floorplan | check_floorplan | met, fixed at RTL freeze |
+| Pins | spectrum west, trigger east, ring and scan south | as required | check_floorplan | met |
+| Scan | full scan, 8 chains, none across domains | 7 x 790-791 clk flops, 986 ring_clk flops; shift simulation passes on the final netlist | scan_shift, crossings | met |
+| Layers | signals met1 to met4, met5 power only | met | signoff routing, check_floorplan | met |
+| Clock insertion, both modes | 3.5 ns | 2.844 ns ss, 1.557 tt, 1.022 ff | clock_tree_report, extracted | met |
+| Clock skew, both modes | 0.6 ns | 0.543 ns ss, 0.249 tt, 0.162 ff | clock_tree_report, extracted | met, over the 0.4 ns target |
+| Clock pin slew at tt | 150 ps | 195 ps on 18 ring_clk pins; clk pins met | signoff clocks | open |
+| Slew, capacitance, fanout | Liberty and SDC | 1,898 pins over 1.0 ns at ss; 4 scan inputs unbuffered | signoff electrical | open |
+| Hold buffers | 8% of cell area | 0.37% | hold_buffer_area | met |
+| Global route | no overflow | 0 | flow, r06 and r07 | met |
+| Antennas | none | none (r06: 5 SRAM din0 nets) | signoff antenna | met |
+| DRC, LVS | none | 0 markers; LVS clean | signoff drc, lvs | met |
+| Static IR drop | 3% per rail | 0.04% with ideal feeds over every met5 pin (r06) | signoff ir | met, estimate |
+| Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
+| Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
+| RTL against netlist | equivalence | equiv and rtl pass (r06 failed rtl on register names, fixed in r07) | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes | not started | | open |
-| Sign-off | SIGNOFF PASS | not run in full | | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with the items in signoff/pending | signoff run | open |
 
-The two mutant survivors are lost resets on pulse registers (noise_update in
-beam_power and event_beat_repeated in spectrum_input) whose inputs are
-cleared by the same reset while the clock runs. By that reasoning no port can
-show them, and no test catches them (tb/README.rst).
+The IR figure feeds each rail over all its met5 pin shapes, with no bump or
+pad plan, so it is only a floor. SRAM timing rests on the macros' typical-only
+views and is an estimate. The two mutant survivors are lost resets on pulse
+registers (noise_update in beam_power and event_beat_repeated in
+spectrum_input) whose inputs are cleared by the same reset while the clock
+runs. By that reasoning no port can show them, and no test catches them
+(tb/README.rst).
+
+RTL freeze is declared at commit 6ff8369, where the RTL was last changed. The
+outline is fixed with it: die 2586.72 x 1724.48 um (4,460,732 um2), core
+2566.34 x 1702.72 um (4,369,758 um2), 43.98% starting utilization. Any later
+RTL change names, in its commit message, the report, review row or failing
+test that calls for it.
 
 ## Documents
 
@@ -65,17 +83,22 @@ show them, and no test catches them (tb/README.rst).
     make ci
 
 This is the command that `.ci/run` calls. It runs the model's self-test, the
-sign-off groups `lock,design,bench,mutants`, the four-state simulation,
-synthesis, floorplan and placement with scan stitching, the floorplan check,
-the scan shift simulation, and `signoff run --early` on the placed database
-in both modes. It takes about 25 minutes at 8 threads. Later stages run with
-`make cts route final signoff`.
+sign-off groups `lock,design,bench,mutants,coverage`, the four-state
+simulation, synthesis, floorplan and placement with scan stitching, the
+floorplan check, the scan shift simulation, and `signoff run --early` on the
+placed database in both modes. It takes about 25 minutes at 8 threads.
+
+`make signoff` builds every stage to the GDS (about 2.5 hours at 8 threads),
+runs `signoff run signoff/shaoxing_bft.toml` and then the project's own checks
+(scripts/own_checks.sh: scan shift, four-state, clock tree, hold buffers,
+floorplan), each judged against `signoff/pending`.
 
 ## Tools
 
 The project needs the tools of this machine kind on PATH: `signoff` (the
 sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with
+Icarus Verilog, KLayout, Magic and Netgen (for sign-off's LVS), ImageMagick's
+`convert` (for `make image`), and the sky130A kit in `$PDK_ROOT` with
 sky130_fd_sc_hd and sky130_sram_macros. Python 3.11 with NumPy runs the model,
 and pytest its self-test (`.ci/run` installs it).
