@@ -116,5 +116,73 @@ diodes in five rounds::
 
 Detailed routing went from 46,168 violations to 33 after five iterations,
 and to none in the stubborn-tile iterations. The repair after it still found
-126 nets over the ratio with no margin, so the diodes placed at global
-routing did not save the reroutes that r06 needed.
+nets over the ratio with no margin (126, then 20, 4 and 1), so the diodes
+placed at global routing did not save the reroutes that r06 needed, though
+this run needed four rounds to r06's five and ended with no antenna fault.
+The route stage took 70 minutes, against about two hours for r06, while
+r06's last rounds ran beside it.
+
+Sign-off
+--------
+
+`make final` (4.5 minutes) and then `signoff run signoff/shaoxing_bft.toml
+-D build=<r07 build folder> -j 6`, 36 minutes, before signoff/pending
+existed::
+
+    SIGNOFF FAIL shaoxing_bft (not signed off): 26 passed; failed: slack, clocks,
+    electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+rtl, equiv, antenna, drc (no marker) and lvs pass, with the rest that passed
+in r06. The four misses stand in signoff/pending:
+
++--------------------------------+-------------------------------------------------------------+
+| Check                          | Miss                                                        |
++================================+=============================================================+
+| slack setup/func/ss            | -0.205 ns, sequencer.sample_offset[0] to                    |
+|                                | requantize.sample_imag[13], 2 of 13,669 endpoints, 0.254 ns |
+|                                | in all                                                      |
++--------------------------------+-------------------------------------------------------------+
+| clocks slew/tt                 | 194.9 ps at ring.ring_tx_data[7]/CLK, 18 ring_clk pins      |
++--------------------------------+-------------------------------------------------------------+
+| electrical slew/ss             | 1,898 pins over 1.0 ns, worst banks[3] addr0[4] at 1.652 ns |
++--------------------------------+-------------------------------------------------------------+
+| electrical port_buffers        | scan_in[0], [1], [5] and [6] reach a flop with no buffer    |
++--------------------------------+-------------------------------------------------------------+
+| record                         | runs/signoff.csv not written                                |
++--------------------------------+-------------------------------------------------------------+
+
+Worst paths::
+
+    setup/func/ss_100C_1v60   -0.205 ns  sequencer.sample_offset[0]/Q to requantize.sample_imag[13]/D
+    hold/func/ff_n40C_1v95    +0.050 ns  spectrum.beat_block[15]/Q to spectrum.beat_block[5]/SCD
+    setup/shift/ss_100C_1v60  +1.292 ns  ring_rx_valid to ring.discarded_runs[15]/D
+    hold/shift/ff_n40C_1v95   +0.050 ns  (as func)
+
+The setup path runs through the read rotator's select and the requantizer's
+rounding and saturation, about 11 ns of logic, with several weak cells (o21ai_0
+and nand2_1 driving 13 to 30 fF). Its launch and capture clocks meet through
+different band stages and pads, and the extracted skew at ss (0.543 ns) is
+above the tree's estimate (0.399 ns). No repair runs after detailed routing,
+so this path, the slew misses and the unbuffered scan inputs are left to a
+repair stage on the routed database. The ring_clk tree is still the tree
+builder's, whose leaves the placement estimate put at 150 ps.
+
+Own checks (scripts/own_checks.sh on the final database, with the run's
+extracted parasitics): scan_shift passes (8 chains), four_state passes,
+hold_buffer_area passes (0.37%), floorplan passes once the check skips filler
+and antenna cells (it was written for placed databases), and clock_tree fails
+only on the ring_clk slew::
+
+    PASS  clk slow insertion          2.844 ns  limit 3.50  target 3.30
+    MISS  clk slow skew               0.543 ns  limit 0.60  target 0.40
+    PASS  clk typical insertion       1.557 ns  limit 3.50  target 3.30
+    PASS  clk fast insertion          1.022 ns  limit 3.50  target 3.30
+    FAIL  typical clock pin slew      0.195 ns  limit 0.15  target 0.15
+
+Other figures: 74,602 placed cells (antenna diodes included), 554,788 um2 of
+standard cells, 48.7% of the core with the macros, 3.34 m of signal wire,
+121 mW on the workload (65 mW in the SRAMs, 11 mW in the clock), IR drop 0.05%
+(0.88 mV) with every met5 pin shape as a feed.
+
+Not run: `make signoff` as one command (its parts ran: `make final`, the
+sign-off run and scripts/own_checks.sh), and `--record`.

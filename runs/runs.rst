@@ -31,7 +31,7 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | sign-off  | (shift ss); |         |           |          |     |           |                               |
 |     |        |       |           | func +0.229 |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r07 | df54b98| 3     | GDS, full | -0.205      | -0.254  | R07HOLD   | 0        | R07D| R07AREA   | r07_tree.rst                  |
+| r07 | df54b98| 3     | GDS, full | -0.205      | -0.254  | +0.050    | 0        | 0   | 554,788   | r07_tree.rst                  |
 |     |        |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 

@@ -32,9 +32,9 @@ in runs/runs.rst. Bench figures are the same on both.
 |---|---|---|---|---|
 | Throughput | one block per 64 cycles | 64 cycles per block | signoff bench, workload run | met |
 | Trigger latency, port ready | 80 cycles | 75 cycles, every block of every run | signoff bench | met |
-| Size | 39,000 cells planned, BEAMS 3 to 5 | 56,811 logic cells at BEAMS = 3 (nearest) | signoff size | recorded in doc/plan.rst |
+| Size | 39,000 cells planned, BEAMS 3 to 5 | 56,614 logic cells at BEAMS = 3 (nearest; 56,811 at the first synthesis) | signoff size | recorded in doc/plan.rst |
 | Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | -0.205 ns func (2 endpoints), shift met; r06: +0.229 func, -0.074 shift | signoff slack, extracted | open |
-| Hold, ff and ss, 0.05 ns | 0 ns | met in both modes at every corner | signoff slack | met |
+| Hold, ff, 0.05 ns | 0 ns | +0.050 ns, both modes, every corner | signoff slack | met |
 | Outline | 3:2 at 44% | 2586.72 x 1724.48 um, 43.98% at the floorplan | check_floorplan | met, fixed at RTL freeze |
 | Pins | spectrum west, trigger east, ring and scan south | as required | check_floorplan | met |
 | Scan | full scan, 8 chains, none across domains | 7 x 790-791 clk flops, 986 ring_clk flops; shift simulation passes on the final netlist | scan_shift, crossings | met |
@@ -47,12 +47,12 @@ in runs/runs.rst. Bench figures are the same on both.
 | Global route | no overflow | 0 | flow, r06 and r07 | met |
 | Antennas | none | none (r06: 5 SRAM din0 nets) | signoff antenna | met |
 | DRC, LVS | none | 0 markers; LVS clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail | 0.04% with ideal feeds over every met5 pin (r06) | signoff ir | met, estimate |
+| Static IR drop | 3% per rail | 0.05% (0.88 mV) with ideal feeds over every met5 pin, at 121 mW | signoff ir, power | met, estimate |
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass (r06 failed rtl on register names, fixed in r07) | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes | not started | | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with the items in signoff/pending | signoff run | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack, clocks, electrical and record fail (listed in signoff/pending since) | signoff run | open |
 
 The IR figure feeds each rail over all its met5 pin shapes, with no bump or
 pad plan, so it is only a floor. SRAM timing rests on the macros' typical-only
