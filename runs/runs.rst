@@ -44,3 +44,5 @@ is the kit's KLayout deck on the GDS, and area is sign-off's standard-cell
 area without fill, decap and taps. r06 ran with flow/route_antennas.tcl as in
 a681ae3, and its final stage was run with the ORFS command line of `make
 final` by hand, because its stage stamps followed the older flow/config.mk.
+r07's final stage ran with the Makefile of 535ab11, whose final target
+streams the GDS without rebuilding.

@@ -74,7 +74,7 @@ test that calls for it.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | Specification: rates, pipeline, units, clocking, size, budgets |
 | [doc/interface.rst](doc/interface.rst) | Ports, register map, arithmetic, collisions |
-| [doc/physical.rst](doc/physical.rst) | Floorplan, pins, power grid, clock tree plan |
+| [doc/physical.rst](doc/physical.rst) | Floorplan, pins, power grid, clock tree, scan, constraints, routing, sign-off |
 | [doc/design_review.rst](doc/design_review.rst) | Review of the plan: failing cases and fixes |
 | [runs/runs.rst](runs/runs.rst) | Table of flow runs and their records |
 
