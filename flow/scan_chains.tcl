@@ -116,11 +116,20 @@ puts $report "chain clock    length first last"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $port connect $net
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $port_net
   }
+
+  # Buffer the port, so that no chain's first flop hangs on the pin directly
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  lassign [[lindex $flops 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set link 0
   foreach flop $flops {
     [$flop findITerm SCE] connect $scan_enable
