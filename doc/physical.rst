@@ -101,16 +101,20 @@ The gaps between columns are routing channels. A soft placement blockage
 covers each gap except 100 um at its outer mouth and 20 um at its inner mouth,
 so the placer keeps logic out while repair can still drop a buffer there.
 
-A hard placement blockage covers the rows within 6 um of each band-facing macro
-edge, across the macro's full width, and ends on a row boundary (8.12 um deep
-in the south row, 6.04 um in the north row). The routing cells along the
-dout1 pins then carry only the pins' own nets. Without the strips, global
-routing overflowed in the row of routing cells along bank 1's top edge once
-the clock tree had added its buffers and wires there (run r05).
-flow/band_edges.tcl makes the strips after the tap cells (POST_TAPCELL_TCL)
-and removes the 346 tap cells inside them, because the detailed placer counts
-a cell under a hard blockage as outside every row. No other cell stands in
-those rows, so they need no taps.
+A hard placement blockage covers the rows within 6 um of both pin edges of
+each macro, the band-facing edge with dout1 and the outer edge with addr0, din0
+and the controls, across the macro's full width, and ends on a row boundary.
+The routing cells along the pins then carry only the pins' own nets. Without
+the band-facing strips, global routing overflowed in the row of routing cells
+along bank 1's top edge once the clock tree had added its buffers and wires
+there (run r05). With only those strips, global routing of r08's first
+placement overflowed by one track in four routing cells along the outer edges
+of banks 4 and 5: the routing cell that holds the last 0.8 um of the macro has
+no vertical capacity left on met2 and met4, and nets of the cells in the rows
+just above it ran through it. flow/band_edges.tcl makes the 16 strips after the
+tap cells (POST_TAPCELL_TCL) and removes the 690 tap cells inside them,
+because the detailed placer counts a cell under a hard blockage as outside
+every row. No other cell stands in those rows, so they need no taps.
 
 After global placement, flow/sram_registers.tcl follows the SRAM pins to their
 registers and moves three kinds of them next to the macros, where detailed
@@ -610,6 +614,48 @@ adds diodes and routes the block again, up to five rounds. Each round takes
 Detailed routing uses the fixed seed OR_SEED and 8 threads, and takes about
 40 minutes for the first pass. The route stage then places filler cells.
 
+Repair after routing
+--------------------
+
+The flow repairs on estimated parasitics up to detailed routing, and
+sign-off's extraction is slower: r07 missed setup by 0.205 ns, slew at ss on
+1,898 pins and the 150 ps clock pin slew on 18 ring_clk pins, all of which
+had passed on estimates. The eco stage (`make eco`, between route and final)
+repairs the routed database with sign-off's own parasitics:
+
+1. `signoff run --only parasitics -D stage=route` extracts the route stage's
+   database at ss, tt and ff. Only the SPEF files are used; the check's
+   verdict on the route stage is not.
+2. flow/eco.tcl reads 5_route.odb with the three corners' Liberty and the
+   three SPEF files. It first estimates every net from placement, so that the
+   repairs can estimate the nets that they change, and then loads the SPEF
+   files over those estimates.
+3. repair_design with a 20% slew and capacitance margin. Its buffers on long
+   wires over the macros land far from where it put them once legalized, so
+   the placement is legalized and repair_design runs a second time.
+4. Clock pin slew at tt, against ECO_CLOCK_SLEW (0.14 ns, 10 ps inside the
+   limit). The driver of a slow clock pin is made one clock buffer size
+   larger. If it is already clkbuf_16 and its slow loads lie over 100 um away,
+   which is a long wire and not a heavy load, a clkbuf_8 at the centre of
+   those loads takes them over. A clkbuf_16 leaf with its loads close by is
+   left as it is and reported, because splitting a clk leaf would move its
+   sinks' arrival by a buffer's delay. Up to three rounds.
+5. repair_timing for setup with ECO_SETUP_MARGIN (0.1 ns), then hold at the
+   HOLD_SLACK_MARGIN in func mode and once more with scan_en free at its
+   shift budget, as after the clock tree.
+6. Detailed placement with every cell that is unchanged since the start held
+   LOCKED, so that only new and resized cells move.
+7. The wires of every signal net whose pins changed, whose cells changed
+   master or moved, or that is new, are removed, global routing ends its
+   incremental round, and detailed routing routes them with the route
+   stage's seed. Antennas are checked and repaired for up to three rounds,
+   then filler cells are placed again.
+
+The stage writes 5_eco.odb, which the final stage takes as its routed
+database. The repairs judge on sign-off's parasitics for the nets they leave
+alone and on placement estimates for those they change, so the final
+sign-off run, on a fresh extraction, is the figure that counts.
+
 Sign-off
 --------
 
@@ -744,8 +790,8 @@ make check-floorplan, or directly with a database and a synthesis report.
 | keep-outs         | Each gap blocked over 60 to 90% of the macro height,     |
 |                   | cells on at most 10% of the blocked area                 |
 +-------------------+----------------------------------------------------------+
-| band edge strips  | A hard blockage at least 6 um deep along each            |
-|                   | band-facing macro edge, with no cell in it               |
+| macro edge strips | A hard blockage at least 6 um deep along both pin edges  |
+|                   | of each macro, with no cell in it                        |
 +-------------------+----------------------------------------------------------+
 | pin sides         | spec_* west and trig_* east inside the central band,     |
 |                   | all other ports south, clk within 30 um of the middle,   |
