@@ -17,6 +17,7 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/band_edges.tcl flow/pins.tcl flow/pdn.
 PLACE_HOOKS = flow/sram_registers.tcl flow/scan_chains.tcl flow/padding.tcl flow/supplies.tcl
 CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/padding.tcl
 ROUTE_HOOKS = $(wildcard flow/route_*.tcl) flow/padding.tcl
+ECO_HOOKS = flow/eco.tcl flow/route_setup.tcl flow/padding.tcl
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 STAGE = scripts/stage.sh
 
@@ -29,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route final signoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route eco final signoff check-floorplan early image clean
 
 all: place
 
@@ -62,9 +63,24 @@ route: cts
 	  sh -c '$(call handover,cts,route,4_cts.odb 4_cts.sdc) && $(call orfs,route) do-route'
 	@cp $(BUILD)/route/results/5_route.odb $(BUILD)/route/shaoxing_bft.odb
 
-final: route
-	@$(STAGE) $(BUILD)/final $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
-	  sh -c '$(call handover,route,final,5_route.odb 5_route.sdc) && $(call orfs,final) do-finish do-gds'
+# ECO on the routed database with sign-off's own extraction of it (flow/eco.tcl). The
+# parasitics check judges the route stage's database; its verdict is not used here, only
+# the SPEF files that it writes, which flow/eco.tcl requires.
+ECO_SPEF = $(BUILD_PATH)/eco/signoff/parasitics
+eco: route
+	@$(STAGE) $(BUILD)/eco $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(ECO_HOOKS) $(SIGNOFF_CONFIG) -- \
+	  sh -c 'rm -f $(BUILD)/eco/results/5_eco.odb && $(call handover,route,eco,5_route.odb 5_route.sdc) && \
+	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route --out $(BUILD)/eco/signoff; \
+	      echo "eco: sign-off extraction of the route stage ended with status $$?"; } && \
+	    $(call orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	      ECO_SPEF_DIR=$(ECO_SPEF) ECO_CLOCK_SLEW=0.14 ECO_SETUP_MARGIN=0.1 && \
+	    cp $(BUILD)/eco/results/5_route.sdc $(BUILD)/eco/results/5_eco.sdc'
+	@cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/eco/shaoxing_bft.odb
+
+final: eco
+	@$(STAGE) $(BUILD)/final $(BUILD)/eco/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
+	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/final/results/5_route.odb && \
+	    cp $(BUILD)/eco/results/5_eco.sdc $(BUILD)/final/results/5_route.sdc && $(call orfs,final) do-finish do-gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 
@@ -106,6 +122,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route final)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route eco final)
 
 -include model/cases.mk
