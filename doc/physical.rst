@@ -597,8 +597,8 @@ Signals are routed on met1 to met4 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER),
 and clock nets from met3 up (MIN_CLK_ROUTING_LAYER). flow/route_setup.tcl,
 run before global routing, keeps 20% of met1 and 10% of met2 to met4 in
 reserve instead of the stock 20% on every layer, because the rows of routing
-cells along the macro edges have few tracks left. With the band edge strips,
-global routing ends with no overflow at about 21% usage.
+cells along the macro edges have few tracks left. With the macro edge strips,
+global routing ends with no overflow at about 21% usage (20.50% in r08).
 
 flow/route_antennas.tcl runs after global routing. It repairs every net over
 its antenna ratio with a 30% margin, by layer jumpers first and then diodes.
@@ -637,19 +637,29 @@ repairs the routed database with sign-off's own parasitics:
    limit). The driver of a slow clock pin is made one clock buffer size
    larger. If it is already clkbuf_16 and its slow loads lie over 100 um away,
    which is a long wire and not a heavy load, a clkbuf_8 at the centre of
-   those loads takes them over. A clkbuf_16 leaf with its loads close by is
-   left as it is and reported, because splitting a clk leaf would move its
-   sinks' arrival by a buffer's delay. Up to three rounds.
+   those loads takes them over. If it is clkbuf_16 with its loads close by,
+   which is a heavy load, a copy of it on the same input net takes the half of
+   its loads on one side, so that the sinks' arrival stays about where it
+   was. Up to three rounds.
 5. repair_timing for setup with ECO_SETUP_MARGIN (0.1 ns), then hold at the
    HOLD_SLACK_MARGIN in func mode and once more with scan_en free at its
    shift budget, as after the clock tree.
 6. Detailed placement with every cell that is unchanged since the start held
-   LOCKED, so that only new and resized cells move.
+   LOCKED, so that only new and resized cells move, each with a free site on
+   either side, so that the routed cells beside them keep the pin access
+   that they were routed with. Tie cells stay free, so that the placer can
+   keep their padding.
 7. The wires of every signal net whose pins changed, whose cells changed
    master or moved, or that is new, are removed, global routing ends its
-   incremental round, and detailed routing routes them with the route
-   stage's seed. Antennas are checked and repaired for up to three rounds,
-   then filler cells are placed again.
+   incremental round, pin access is computed for the new placement, and
+   detailed routing routes the open nets with the route stage's seed. If it
+   stops on a pin without an access point (DRT-1231), that pin's cell is
+   moved by legalization with a free site on each side, its nets lose their
+   wires, and routing starts again, up to four times. In r08 it stopped once,
+   on the RESET_B pin of a flop whose cell and net the repairs had not
+   touched; the second attempt routed with no violation. Antennas are checked and repaired
+   for up to three rounds, then filler cells are placed again. The database
+   before detailed routing is kept as 5_eco_placed.odb.
 
 The stage writes 5_eco.odb, which the final stage takes as its routed
 database. The repairs judge on sign-off's parasitics for the nets they leave

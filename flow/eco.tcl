@@ -105,7 +105,9 @@ proc signal_nets {block} {
 }
 
 # Legalize new and resized cells only: cells that are unchanged since the snapshot are
-# LOCKED around detailed_placement. Reports the cells that legalization moved far.
+# LOCKED around detailed_placement. Tie cells stay free, so that the placer can keep the
+# padding of flow/padding.tcl beside them when a new cell lands next to one (a locked
+# conb_1 failed the padding check). Reports the cells that legalization moved far.
 proc legalize {block before_cells} {
   global project
   set locked {}
@@ -113,7 +115,9 @@ proc legalize {block before_cells} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq $master
+        && ![string match *conb_1 $master]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
@@ -121,6 +125,14 @@ proc legalize {block before_cells} {
     }
   }
   source $project/flow/padding.tcl
+  # A free site on each side of every new or resized cell, so that the pins of the routed
+  # cells beside it keep the access that they were routed with
+  dict for {name location} $wanted {
+    set inst [$block findInst $name]
+    if {![string match *conb_1 [[$inst getMaster] getName]]} {
+      dpl::set_padding_inst $inst 1 1
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -166,13 +178,15 @@ repair_design -slew_margin 20 -cap_margin 20
 # 2. Clock pin slew at typical. A clock buffer that drives a pin over the target is made
 # one size larger. One that is already the largest and whose slow loads lie over 100 um
 # away, which is a long wire and not a heavy load, gets a clkbuf_8 at the centre of those
-# loads, which then drives them. A leaf of the clk tree is not split, as that would move
-# its sinks' arrival by a buffer's delay.
+# loads, which then drives them. One that is the largest with its slow loads close by
+# carries a heavy load: a copy of it on the same input net takes half of its loads, so
+# that the arrival of its sinks stays about where it was.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set split_buffer sky130_fd_sc_hd__clkbuf_8
 set split_distance 100
 set splits 0
+set clones 0
 for {set round 1} {$round <= 3} {incr round} {
   set over [slow_clock_pins $clock_slew_target]
   puts "eco: clock round $round, [expr {[llength $over] / 2}] register clock pins over $clock_slew_target ns at typical"
@@ -216,8 +230,41 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [$inst getLocation] dx dy
       set distance [expr {hypot($sx / $count - $dx, $sy / $count - $dy) / $dbu}]
       if {$distance < $split_distance} {
-        puts [format "eco:   %s (%s) drives %d pins up to %s ns within %.0f um: left as it is" \
-          $name $master $count $worst $distance]
+        # A heavy load close by: a copy of the buffer on the same input takes the half
+        # of its loads that lies east (or north, for a column), so that both halves keep
+        # about the arrival that they had
+        set clone_loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          lassign [[$iterm getInst] getLocation] x y
+          lappend clone_loads [list $iterm $x $y]
+        }
+        set xs [lmap item $clone_loads {lindex $item 1}]
+        set ys [lmap item $clone_loads {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $clone_loads]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        incr clones
+        set clone [odb::dbInst_create $block [$inst getMaster] eco_clock_clone_$clones]
+        set clone_net [odb::dbNet_create $block eco_clock_clone_net_$clones]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$inst findITerm A] getNet]
+        [$clone findITerm X] connect $clone_net
+        set sx 0
+        set sy 0
+        foreach item $moved {
+          lassign $item iterm x y
+          $iterm disconnect
+          $iterm connect $clone_net
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        $clone setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        puts [format "eco:   %s (%s) drives %d pins up to %s ns within %.0f um: copy eco_clock_clone_%d takes %d of its %d loads" \
+          $name $master $count $worst $distance $clones [llength $moved] [llength $sorted]]
+        incr changed
         continue
       }
       incr splits
@@ -273,16 +320,81 @@ puts "eco: $added cells added, $resized resized, $moved moved; $rerouted nets to
 
 global_route -end_incremental
 
+# Access points for every pin in the new placement. A routed block's pin access does not
+# know the new neighbours, and detailed routing stopped with DRT-1231 on a flop's
+# RESET_B beside a new cell without this.
+pin_access
+set blind {}
+foreach net [signal_nets $block] {
+  if {[$net getWire] ne "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[catch {llength [$iterm getPrefAccessPoints]} points]} {
+      puts "eco: access points not readable: $points"
+      break
+    }
+    if {!$points} {
+      lappend blind "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "eco: [llength $blind] pins to route have no preferred access point: [lrange $blind 0 9]"
+
 # Detailed route with the route stage's settings, then antenna repair where needed
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+
+# Detailed routing. Where it stops on a pin without an access point (DRT-1231), the
+# pin's cell gets a free site on each side and is legalized again, its nets lose their
+# wires, and routing starts again, up to four times.
+proc route_with_retries {block route_args before_cells} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set log [open $::env(LOG_DIR)/5_eco.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 5 || ![llength $pins]} {
+      error "eco: detailed routing failed: $message"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed routing failed on $pin, whose cell is not found"
+    }
+    puts "eco: routing attempt $attempt stopped on $pin; moving [$inst getName] by legalization with a free site each side"
+    dpl::set_padding_inst $inst 1 1
+    set locked {}
+    foreach other [$block getInsts] {
+      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 460}] $y
+    detailed_placement
+    foreach other $locked {
+      $other setPlacementStatus PLACED
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    pin_access
+  }
+}
+route_with_retries $block $route_args $before_cells
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "eco: antenna round $round"
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route {*}$route_args
+  route_with_retries $block $route_args $before_cells
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 if {![design_is_routed]} {

@@ -34,6 +34,9 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | r07 | df54b98| 3     | GDS, full | -0.205      | -0.254  | +0.050    | 0        | 0   | 554,788   | r07_tree.rst                  |
 |     |        |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r08 | 5acdb02| 3     | GDS, full | +0.040      | 0       | +0.053    | 0        | 0   | 563,786   | r08_eco.rst                   |
+|     | (+ECO) |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -46,3 +49,5 @@ a681ae3, and its final stage was run with the ORFS command line of `make
 final` by hand, because its stage stamps followed the older flow/config.mk.
 r07's final stage ran with the Makefile of 535ab11, whose final target
 streams the GDS without rebuilding.
+r08 was built from an empty build folder with the flow of 5acdb02 and the ECO
+round (flow/eco.tcl) of the commit that records it.
