@@ -17,7 +17,8 @@ FLOORPLAN_HOOKS = flow/floorplan.tcl flow/band_edges.tcl flow/pins.tcl flow/pdn.
 PLACE_HOOKS = flow/sram_registers.tcl flow/scan_chains.tcl flow/padding.tcl flow/supplies.tcl
 CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/padding.tcl
 ROUTE_HOOKS = $(wildcard flow/route_*.tcl) flow/padding.tcl
-ECO_HOOKS = flow/eco.tcl flow/route_setup.tcl flow/padding.tcl
+ECO_HOOKS = flow/eco.tcl flow/eco_begin.tcl flow/eco_end.tcl flow/route_setup.tcl flow/padding.tcl
+ECO_FINISH_HOOKS = flow/eco_finish.tcl flow/eco_begin.tcl flow/eco_end.tcl flow/route_setup.tcl flow/padding.tcl
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 STAGE = scripts/stage.sh
 
@@ -30,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route eco final signoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route eco eco_finish final signoff check-floorplan early image clean
 
 all: place
 
@@ -77,9 +78,21 @@ eco: route
 	    cp $(BUILD)/eco/results/5_route.sdc $(BUILD)/eco/results/5_eco.sdc'
 	@cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/eco/shaoxing_bft.odb
 
-final: eco
-	@$(STAGE) $(BUILD)/final $(BUILD)/eco/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
-	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/final/results/5_route.odb && \
+# Second ECO round on the first round's database, with sign-off's extraction of it
+# (flow/eco_finish.tcl)
+eco_finish: eco
+	@$(STAGE) $(BUILD)/eco_finish $(BUILD)/eco/stamp $(CONFIG) $(CONSTRAINTS) $(ECO_FINISH_HOOKS) $(SIGNOFF_CONFIG) -- \
+	  sh -c 'rm -f $(BUILD)/eco_finish/results/5_eco_finish.odb && mkdir -p $(BUILD)/eco_finish/results && \
+	    cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/eco/results/5_eco.sdc $(BUILD)/eco_finish/results/ && \
+	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=eco --out $(BUILD)/eco_finish/signoff; \
+	      echo "eco_finish: sign-off extraction of the eco stage ended with status $$?"; } && \
+	    $(call orfs,eco_finish) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish \
+	      ECO_SPEF_DIR=$(BUILD_PATH)/eco_finish/signoff/parasitics ECO_CLOCK_SLEW=0.14'
+	@cp $(BUILD)/eco_finish/results/5_eco_finish.odb $(BUILD)/eco_finish/shaoxing_bft.odb
+
+final: eco_finish
+	@$(STAGE) $(BUILD)/final $(BUILD)/eco_finish/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
+	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/eco_finish/results/5_eco_finish.odb $(BUILD)/final/results/5_route.odb && \
 	    cp $(BUILD)/eco/results/5_eco.sdc $(BUILD)/final/results/5_route.sdc && $(call orfs,final) do-finish do-gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
@@ -122,6 +135,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route eco final)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route eco eco_finish final)
 
 -include model/cases.mk

@@ -661,7 +661,27 @@ repairs the routed database with sign-off's own parasitics:
    for up to three rounds, then filler cells are placed again. The database
    before detailed routing is kept as 5_eco_placed.odb.
 
-The stage writes 5_eco.odb, which the final stage takes as its routed
+The stage writes 5_eco.odb. A second round, the eco_finish stage (`make
+eco_finish`, flow/eco_finish.tcl), reads it with sign-off's extraction of it
+and repairs what the first round leaves:
+
+1. repair_design once more with scan_en free of its case analysis. func.sdc
+   holds scan_en at 0, so no repair after placement sees the slew of its
+   tree, and in r08 the clock gates' SCE pins on it were at 1.94 ns at ss.
+2. Nets that still break an antenna rule on the first round's wires (the
+   diode repair gives up on a net that already has diodes) get buf_4 cells
+   along the line from driver to the failing pin, enough pieces that each is
+   at 70% of the limit at most.
+3. A buf_8 between the scan_en port and all its loads but antenna diodes.
+4. Clock pin slew at tt and hold in both modes, as in the first round.
+
+Both rounds share flow/eco_begin.tcl (reading, the procedures, the snapshot)
+and flow/eco_end.tcl (legalization, rerouting, antennas, fill). On the first
+round's database repair_design stopped with EST-0104 (inconsistent parasitics
+state) until the second round estimated every net and loaded the SPEF files
+once more after starting the incremental global route. The free sites beside
+new cells are given back before filler placement, which otherwise broke a
+padding check. The final stage takes 5_eco_finish.odb as its routed
 database. The repairs judge on sign-off's parasitics for the nets they leave
 alone and on placement estimates for those they change, so the final
 sign-off run, on a fresh extraction, is the figure that counts.

@@ -37,6 +37,9 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | r08 | 5acdb02| 3     | GDS, full | +0.040      | 0       | +0.053    | 0        | 0   | 563,786   | r08_eco.rst                   |
 |     | (+ECO) |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r09 | r08 +  | 3     | GDS, full | +0.038      | 0       | +0.053    | 0        | 0   | 564,345   | r09_eco_finish.rst            |
+|     | 2nd ECO|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -51,3 +54,5 @@ r07's final stage ran with the Makefile of 535ab11, whose final target
 streams the GDS without rebuilding.
 r08 was built from an empty build folder with the flow of 5acdb02 and the ECO
 round (flow/eco.tcl) of the commit that records it.
+r09 is r08's first-round database with the second ECO round (eco_finish)
+and the final stage of the commit that records it.

@@ -9,50 +9,49 @@ of the band mean, and sends a 64-bit trigger word when a beam's block power
 rises above its tracked noise level. It is configured over a byte-wide
 register ring. It is one block on sky130hd at 82.5 MHz.
 
-![Routed layout, run r08](runs/img/layout.png)
+![Routed layout, run r09](runs/img/layout.png)
 
 ## Status
 
 The design is not signed off. The RTL, its specification, the reference model
 and the testbench are complete at full size, and RTL freeze is declared (see
 below). `make final` takes the design from RTL to a routed GDS with eight scan
-chains, a scripted clock tree, no global-routing overflow, an ECO round on the
-routed database with sign-off's own extraction, and no DRC or LVS fault. The
-last full `signoff` run (r08) meets setup and hold in both modes at every
-corner. Its misses stand in `signoff/pending` with their figures: one net over
-the antenna ratio, the slew of the scan_en tree (266 pins at ss), scan_en
-without a port buffer, and 4 ring_clk pins at 193 ps against the 150 ps clock
-pin slew. The kit-update ECO has not started.
+chains, a scripted clock tree, no global-routing overflow, two ECO rounds on
+the routed database with sign-off's own extraction, and no DRC or LVS fault.
+The last full `signoff` run (r09) meets setup and hold in both modes at every
+corner, and every check but one passes on the design. The one miss stands in
+`signoff/pending` with its figures: slew at ss on 41 SRAM input pins, worst
+1.168 ns against the SDC's 1.0 ns. The kit-update ECO has not started.
 
-Figures come from run r08 (commit 5acdb02 with the ECO round of the commit
-that records it, full sign-off), listed in runs/runs.rst with the earlier
-runs. Bench figures are the same on every run.
+Figures come from run r09 (r08's first ECO round with the second round of the
+commit that records r09, full sign-off), listed in runs/runs.rst with the
+earlier runs. Bench figures are the same on every run.
 
-| Target | Limit | Measured (r08) | Source | State |
+| Target | Limit | Measured (r09) | Source | State |
 |---|---|---|---|---|
 | Throughput | one block per 64 cycles | 64 cycles per block | signoff bench, workload run | met |
 | Trigger latency, port ready | 80 cycles | 75 cycles, every block of every run | signoff bench | met |
 | Size | 39,000 cells planned, BEAMS 3 to 5 | 56,614 logic cells at BEAMS = 3 (nearest; 56,811 at the first synthesis) | signoff size | recorded in doc/plan.rst |
-| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | +0.040 ns func, +1.086 ns shift (r07: -0.205 func) | signoff slack, extracted | met |
+| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | +0.038 ns func, +1.084 ns shift (r07: -0.205 func) | signoff slack, extracted | met |
 | Hold, ff, 0.05 ns | 0 ns | +0.053 ns, both modes, every corner | signoff slack | met |
 | Outline | 3:2 at 44% | 2586.72 x 1724.48 um, 43.98% at the floorplan | check_floorplan | met, fixed at RTL freeze |
 | Pins | spectrum west, trigger east, ring and scan south | as required | check_floorplan | met |
 | Scan | full scan, 8 chains, none across domains | 7 x 790-791 clk flops, 986 ring_clk flops; shift simulation passes on the final netlist | scan_shift, crossings | met |
 | Layers | signals met1 to met4, met5 power only | met | signoff routing, check_floorplan | met |
-| Clock insertion, both modes | 3.5 ns | 2.822 ns ss, 1.544 tt, 1.019 ff | clock_tree_report, extracted | met |
+| Clock insertion, both modes | 3.5 ns | 2.819 ns ss, 1.542 tt, 1.017 ff | clock_tree_report, extracted | met |
 | Clock skew, both modes | 0.6 ns | 0.572 ns ss, 0.282 tt, 0.189 ff | clock_tree_report, extracted | met, over the 0.4 ns target |
-| Clock pin slew at tt | 150 ps | 193 ps on 4 ring_clk pins; clk pins met | signoff clocks | open |
-| Slew, capacitance, fanout | Liberty and SDC | 266 pins of the scan_en tree over 1.0 ns at ss (r07: 1,898 pins); scan_en has no port buffer | signoff electrical | open |
+| Clock pin slew at tt | 150 ps | 139 ps (r08: 193 ps on 4 ring_clk pins) | signoff clocks, clock_tree_report | met |
+| Slew, capacitance, fanout | Liberty and SDC | 41 SRAM input pins over 1.0 ns at ss, worst 1.168 ns (r07: 1,898 pins, r08: 266); every port buffered | signoff electrical | open |
 | Hold buffers | 8% of cell area | 0.42% | hold_buffer_area | met |
 | Global route | no overflow | 0 | flow | met |
-| Antennas | none | 1 net (net12969, ratio 1,250 against 400 on met2) | signoff antenna | open |
+| Antennas | none | none (r08: 1 net) | signoff antenna | met |
 | DRC, LVS | none | 0 markers; LVS clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail | 0.055% (0.99 mV) with ideal feeds over every met5 pin, at 122 mW | signoff ir, power | met, estimate |
+| Static IR drop | 3% per rail | 0.055% (1.0 mV) with ideal feeds over every met5 pin, at 122 mW | signoff ir, power | met, estimate |
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes | not started | | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; antenna, electrical and clocks miss (listed in signoff/pending), and slack and record failed on pending rows that r08 closed | signoff run | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL as run: 26 checks pass; antenna, clocks and electrical failed on pending rows that r09 closed, and electrical also on the listed slew miss. With signoff/pending as committed since, the three checks read OPEN and PASS (see runs/r09_eco_finish.rst) | signoff run | open |
 
 The IR figure feeds each rail over all its met5 pin shapes, with no bump or
 pad plan, so it is only a floor. SRAM timing rests on the macros' typical-only
