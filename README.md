@@ -23,9 +23,13 @@ corner, and every check but one passes on the design. The one miss stands in
 `signoff/pending` with its figures: slew at ss on 41 SRAM input pins, worst
 1.168 ns against the SDC's 1.0 ns. The kit-update ECO has not started.
 
-Figures come from run r09 (r08's first ECO round with the second round of the
-commit that records r09, full sign-off), listed in runs/runs.rst with the
-earlier runs. Bench figures are the same on every run.
+Figures come from run r09, listed in runs/runs.rst with the earlier runs:
+the flow of commit 5acdb02 up to routing, the first ECO round of aa7d350
+(r08), and the second ECO round and final stage of 94ba32c, with a full
+sign-off run. `make signoff` from a clean checkout of 94ba32c runs both ECO
+rounds with the shared code of that commit; it has not been run end to end,
+and by reasoning it reaches the same second-round input (runs/r09_eco_finish.rst).
+Bench figures are the same on every run.
 
 | Target | Limit | Measured (r09) | Source | State |
 |---|---|---|---|---|
