@@ -72,7 +72,13 @@ load_ff = 10
 figure = "bench_cycles_per_block"
 max = 64
 
-# trigger latency with the port ready
+# trigger latency with the port ready, worst over every bench run
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 80
+
+# outline fixed at RTL freeze: 3:2 die at 44% starting utilization, 2586.72 x 1724.48 um
+[[goal]]
+figure = "die_area_um2"
+min = 4460000
+max = 4461500
