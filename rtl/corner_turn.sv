@@ -12,7 +12,7 @@ module corner_turn (
   output logic [7:0]   write_address,
   output logic [255:0] write_data,
   input  logic [255:0] read_data,
-  input  logic [2:0]   sample_offset,
+  input  logic [2:0]   fetch_offset,
   output logic [255:0] sample_data
 );
 
@@ -31,11 +31,18 @@ module corner_turn (
     end
   end
 
-  // Rotate the read words back to antenna order
-  always_comb begin
-    for (int antenna = 0; antenna < 8; antenna++) begin
-      sample_data[32*antenna +: 32] = read_data[32*3'(antenna + sample_offset) +: 32];
-    end
+  // Rotate the read words back to antenna order. Each antenna registers its
+  // own bank index, so that each copy drives only its own slice of the
+  // rotator and no adder sits on the select. keep stops synthesis from merging
+  // the copies, whose bits repeat across antennas.
+  for (genvar antenna = 0; antenna < 8; antenna++) begin : rotate
+    logic [2:0] sample_bank;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      sample_bank <= fetch_offset + 3'(antenna);
+
+    assign sample_data[32*antenna +: 32] = read_data[32*sample_bank +: 32];
   end
 
 endmodule

@@ -12,7 +12,7 @@ module read_sequencer (
   output logic        sample_valid,
   output logic        sample_first,
   output logic        sample_last,
-  output logic [2:0]  sample_offset,
+  output logic [2:0]  fetch_offset,
   output logic        read_start,
   output logic        block_boundary,
   output logic        pipeline_idle,
@@ -61,7 +61,6 @@ module read_sequencer (
   logic fetch_valid;
   logic fetch_first;
   logic fetch_last;
-  logic [2:0] fetch_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,7 +87,6 @@ module read_sequencer (
   always_ff @(posedge clk) begin
     launch_offset <= next_bin[2:0];
     fetch_offset <= launch_offset;
-    sample_offset <= fetch_offset;
   end
 
   assign block_boundary = fetch_first;

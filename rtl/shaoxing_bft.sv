@@ -198,7 +198,7 @@ module shaoxing_bft #(
   logic sample_valid;
   logic sample_first;
   logic sample_last;
-  logic [2:0] sample_offset;
+  logic [2:0] fetch_offset;
   logic [255:0] sample_data;
   logic block_decided;
 
@@ -214,7 +214,7 @@ module shaoxing_bft #(
     .write_address(write_address),
     .write_data(write_data),
     .read_data(read_data),
-    .sample_offset(sample_offset),
+    .fetch_offset(fetch_offset),
     .sample_data(sample_data)
   );
 
@@ -242,7 +242,7 @@ module shaoxing_bft #(
     .sample_valid(sample_valid),
     .sample_first(sample_first),
     .sample_last(sample_last),
-    .sample_offset(sample_offset),
+    .fetch_offset(fetch_offset),
     .read_start(read_start),
     .block_boundary(block_boundary),
     .pipeline_idle(pipeline_idle),
