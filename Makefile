@@ -16,9 +16,10 @@ SYNTH_HOOKS = flow/synth_memories.tcl
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/band_edges.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_HOOKS = flow/sram_registers.tcl flow/scan_chains.tcl flow/padding.tcl flow/supplies.tcl
 CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/padding.tcl
-ROUTE_HOOKS = $(wildcard flow/route_*.tcl) flow/padding.tcl
-ECO_HOOKS = flow/eco.tcl flow/eco_begin.tcl flow/eco_end.tcl flow/route_setup.tcl flow/padding.tcl
-ECO_FINISH_HOOKS = flow/eco_finish.tcl flow/eco_begin.tcl flow/eco_end.tcl flow/route_setup.tcl flow/padding.tcl
+ROUTE_HOOKS = flow/route_setup.tcl flow/route_antennas.tcl flow/padding.tcl
+REPAIR_SHARED = flow/route_repair_begin.tcl flow/route_repair_end.tcl flow/route_setup.tcl flow/padding.tcl
+ROUTE_REPAIR_HOOKS = flow/route_repair.tcl $(REPAIR_SHARED)
+ROUTE_REPAIR_FINAL_HOOKS = flow/route_repair_final.tcl $(REPAIR_SHARED)
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 STAGE = scripts/stage.sh
 
@@ -31,7 +32,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route eco eco_finish final signoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -64,36 +65,35 @@ route: cts
 	  sh -c '$(call handover,cts,route,4_cts.odb 4_cts.sdc) && $(call orfs,route) do-route'
 	@cp $(BUILD)/route/results/5_route.odb $(BUILD)/route/shaoxing_bft.odb
 
-# ECO on the routed database with sign-off's own extraction of it (flow/eco.tcl). The
-# parasitics check judges the route stage's database; its verdict is not used here, only
-# the SPEF files that it writes, which flow/eco.tcl requires.
-ECO_SPEF = $(BUILD_PATH)/eco/signoff/parasitics
-eco: route
-	@$(STAGE) $(BUILD)/eco $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(ECO_HOOKS) $(SIGNOFF_CONFIG) -- \
-	  sh -c 'rm -f $(BUILD)/eco/results/5_eco.odb && $(call handover,route,eco,5_route.odb 5_route.sdc) && \
-	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route --out $(BUILD)/eco/signoff; \
-	      echo "eco: sign-off extraction of the route stage ended with status $$?"; } && \
-	    $(call orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	      ECO_SPEF_DIR=$(ECO_SPEF) ECO_CLOCK_SLEW=0.14 ECO_SETUP_MARGIN=0.1 && \
-	    cp $(BUILD)/eco/results/5_route.sdc $(BUILD)/eco/results/5_eco.sdc'
-	@cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/eco/shaoxing_bft.odb
+# Repair after routing, on the routed database with sign-off's own extraction of it
+# (flow/route_repair.tcl). The parasitics check judges the route stage's database; its
+# verdict is not used here, only the SPEF files that it writes, which the repair requires.
+route_repair: route
+	@$(STAGE) $(BUILD)/route_repair $(BUILD)/route/stamp $(CONFIG) $(CONSTRAINTS) $(ROUTE_REPAIR_HOOKS) $(SIGNOFF_CONFIG) -- \
+	  sh -c 'rm -f $(BUILD)/route_repair/results/5_route_repair.odb && $(call handover,route,route_repair,5_route.odb 5_route.sdc) && \
+	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route --out $(BUILD)/route_repair/signoff; \
+	      echo "route_repair: sign-off extraction of the route stage ended with status $$?"; } && \
+	    $(call orfs,route_repair) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_route_repair \
+	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair/signoff/parasitics REPAIR_CLOCK_SLEW=0.13 REPAIR_SETUP_MARGIN=0.6 && \
+	    cp $(BUILD)/route_repair/results/5_route.sdc $(BUILD)/route_repair/results/5_route_repair.sdc'
+	@cp $(BUILD)/route_repair/results/5_route_repair.odb $(BUILD)/route_repair/shaoxing_bft.odb
 
-# Second ECO round on the first round's database, with sign-off's extraction of it
-# (flow/eco_finish.tcl)
-eco_finish: eco
-	@$(STAGE) $(BUILD)/eco_finish $(BUILD)/eco/stamp $(CONFIG) $(CONSTRAINTS) $(ECO_FINISH_HOOKS) $(SIGNOFF_CONFIG) -- \
-	  sh -c 'rm -f $(BUILD)/eco_finish/results/5_eco_finish.odb && mkdir -p $(BUILD)/eco_finish/results && \
-	    cp $(BUILD)/eco/results/5_eco.odb $(BUILD)/eco/results/5_eco.sdc $(BUILD)/eco_finish/results/ && \
-	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=eco --out $(BUILD)/eco_finish/signoff; \
-	      echo "eco_finish: sign-off extraction of the eco stage ended with status $$?"; } && \
-	    $(call orfs,eco_finish) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish \
-	      ECO_SPEF_DIR=$(BUILD_PATH)/eco_finish/signoff/parasitics ECO_CLOCK_SLEW=0.14'
-	@cp $(BUILD)/eco_finish/results/5_eco_finish.odb $(BUILD)/eco_finish/shaoxing_bft.odb
+# Second repair round on the first round's database, with sign-off's extraction of it
+# (flow/route_repair_final.tcl)
+route_repair_final: route_repair
+	@$(STAGE) $(BUILD)/route_repair_final $(BUILD)/route_repair/stamp $(CONFIG) $(CONSTRAINTS) $(ROUTE_REPAIR_FINAL_HOOKS) $(SIGNOFF_CONFIG) -- \
+	  sh -c 'rm -f $(BUILD)/route_repair_final/results/5_route_repair_final.odb && mkdir -p $(BUILD)/route_repair_final/results && \
+	    cp $(BUILD)/route_repair/results/5_route_repair.odb $(BUILD)/route_repair/results/5_route_repair.sdc $(BUILD)/route_repair_final/results/ && \
+	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route_repair --out $(BUILD)/route_repair_final/signoff; \
+	      echo "route_repair_final: sign-off extraction of the route_repair stage ended with status $$?"; } && \
+	    $(call orfs,route_repair_final) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_final.tcl RUN_LOG_NAME_STEM=5_route_repair_final \
+	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair_final/signoff/parasitics REPAIR_CLOCK_SLEW=0.13'
+	@cp $(BUILD)/route_repair_final/results/5_route_repair_final.odb $(BUILD)/route_repair_final/shaoxing_bft.odb
 
-final: eco_finish
-	@$(STAGE) $(BUILD)/final $(BUILD)/eco_finish/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
-	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/eco_finish/results/5_eco_finish.odb $(BUILD)/final/results/5_route.odb && \
-	    cp $(BUILD)/eco/results/5_eco.sdc $(BUILD)/final/results/5_route.sdc && $(call orfs,final) do-finish do-gds'
+final: route_repair_final
+	@$(STAGE) $(BUILD)/final $(BUILD)/route_repair_final/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
+	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/route_repair_final/results/5_route_repair_final.odb $(BUILD)/final/results/5_route.odb && \
+	    cp $(BUILD)/route_repair/results/5_route_repair.sdc $(BUILD)/final/results/5_route.sdc && $(call orfs,final) do-finish do-gds'
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 
@@ -102,6 +102,11 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  scripts/own_checks.sh $(BUILD) || status=1; \
 	  exit $$status
+
+# Hand-off views of the frozen database, from sign-off's extraction of it. Run after
+# sign-off: the script stops when an input is missing or older than the database.
+handoff:
+	scripts/handoff_views.sh $(BUILD)/final $(BUILD)/signoff/shaoxing_bft $(BUILD)/handoff/frozen
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
@@ -135,6 +140,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route eco eco_finish final)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final)
 
 -include model/cases.mk

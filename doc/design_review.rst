@@ -6,7 +6,9 @@ working concrete cases through it and recomputing its budgets. Each row is a
 case that broke the plan as it then stood, with the fix that is now in the
 specification and the bench run or flow step that covers it. Bench runs are
 named by their +test value (tb/README.rst). DR-17 and DR-18 were found later,
-in the RTL and in the clock tree, and are kept in the same form.
+in the RTL and in the clock tree, and DR-19 to DR-24 in the closure of the
+frozen design from run r09 and the kit-update trial r10. They are kept in the
+same form.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -126,6 +128,47 @@ in the RTL and in the clock tree, and are kept in the same form.
 |       |          | limit. A gate at the leaves that   | copies sit at level 2 with their   | 0.543 ns at ss)          |
 |       |          | drives even 12 flops gives them    | own leaf buffer, not at the        |                          |
 |       |          | over 150 ps of slew at typical.    | leaves.                            |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-19 | Serious  | 41 SRAM input pins at 1.0 to 1.17  | flow/sram_registers.tcl removes    | r11, electrical; the     |
+|       |          | ns of slew at ss (r09). A din0     | every buffer between a register    | floorplan check's SRAM   |
+|       |          | register sits beside its pin, but  | and the SRAM pins, gives each      | input nets item (fails   |
+|       |          | global placement had buffered the  | distant bank a buffer beside its   | on r09's placement)      |
+|       |          | net while the register stood in    | pins and puts a register's distant |                          |
+|       |          | the band, and the buffer stayed    | loads behind a buffer of their     |                          |
+|       |          | there, 630 um from the pin. A scan | own. scan_chains.tcl buffers a     |                          |
+|       |          | successor across the macro, and    | distant successor. Slew margin of  |                          |
+|       |          | the shared addr0 bits reaching all | 20% from placement on.             |                          |
+|       |          | eight banks, did the same.         |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-20 | Serious  | The kit update on r09 turns setup  | Setup margin of 0.6 ns in the      | r10, then r11            |
+|       |          | at func ss from +0.038 to -0.500   | repairs after the tree and at      |                          |
+|       |          | ns (r10), slew misses from 41 to   | global route, slew and             |                          |
+|       |          | 202 pins, and clock pin slew at tt | capacitance margins of 20%, and    |                          |
+|       |          | to 148 ps of the 150 ps limit.     | the rotator select below.          |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-21 | Serious  | The worst path of every run is the | corner_turn registers a bank index | r11, timing              |
+|       |          | read rotator's 3-bit select,       | for each antenna (keep stops       |                          |
+|       |          | registered once and spread by a    | synthesis from merging the         |                          |
+|       |          | buffer tree over 256 muxes, then   | copies), so each copy drives one   |                          |
+|       |          | an adder per antenna before the    | 32-bit slice and no adder sits on  |                          |
+|       |          | mux tree. It fails first with the  | the select.                        |                          |
+|       |          | kit update (r10).                  |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-22 | Serious  | Sign-off fed every met5 strap      | met4 and met5 straps run to the    | r09 with the planned     |
+|       |          | along its length (0.055%, a        | die edge and are pins; the chip    | points (0.73%), then     |
+|       |          | floor). met5 is the top layer and  | top feeds met5 at the east edge    | r11, ir                  |
+|       |          | the west edge abuts the            | and met4 at the north and south    |                          |
+|       |          | channelizer, so the top can feed   | edges. These points are sign-off's |                          |
+|       |          | only at the outline.               | power sources.                     |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-23 | Serious  | Clock skew at ss 0.572 ns (r09)    | flow/cts_trunk.tcl balances the    | r11, scripts/clock_tree_ |
+|       |          | against the 0.4 ns target, 28 ps   | branches that set the earliest     | report                   |
+|       |          | inside the limit, with the SRAM    | and latest sinks.                  |                          |
+|       |          | clock pins earliest.               |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-24 | Minor    | The repair stages after routing    | Renamed route_repair and           | Makefile, documents      |
+|       |          | were called eco and eco_finish,    | route_repair_final.                |                          |
+|       |          | which reads as the kit-update ECO. |                                    |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
 Cases worked through that needed no change: the corner-turn bank and address

@@ -390,50 +390,58 @@ registers hold the programmed setting, which takes effect only through a
 commit. b runs over the beams (0 to BEAMS-1) and a over the antennas (0 to 7).
 The addresses of beams at and above BEAMS are unmapped.
 
-+-------------------+--------------------+--------+------------------------------------------------------+
-| Address           | Name               | Type   | Fields                                               |
-+===================+====================+========+======================================================+
-| 0x0000            | ID                 | RO     | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS          |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0001            | COMMIT             | WO     | Any write starts a commit                            |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0002            | SNAPSHOT           | WO     | Any write starts a snapshot                          |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0003            | STATUS             | RO     | 0 commit_open, 1 snapshot_open, 2 core_reset (a core |
-|                   |                    |        | reset since the last kept commit), 31:16 discarded   |
-|                   |                    |        | (runs, wraps)                                        |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0010            | CONTROL            | RW     | BEAMS-1:0 enable (trigger enable of each beam), 11:8 |
-|                   |                    |        | noise_shift, 23:16 median_step, 31:24 mask_multiple  |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0011            | REQUANT            | RW     | 4a+3:4a shift of antenna a                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0020 + b        | THRESHOLD[b]       | RW     | 7:0 threshold multiple                               |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0100 + 8b + a   | PHASE[b][a]        | RW     | 11:0 start, 27:16 increment                          |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0200            | BLOCKS_COMPLETE    | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0201            | BEATS_REPEATED     | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0202            | BLOCKS_ABANDONED   | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0203            | BEATS_OLD          | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0204            | BEATS_BUSY         | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0205            | BLOCKS_LATE        | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0206            | TRIGGERS_SENT      | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0207            | TRIGGERS_LOST      | H      | 15:0 count                                           |
-+-------------------+--------------------+--------+------------------------------------------------------+
-| 0x0210 + b        | NOISE_LEVEL[b]     | H      | 28:0 N[b]                                            |
-+-------------------+--------------------+--------+------------------------------------------------------+
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| Address           | Name               | Type   | Reset        | Fields                                               |
++===================+====================+========+==============+======================================================+
+| 0x0000            | ID                 | RO     | 0x42465413   | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS          |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0001            | COMMIT             | WO     | None         | Any write starts a commit                            |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0002            | SNAPSHOT           | WO     | None         | Any write starts a snapshot                          |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0003            | STATUS             | RO     | 0x00000000,  | 0 commit_open, 1 snapshot_open, 2 core_reset (a core |
+|                   |                    |        | bit 2 as     | reset since the last kept commit), 31:16 discarded   |
+|                   |                    |        | below        | (runs, wraps)                                        |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0010            | CONTROL            | RW     | 0x00000000   | BEAMS-1:0 enable (trigger enable of each beam), 11:8 |
+|                   |                    |        |              | noise_shift, 23:16 median_step, 31:24 mask_multiple  |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0011            | REQUANT            | RW     | 0x00000000   | 4a+3:4a shift of antenna a                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0020 + b        | THRESHOLD[b]       | RW     | 0x00000000   | 7:0 threshold multiple                               |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0100 + 8b + a   | PHASE[b][a]        | RW     | 0x00000000   | 11:0 start, 27:16 increment                          |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0200            | BLOCKS_COMPLETE    | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0201            | BEATS_REPEATED     | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0202            | BLOCKS_ABANDONED   | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0203            | BEATS_OLD          | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0204            | BEATS_BUSY         | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0205            | BLOCKS_LATE        | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0206            | TRIGGERS_SENT      | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0207            | TRIGGERS_LOST      | H      | 0x00000000   | 15:0 count                                           |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
+| 0x0210 + b        | NOISE_LEVEL[b]     | H      | 0x00000000   | 28:0 N[b]                                            |
++-------------------+--------------------+--------+--------------+------------------------------------------------------+
 
 H marks a holding register (read-only). The counters are 16 bits (bits 15:0),
 wrap at 2^16 and are cleared by a core reset. A holding register returns the
 value of its counter or noise level at the last snapshot.
+
+The Reset column gives the value read after a ring reset (ring_rst_n), which
+clears the programmed setting and the holding registers as the ring returns
+them. A core reset changes none of these values at once. It clears the
+counters and noise levels behind the holding registers, which the next
+snapshot shows, and it sets STATUS.core_reset, which the ring side follows
+within three ring_clk cycles. After power-up with both resets,
+STATUS.core_reset therefore reads 1 until the first kept commit.
 
 Commit
 ~~~~~~

@@ -143,6 +143,26 @@ the slot, group and select bits of the read address are shared by all eight
 banks and stay where global placement put them, so one address register per
 bank is moved.
 
+Every SRAM input net is then rebuilt, so that each SRAM input pin hangs on a
+short net. Timing-driven global placement buffers these nets while their
+registers still stand elsewhere, and the buffers stay behind when the
+registers move. In run r09 a din0 pin of bank 0 was driven by such a buffer
+630 um away in the band, and 41 pins had 1.0 to 1.17 ns of slew at ss
+against the 1.0 ns limit. flow/sram_registers.tcl therefore removes every
+buffer between a register and the SRAM pins that it drives, and then:
+
+* gives each bank that lies over 100 um from the register a buf_4 of its
+  own, 10 um out from the nearest macro edge beside that bank's pins (the
+  shared write address, write enables and read address bits);
+* moves the loads over 100 um from a register beside its bank behind a
+  buf_4 at the register, because synthesis merges equal registers and an own
+  read-address register can also feed the read pipeline in the band.
+
+The long wires then end at buffer inputs, and placement repair buffers them.
+scan_chains.tcl keeps a distant scan successor off such a net in the same
+way, with a buf_2 at the register. The floorplan check holds every SRAM input
+net to a span of 150 um.
+
 Pins
 ----
 
@@ -200,9 +220,41 @@ signals, which cannot cross the macros on met4.
 The static drop target is 2% per rail (36 mV) against the 3% limit, with each
 SRAM taken as 5 mW. A met1 rail between two met4 straps of its net is 54 um
 long and carries the current of about 150 um2 of cells, so its own drop is a
-few microvolts. Most of the drop is therefore in the via stacks and in the
-feed above met5, which the sign-off ir check measures. No drop analysis has
-been run yet.
+few microvolts. Most of the drop is in the met5 and met4 straps between the
+feed points and the far cells, and in the via stacks.
+
+Power feed
+~~~~~~~~~~
+
+met5 is the kit's top layer, so the chip top cannot reach this block's straps
+from above. It can only meet them at the outline. The channelizer abuts the
+west edge, so no feed is planned there. The met4 and met5 straps of both nets
+are extended to the die edge (``-extend_to_boundary`` in flow/pdn.tcl), and
+the chip top must connect:
+
++-------+-------+------------------------------+-------+-------+
+| Edge  | Layer | Strap ends                   | VDD   | VSS   |
++=======+=======+==============================+=======+=======+
+| East  | met5  | Every horizontal strap       | 62    | 63    |
++-------+-------+------------------------------+-------+-------+
+| North | met4  | Every vertical strap         | 47    | 48    |
++-------+-------+------------------------------+-------+-------+
+| South | met4  | Every vertical strap         | 47    | 48    |
++-------+-------+------------------------------+-------+-------+
+
+Sign-off's ir check feeds each net at exactly these points, listed as
+``power.sources`` in signoff/shaoxing_bft.toml. scripts/power_feed.tcl writes
+that list from the floorplan database and must be run again whenever
+flow/pdn.tcl changes. A met5 strap fed from its east end alone is 2566 um of
+1.6 um wire, which drops about 25 mV (1.4%) at its west end if it carries
+its share of the whole block's current. The met4 feeds at the north and south
+edges carry part of that current, so the west side of the central band is
+where the drop is largest. With the points of this plan at the core edge, the
+ir check on run r09's routed design gave 0.73% (13.1 mV) on VDD at the west
+end of the band and 0.68% on VSS, against 0.055% with every met5 strap fed
+along its whole length. The drop of the chip top's own grid up to these
+points adds to the block's, so the chip top must keep its share within the
+3% that both levels together may drop.
 
 Clock tree
 ----------
@@ -614,34 +666,67 @@ adds diodes and routes the block again, up to five rounds. Each round takes
 Detailed routing uses the fixed seed OR_SEED and 8 threads, and takes about
 40 minutes for the first pass. The route stage then places filler cells.
 
+Margins for the kit update
+--------------------------
+
+The frozen design is closed with the room that the kit update will take, so
+that its ECO can close within the 5% change budget. Run r10 timed r09's
+routed design with the update's extraction rules and its banned cells
+replaced, and measured these losses:
+
++-----------------------------+-----------------+------------------------------+
+| Figure                      | Loss in r10     | Margin in the frozen flow    |
++=============================+=================+==============================+
+| Setup, func ss              | 0.538 ns        | SETUP_SLACK_MARGIN 0.6 ns    |
+|                             |                 | after the tree and at global |
+|                             |                 | route, REPAIR_SETUP_MARGIN   |
+|                             |                 | 0.6 ns after routing         |
++-----------------------------+-----------------+------------------------------+
+| Slew at ss                  | 41 to 202 pins  | SLEW_MARGIN and CAP_MARGIN   |
+|                             | over 1.0 ns     | 20% from placement on        |
++-----------------------------+-----------------+------------------------------+
+| Clock pin slew at tt        | 0.139 to 0.148  | REPAIR_CLOCK_SLEW 0.13 ns    |
+|                             | ns              |                              |
++-----------------------------+-----------------+------------------------------+
+| Hold through swapped delay  | 0.06 ns at ff   | None: hold moved by under    |
+| cells                       |                 | 10 ps overall                |
++-----------------------------+-----------------+------------------------------+
+| Clock insertion, skew       | 0.098 ns, under | None                         |
+|                             | 0.01 ns at ss   |                              |
++-----------------------------+-----------------+------------------------------+
+
 Repair after routing
 --------------------
 
 The flow repairs on estimated parasitics up to detailed routing, and
 sign-off's extraction is slower: r07 missed setup by 0.205 ns, slew at ss on
 1,898 pins and the 150 ps clock pin slew on 18 ring_clk pins, all of which
-had passed on estimates. The eco stage (`make eco`, between route and final)
-repairs the routed database with sign-off's own parasitics:
+had passed on estimates. The route_repair stage (`make route_repair`, between
+route and final) repairs the routed database with sign-off's own parasitics.
+These two repair stages belong to the frozen flow. They were called eco and
+eco_finish up to run r09, and the name ECO now means only the kit update.
 
 1. `signoff run --only parasitics -D stage=route` extracts the route stage's
    database at ss, tt and ff. Only the SPEF files are used; the check's
    verdict on the route stage is not.
-2. flow/eco.tcl reads 5_route.odb with the three corners' Liberty and the
+2. flow/route_repair.tcl reads 5_route.odb with the three corners' Liberty and the
    three SPEF files. It first estimates every net from placement, so that the
    repairs can estimate the nets that they change, and then loads the SPEF
    files over those estimates.
 3. repair_design with a 20% slew and capacitance margin. Its buffers on long
    wires over the macros land far from where it put them once legalized, so
    the placement is legalized and repair_design runs a second time.
-4. Clock pin slew at tt, against ECO_CLOCK_SLEW (0.14 ns, 10 ps inside the
-   limit). The driver of a slow clock pin is made one clock buffer size
+4. Clock pin slew at tt, against REPAIR_CLOCK_SLEW (0.13 ns, 20 ps inside the
+   limit, because the kit update's 15% on met1 and met2 raised the worst pin
+   by 9 ps in run r10). The driver of a slow clock pin is made one clock buffer size
    larger. If it is already clkbuf_16 and its slow loads lie over 100 um away,
    which is a long wire and not a heavy load, a clkbuf_8 at the centre of
    those loads takes them over. If it is clkbuf_16 with its loads close by,
    which is a heavy load, a copy of it on the same input net takes the half of
    its loads on one side, so that the sinks' arrival stays about where it
    was. Up to three rounds.
-5. repair_timing for setup with ECO_SETUP_MARGIN (0.1 ns), then hold at the
+5. repair_timing for setup with REPAIR_SETUP_MARGIN (0.6 ns, the kit
+   update's setup loss in run r10 with some room), then hold at the
    HOLD_SLACK_MARGIN in func mode and once more with scan_en free at its
    shift budget, as after the clock tree.
 6. Detailed placement with every cell that is unchanged since the start held
@@ -659,10 +744,10 @@ repairs the routed database with sign-off's own parasitics:
    on the RESET_B pin of a flop whose cell and net the repairs had not
    touched; the second attempt routed with no violation. Antennas are checked and repaired
    for up to three rounds, then filler cells are placed again. The database
-   before detailed routing is kept as 5_eco_placed.odb.
+   before detailed routing is kept as 5_route_repair_placed.odb.
 
-The stage writes 5_eco.odb. A second round, the eco_finish stage (`make
-eco_finish`, flow/eco_finish.tcl), reads it with sign-off's extraction of it
+The stage writes 5_route_repair.odb. A second round, the route_repair_final
+stage (`make route_repair_final`, flow/route_repair_final.tcl), reads it with sign-off's extraction of it
 and repairs what the first round leaves:
 
 1. repair_design once more with scan_en free of its case analysis. func.sdc
@@ -675,13 +760,13 @@ and repairs what the first round leaves:
 3. A buf_8 between the scan_en port and all its loads but antenna diodes.
 4. Clock pin slew at tt and hold in both modes, as in the first round.
 
-Both rounds share flow/eco_begin.tcl (reading, the procedures, the snapshot)
-and flow/eco_end.tcl (legalization, rerouting, antennas, fill). On the first
+Both rounds share flow/route_repair_begin.tcl (reading, the procedures, the
+snapshot) and flow/route_repair_end.tcl (legalization, rerouting, antennas, fill). On the first
 round's database repair_design stopped with EST-0104 (inconsistent parasitics
 state) until the second round estimated every net and loaded the SPEF files
 once more after starting the incremental global route. The free sites beside
 new cells are given back before filler placement, which otherwise broke a
-padding check. The final stage takes 5_eco_finish.odb as its routed
+padding check. The final stage takes 5_route_repair_final.odb as its routed
 database. The repairs judge on sign-off's parasitics for the nets they leave
 alone and on placement estimates for those they change, so the final
 sign-off run, on a fresh extraction, is the figure that counts.
@@ -833,6 +918,10 @@ make check-floorplan, or directly with a database and a synthesis report.
 +-------------------+----------------------------------------------------------+
 | write registers   | Every din0 pin is driven by its own register within      |
 |                   | 50 um                                                    |
++-------------------+----------------------------------------------------------+
+| SRAM input nets   | Every net of an SRAM input pin but the clocks spans at   |
+|                   | most 150 um (half perimeter of its pins). r09's placement|
+|                   | fails it on 319 of 440 pins                              |
 +-------------------+----------------------------------------------------------+
 | routing layers    | MIN_ROUTING_LAYER met1 and MAX_ROUTING_LAYER met4, no    |
 |                   | signal wire above met4, met5 only supply                 |

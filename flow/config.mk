@@ -67,8 +67,14 @@ export CLOCK_GATE_FANOUT = 24
 export CLOCK_GATE_STAGE = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -distance_between_buffers 500 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Repair
+# Repair. The kit update costs 0.54 ns of setup at ss and adds 10 to 15% to
+# wire capacitance (run r10), so the frozen design is repaired with that much
+# in hand: the setup margin applies after the tree and at global route, the
+# slew and capacitance margins from placement on.
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.6
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl

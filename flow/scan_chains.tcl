@@ -108,7 +108,25 @@ for {set chain 0} {$chain < $core_count} {incr chain} {
 # Put every ring_clk flop on the last chain
 lappend chains [scan_order $ring_flops]
 
+# Return 1 for a net with an SRAM input pin
+proc drives_macro {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
 # Stitch each chain from scan_in to scan_out
+set dbu [$block getDbUnitsPerMicron]
+set isolated 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -131,9 +149,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set link 0
+  set previous ""
   foreach flop $flops {
     [$flop findITerm SCE] connect $scan_enable
+
+    # Keep a distant successor off a net that ends at an SRAM pin, so the
+    # pin's wire stays short (run r09: din0 registers whose successor sat
+    # across the macro gave 1.17 ns at the pin)
+    if {$previous ne "" && [drives_macro $net] && [distance $previous $flop] > 50 * $dbu} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_isolation_buffer_$isolated"]
+      set isolation_net [odb::dbNet_create $block "scan_isolation_$isolated"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $isolation_net
+      lassign [$previous getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $isolation_net
+      incr isolated
+    }
     [$flop findITerm SCD] connect $net
+    set previous $flop
     set output [$flop findITerm Q]
     set net [$output getNet]
     if {$net eq "NULL"} {
@@ -170,6 +205,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "scan_chains: chain %d on %s, %d flops" $chain $clock [llength $flops]]
 }
 close $report
+puts "scan_chains: $isolated isolation buffers between SRAM input nets and distant successors"
 
 # Join the new buffers to the supplies
 global_connect

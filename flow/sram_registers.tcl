@@ -42,6 +42,82 @@ proc loading_register {net} {
   return ""
 }
 
+# Strip the placement buffers from the SRAM nets. Timing-driven global
+# placement buffers them while their registers still stand elsewhere, and the
+# buffers stay behind when the registers move: in run r09 a din0 pin of bank 0
+# was driven by a buffer 630 um away in the band. Every buffer between an SRAM
+# pin and its registers is taken out before any register moves.
+proc is_buffer {inst} {
+  regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc buffer_root {net} {
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
+      return $net
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+}
+
+proc buffer_tree {net buffers_name loads_name} {
+  upvar $buffers_name buffers $loads_name loads
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+      buffer_tree [[$inst findITerm X] getNet] buffers loads
+    } else {
+      lappend loads $pin
+    }
+  }
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] eq "NULL"} continue
+    set name [[$pin getMTerm] getName]
+    if {[$pin isInputSignal] && [regexp {^(din0|addr0|addr1|wmask0|csb0|csb1|web0)} $name]} {
+      set root [buffer_root [$pin getNet]]
+    } elseif {[string match {dout1*} $name]} {
+      set root [$pin getNet]
+    } else {
+      continue
+    }
+    if {$root ni $roots} {
+      lappend roots $root
+    }
+  }
+}
+
+set removed 0
+foreach root $roots {
+  set buffers {}
+  set loads {}
+  buffer_tree $root buffers loads
+  if {[llength $loads] > 64} {
+    utl::warn FLW 924 "[$root getName]: [llength $loads] loads, buffers left in place"
+    continue
+  }
+  foreach pin $loads {
+    if {[$pin getNet] ne $root} {
+      $pin disconnect
+      $pin connect $root
+    }
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+utl::info FLW 924 "SRAM nets: [llength $roots] nets, $removed placement buffers removed"
+
 # Collect the SRAMs and the registers behind their read addresses
 set macros {}
 set readers {}
@@ -138,3 +214,94 @@ foreach inst $macros {
   }
   utl::info FLW 923 "[$inst getName]: $reads read registers beside dout1, $writes write registers beside din0"
 }
+
+# Give each bank that stands over 100 um from its register a buffer of its
+# own beside its pins, as for the shared write and read address bits, so the
+# long wire ends at a buffer input and never at an SRAM pin. Placement repair
+# then buffers the trunk between these cells.
+set inputs {}
+foreach root $roots {
+  set source [$root getFirstOutput]
+  if {$source ne "NULL" && ![[[$source getInst] getMaster] isBlock]} {
+    lappend inputs $root
+  }
+}
+
+set added 0
+set isolated 0
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach root $inputs {
+  set source [$root getFirstOutput]
+  lassign [$source getAvgXY] found source_x source_y
+  set banks {}
+  foreach pin [$root getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [[$inst getMaster] isBlock]} {
+      dict lappend banks $inst $pin
+    }
+  }
+  dict for {inst pins} $banks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {abs($x - $source_x) + abs($y - $source_y) < 100 * $dbu} continue
+
+    # Step 10 um out of the macro across its nearest edge
+    set box [$inst getBBox]
+    set step [expr {round(10.0 * $dbu)}]
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step - [$buffer_master getWidth]}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step - [$buffer_master getHeight]}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_input_buffer_$added"]
+    set net [odb::dbNet_create $block "sram_input_$added"]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+
+  # Put the distant loads of a register beside its banks behind a buffer of
+  # their own. Synthesis merges equal registers, so an own read-address
+  # register can also feed the read pipeline in the band.
+  set near_pins 0
+  set distant {}
+  foreach pin [$root getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      incr near_pins
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $source_x) + abs($y - $source_y) > 100 * $dbu} {
+      lappend distant $pin
+    }
+  }
+  if {!$near_pins || ![llength $distant]} continue
+  set buffer [odb::dbInst_create $block $buffer_master "sram_input_isolation_$isolated"]
+  set net [odb::dbNet_create $block "sram_input_isolated_$isolated"]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  foreach pin $distant {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation {*}[[$source getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr isolated
+}
+utl::info FLW 925 "SRAM input nets: $added bank buffers and $isolated isolation buffers added"

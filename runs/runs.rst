@@ -40,6 +40,10 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | r09 | r08 +  | 3     | GDS, full | +0.038      | 0       | +0.053    | 0        | 0   | 564,345   | r09_eco_finish.rst            |
 |     | 2nd ECO|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r10 | r09 +  | 3     | r09 timed | -0.500      | -3.009  | +0.055    | -        | -   | -         | r10_kit_update_trial.rst      |
+|     | kit    |       | with the  | (func ss)   |         |           |          |     |           |                               |
+|     | update |       | kit update|             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -56,3 +60,10 @@ r08 was built from an empty build folder with the flow of 5acdb02 and the ECO
 round (flow/eco.tcl) of the commit that records it.
 r09 is r08's first-round database with the second ECO round (eco_finish)
 and the final stage of the commit that records it.
+The two repair stages after routing that r08 and r09 call eco and eco_finish
+(flow/eco.tcl, flow/eco_finish.tcl) are now route_repair and
+route_repair_final (flow/route_repair.tcl, flow/route_repair_final.tcl). ECO
+now means only the kit update.
+r10 is a measurement: r09's final database with the kit update's banned cells
+replaced and its extraction rules, timed by scripts/kit_trial/run.sh and
+repaired nowhere.

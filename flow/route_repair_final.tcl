@@ -1,8 +1,8 @@
-# ECO on the routed database, second round
+# Repair after routing, second round
 #
-# Reads the first round's 5_eco.odb with sign-off's extraction of it (ECO_SPEF_DIR) and
+# Reads the first round's 5_route_repair.odb with sign-off's extraction of it (REPAIR_SPEF_DIR) and
 # repairs what the first round leaves, then routes again only the nets that changed.
-# Writes 5_eco_finish.odb for the final stage.
+# Writes 5_route_repair_final.odb for the final stage.
 #
 # The repairs, in order:
 #   1. slew and capacitance with scan_en free: func.sdc holds scan_en at 0, so no repair
@@ -15,10 +15,10 @@
 #   5. hold at the fast corner in func mode and with scan_en free
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-set clock_slew_target $::env(ECO_CLOCK_SLEW)
-set eco_input 5_eco.odb
-set eco_name 5_eco_finish
-source $project/flow/eco_begin.tcl
+set clock_slew_target $::env(REPAIR_CLOCK_SLEW)
+set repair_input 5_route_repair.odb
+set repair_name 5_route_repair_final
+source $project/flow/route_repair_begin.tcl
 
 # On the first round's database, repair_design stopped with EST-0104 (inconsistent
 # parasitics state) unless the estimate and the SPEF files are loaded again once the
@@ -31,7 +31,7 @@ dict for {corner suffix} $corners {
 # Antenna leftovers of the first round, read on its wires before any change. Each Net
 # block of the report gives its pins with pairs of partial and required ratios; the
 # worst share over the limit sets the number of pieces.
-set report $::env(REPORTS_DIR)/${eco_name}_antennas_before.log
+set report $::env(REPORTS_DIR)/${repair_name}_antennas_before.log
 check_antennas -report_file $report
 set file [open $report]
 set net_name ""
@@ -69,13 +69,13 @@ dict for {key share} $worst {
     set driver [[[sta::sta_to_db_pin $target] getNet] getFirstOutput]
   }
   if {$driver eq "NULL" || $target eq "NULL"} {
-    puts "eco: antenna net $net_name at $pin_name: driver or pin not found, left as it is"
+    puts "route_repair: antenna net $net_name at $pin_name: driver or pin not found, left as it is"
     continue
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [[sta::sta_to_db_pin $target] getAvgXY] found x1 y1
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "eco: antenna net %s at %s is %.2f times its limit: %d buffers along it" \
+  puts [format "route_repair: antenna net %s at %s is %.2f times its limit: %d buffers along it" \
     $net_name $pin_name $share [expr {$pieces - 1}]]
   set sta_net [get_nets -of_objects $target]
   for {set k 1} {$k < $pieces} {incr k} {
@@ -84,14 +84,14 @@ dict for {key share} $worst {
     set location [list [expr {($x1 + ($x0 - $x1) * $f) / $dbu}] [expr {($y1 + ($y0 - $y1) * $f) / $dbu}]]
     incr antenna_buffers
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $sta_net -load_pins [list $target] \
-      -location $location -buffer_name eco_antenna_buffer_$antenna_buffers \
-      -net_name eco_antenna_net_$antenna_buffers
+      -location $location -buffer_name route_repair_antenna_buffer_$antenna_buffers \
+      -net_name route_repair_antenna_net_$antenna_buffers
     # The buffer now drives the target; its input is the next target
     set buffer [[[[sta::sta_to_db_pin $target] getNet] getFirstOutput] getInst]
     set target [sta::find_pin "[$buffer getName]/A"]
   }
 }
-puts "eco: $antenna_buffers antenna buffers"
+puts "route_repair: $antenna_buffers antenna buffers"
 
 # 3. The scan_en port's own buffer, ahead of every load but antenna diodes
 set port [$block findBTerm scan_en]
@@ -105,16 +105,16 @@ set box [$port getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + 2 * $dbu) / double($dbu)}]]
-puts "eco: scan_en port buffer for [llength $loads] loads at $location"
+puts "route_repair: scan_en port buffer for [llength $loads] loads at $location"
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $port_net \
   -load_pins $loads -location $location -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 set_case_analysis 0 [get_ports scan_en]
 legalize $block $before_cells
 
 # 4. Clock pin slew at typical
-repair_clock_slew $clock_slew_target eco_finish_clock
+repair_clock_slew $clock_slew_target route_repair_final_clock
 
 # 5. Hold
 repair_hold_both_modes
 
-source $project/flow/eco_end.tcl
+source $project/flow/route_repair_end.tcl

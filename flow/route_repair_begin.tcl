@@ -1,13 +1,13 @@
-# ECO rounds, first part: shared by flow/eco.tcl and flow/eco_finish.tcl
+# Repair rounds after routing, first part: shared by flow/route_repair.tcl and flow/route_repair_final.tcl
 #
-# Expects project, eco_input (the database in RESULTS_DIR) and eco_name (the stem of the
+# Expects project, repair_input (the database in RESULTS_DIR) and repair_name (the stem of the
 # output) to be set. Reads the database with three corners and sign-off's SPEF files from
-# ECO_SPEF_DIR, defines the procedures of the rounds, reports the start, takes the
+# REPAIR_SPEF_DIR, defines the procedures of the rounds, reports the start, takes the
 # snapshot of cells and nets, removes the fillers and starts an incremental global route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set spef_dir $::env(ECO_SPEF_DIR)
+set spef_dir $::env(REPAIR_SPEF_DIR)
 
 # Three corners, each with the SRAM's typical view, and sign-off's extraction at each
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -19,7 +19,7 @@ dict for {corner suffix} $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/$eco_input
+read_db $::env(RESULTS_DIR)/$repair_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -31,7 +31,7 @@ estimate_parasitics -placement
 dict for {corner suffix} $corners {
   set spef $spef_dir/$suffix.spef
   if {![file exists $spef]} {
-    error "eco: no parasitics at $spef"
+    error "route_repair: no parasitics at $spef"
   }
   read_spef -corner $corner $spef
 }
@@ -40,15 +40,15 @@ dict for {corner suffix} $corners {
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $project/flow/route_setup.tcl
 
-proc eco_report {title} {
-  puts "eco: $title"
+proc repair_report {title} {
+  puts "route_repair: $title"
   foreach corner {slow fast} {
-    puts [format "eco:   %s setup %.3f ns, hold %.3f ns" $corner \
+    puts [format "route_repair:   %s setup %.3f ns, hold %.3f ns" $corner \
       [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
       [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow -max_count 5
-  puts "eco:   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  puts "route_repair:   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # Typical rise and fall slew at each register clock pin; returns {pin slew ...} over the target
@@ -96,7 +96,7 @@ proc signal_nets {block} {
 # LOCKED around detailed_placement. Tie cells stay free, so that the placer can keep the
 # padding of flow/padding.tcl beside them when a new cell lands next to one (a locked
 # conb_1 failed the padding check). Reports the cells that legalization moved far.
-set ::eco_padded {}
+set ::repair_padded {}
 proc legalize {block before_cells} {
   global project
   set locked {}
@@ -120,7 +120,7 @@ proc legalize {block before_cells} {
     set inst [$block findInst $name]
     if {![string match *conb_1 [[$inst getMaster] getName]]} {
       dpl::set_padding_inst $inst 1 1
-      lappend ::eco_padded $inst
+      lappend ::repair_padded $inst
     }
   }
   detailed_placement
@@ -139,9 +139,9 @@ proc legalize {block before_cells} {
     }
   }
   foreach item [lrange [lsort -real -decreasing -index 1 $shifts] 0 9] {
-    puts [format "eco:   legalization moved %s by %.1f um" {*}$item]
+    puts [format "route_repair:   legalization moved %s by %.1f um" {*}$item]
   }
-  puts "eco: legalization moved [llength $shifts] of [dict size $wanted] new or resized cells by over 20 um"
+  puts "route_repair: legalization moved [llength $shifts] of [dict size $wanted] new or resized cells by over 20 um"
 }
 
 # 2. Clock pin slew at typical. A clock buffer that drives a pin over the target is made
@@ -161,13 +161,13 @@ proc repair_clock_slew {target prefix} {
   set clones 0
   for {set round 1} {$round <= 3} {incr round} {
     set over [slow_clock_pins $target]
-    puts "eco: clock round $round, [expr {[llength $over] / 2}] register clock pins over $target ns at typical"
+    puts "route_repair: clock round $round, [expr {[llength $over] / 2}] register clock pins over $target ns at typical"
     set loads {}
     foreach {name slew} $over {
       set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL"} {
-        puts "eco:   $name ($slew ns) has no cell driver"
+        puts "route_repair:   $name ($slew ns) has no cell driver"
         continue
       }
       dict lappend loads [[$driver getInst] getName] $name $slew
@@ -179,10 +179,10 @@ proc repair_clock_slew {target prefix} {
       set index [lsearch -exact $clock_buffers $master]
       set worst [tcl::mathfunc::max {*}[lmap {pin slew} $pins {set slew}]]
       if {$index < 0} {
-        puts "eco:   $name ($master) drives a clock pin at $worst ns and is not a clock buffer"
+        puts "route_repair:   $name ($master) drives a clock pin at $worst ns and is not a clock buffer"
       } elseif {$index < [llength $clock_buffers] - 1} {
         set larger [lindex $clock_buffers [expr {$index + 1}]]
-        puts "eco:   $name $master -> $larger ($worst ns)"
+        puts "route_repair:   $name $master -> $larger ($worst ns)"
         replace_cell $name $larger
         incr changed
       } else {
@@ -234,14 +234,14 @@ proc repair_clock_slew {target prefix} {
           }
           $clone setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
           $clone setPlacementStatus PLACED
-          puts [format "eco:   %s (%s) drives %d pins up to %s ns within %.0f um: copy %s_clone_%d takes %d of its %d loads" \
+          puts [format "route_repair:   %s (%s) drives %d pins up to %s ns within %.0f um: copy %s_clone_%d takes %d of its %d loads" \
             $name $master $count $worst $distance $prefix $clones [llength $moved] [llength $sorted]]
           incr changed
           continue
         }
         incr splits
         set net [get_nets -of_objects [lindex $load_pins 0]]
-        puts "eco:   $name ($master) drives $count pins up to $worst ns: clkbuf_8 ${prefix}_split_$splits at $location"
+        puts "route_repair:   $name ($master) drives $count pins up to $worst ns: clkbuf_8 ${prefix}_split_$splits at $location"
         insert_buffer -buffer_cell $split_buffer -net $net -load_pins $load_pins -location $location \
           -buffer_name ${prefix}_split_$splits -net_name ${prefix}_split_net_$splits
         incr changed
@@ -261,7 +261,7 @@ proc repair_hold_both_modes {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-eco_report "before repair (sign-off parasitics)"
+repair_report "before repair (sign-off parasitics)"
 
 # Snapshot of cells and nets before any change
 set before_cells {}

@@ -1,7 +1,7 @@
-# ECO rounds, last part: shared by flow/eco.tcl and flow/eco_finish.tcl
+# Repair rounds after routing, last part: shared by flow/route_repair.tcl and flow/route_repair_final.tcl
 #
 # Legalizes new and resized cells, removes the wires of every net that changed, routes
-# them, repairs antennas, fills and writes RESULTS_DIR/$eco_name.odb.
+# them, repairs antennas, fills and writes RESULTS_DIR/$repair_name.odb.
 
 # Legalize new and resized cells
 legalize $block $before_cells
@@ -32,7 +32,7 @@ foreach net [signal_nets $block] {
   }
   incr rerouted
 }
-puts "eco: $added cells added, $resized resized, $moved moved; $rerouted nets to route again"
+puts "route_repair: $added cells added, $resized resized, $moved moved; $rerouted nets to route again"
 
 global_route -end_incremental
 
@@ -45,7 +45,7 @@ foreach net [signal_nets $block] {
   if {[$net getWire] ne "NULL"} continue
   foreach iterm [$net getITerms] {
     if {[catch {llength [$iterm getPrefAccessPoints]} points]} {
-      puts "eco: access points not readable: $points"
+      puts "route_repair: access points not readable: $points"
       break
     }
     if {!$points} {
@@ -53,14 +53,14 @@ foreach net [signal_nets $block] {
     }
   }
 }
-puts "eco: [llength $blind] pins to route have no preferred access point: [lrange $blind 0 9]"
+puts "route_repair: [llength $blind] pins to route have no preferred access point: [lrange $blind 0 9]"
 
 # Detailed route with the route stage's settings, then antenna repair where needed
-set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_name}_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_name}_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-orfs_write_db $::env(RESULTS_DIR)/${eco_name}_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/${repair_name}_placed.odb
 
 # Detailed routing. Where it stops on a pin without an access point (DRT-1231), the
 # pin's cell gets a free site on each side and is legalized again, its nets lose their
@@ -70,21 +70,21 @@ proc route_with_retries {block route_args before_cells} {
     if {![catch {detailed_route {*}$route_args} message]} {
       return
     }
-    set log [open $::env(LOG_DIR)/$::eco_name.log]
+    set log [open $::env(LOG_DIR)/$::repair_name.log]
     set text [read $log]
     close $log
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if {$attempt == 5 || ![llength $pins]} {
-      error "eco: detailed routing failed: $message"
+      error "route_repair: detailed routing failed: $message"
     }
     set pin [lindex $pins end]
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
-      error "eco: detailed routing failed on $pin, whose cell is not found"
+      error "route_repair: detailed routing failed on $pin, whose cell is not found"
     }
-    puts "eco: routing attempt $attempt stopped on $pin; moving [$inst getName] by legalization with a free site each side"
+    puts "route_repair: routing attempt $attempt stopped on $pin; moving [$inst getName] by legalization with a free site each side"
     dpl::set_padding_inst $inst 1 1
-    lappend ::eco_padded $inst
+    lappend ::repair_padded $inst
     set locked {}
     foreach other [$block getInsts] {
       if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
@@ -109,22 +109,22 @@ proc route_with_retries {block route_args before_cells} {
 }
 route_with_retries $block $route_args $before_cells
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "eco: antenna round $round"
+  puts "route_repair: antenna round $round"
   repair_antennas -iterations 5 -ratio_margin 30
   route_with_retries $block $route_args $before_cells
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${repair_name}_antennas.log
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  error "route_repair: the design has unrouted nets"
 }
 
 # Fill and supplies
 # The free sites beside new cells were for routing; filler may take them
-foreach inst [lsort -unique $::eco_padded] {
+foreach inst [lsort -unique $::repair_padded] {
   dpl::set_padding_inst $inst 0 0
 }
-orfs_write_db $::env(RESULTS_DIR)/${eco_name}_routed.odb
+orfs_write_db $::env(RESULTS_DIR)/${repair_name}_routed.odb
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/$eco_name.odb
+orfs_write_db $::env(RESULTS_DIR)/$repair_name.odb

@@ -1,0 +1,325 @@
+Shaoxing-BFT integration
+========================
+
+Shaoxing-BFT is a flat sky130hd block of 2586.72 x 1724.48 um. It forms beams
+from the spectra of eight antennas, holds them in eight 256 x 32 SRAMs, and
+sends a trigger word for every block in which a beam rises above its noise
+level. It runs on clk (82.5 MHz) and on the register ring's ring_clk (10 MHz),
+which are asynchronous, and it has two timing modes, func and shift. This
+guide gives what you need to place, feed and time the block in the chip top.
+The behaviour at the ports is described in Shaoxing-BFT interface.
+
+Views
+-----
+
+``make handoff`` builds the views of the frozen database into
+build/handoff/frozen. It runs scripts/handoff_views.sh on the final stage's
+database (build/final) and on sign-off's extraction of it
+(build/signoff/shaoxing_bft), so sign-off must have run on that database
+first. The script can be run on any other database with its own sign-off
+folder, and the kit-update ECO database will get its own set in the same way:
+
+.. code-block:: sh
+
+   scripts/handoff_views.sh DB_FOLDER SIGNOFF_FOLDER OUT_FOLDER [VIEWS_FOLDER]
+
+VIEWS_FOLDER holds the flow's SRAM views and defaults to the views folder
+beside DB_FOLDER. The script reports each step, checks every view, and exits
+with status 1 when a view is missing, empty or fails its check.
+
++------------------------------------+--------------------------------------------------+
+| File                               | Content                                          |
++====================================+==================================================+
+| shaoxing_bft.gds                   | Layout, a copy of the database's GDS             |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft.lef                   | Abstract with the pins, the wells, li1 and met1  |
+|                                    | to met4 obstructed over the whole block, and     |
+|                                    | met5 open apart from the VDD and VSS straps      |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft.v                     | Netlist without supply pins                      |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft.pg.v                  | Netlist with supply pins                         |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft_MODE_CORNER.lib       | Timing model of mode func or shift at corner     |
+|                                    | ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95       |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft_CORNER.spef           | Sign-off extraction at each corner               |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft_MODE.sdc              | Constraints of each mode, every value resolved   |
++------------------------------------+--------------------------------------------------+
+| NOTES                              | Sources, mean clock arrivals and sample arcs     |
++------------------------------------+--------------------------------------------------+
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``.
+The bloated cover of met5 is then removed, because it would lie over the VDD
+and VSS straps, which are the block's only met5 shapes and its supply pins.
+
+Each timing model is written by write_timing_model in an OpenROAD session of
+its own that holds only its corner. With several corners loaded, the fast
+model would carry the slow clock-to-output times and hide hold misses at the
+chip top. The session reads that corner's sign-off SPEF and the mode's SDC
+without set_driving_cell, because write_timing_model would otherwise add the
+clk port's driving cell to every arc. Note the following about the models:
+
+* The SRAM has a typical Liberty only (TT, 1.8 V, 25 C), so every model times
+  the SRAMs with that view at every corner, under the SDC's 10% SRAM derate.
+* Every arc counts from the clk or ring_clk pin and includes the block's
+  clock tree. Time the models with propagated clocks. With ideal clocks
+  OpenSTA takes the tree out of every arc (clk to trig_data[5] falls from 3.633
+  to 0.88 ns at ss).
+* VDD and VSS appear as plain inputs without timing.
+* The models carry no port budgets. Those are in the SDCs.
+
+The SDCs are written by write_sdc from a session that read
+constraints/func.sdc or constraints/shift.sdc with all three corners and the
+propagated clocks. They read no other file. Each port budget names one
+register clock pin as its -reference_pin (see Clock latency).
+
+The checks of run r09's views gave these arcs at 10 fF. The func and shift
+models agree on them, and the shift models add the scan_en arcs.
+
++-------------------------------------+--------------+--------------+--------------+
+| Arc (ns) or capacitance (pF), r09   | ss_100C_1v60 | tt_025C_1v80 | ff_n40C_1v95 |
++=====================================+==============+==============+==============+
+| clk to trig_data[5]                 | 3.633        | 1.977        | 1.294        |
++-------------------------------------+--------------+--------------+--------------+
+| spec_data[5] setup to clk           | -0.473       | -0.441       | -0.317       |
++-------------------------------------+--------------+--------------+--------------+
+| spec_data[5] hold to clk            | 0.846        | 0.584        | 0.387        |
++-------------------------------------+--------------+--------------+--------------+
+| ring_clk to ring_tx_data[0]         | 3.978        | 2.170        | 1.437        |
++-------------------------------------+--------------+--------------+--------------+
+| clk pin capacitance                 | 0.0094       | 0.0093       | 0.0093       |
++-------------------------------------+--------------+--------------+--------------+
+| ring_clk pin capacitance            | 0.1714       | 0.1677       | 0.1565       |
++-------------------------------------+--------------+--------------+--------------+
+
+The ring_clk port drives two clkbuf_16 over about 0.15 pF of wire, so size
+its driver for the larger load.
+
+Clock latency
+-------------
+
+The chip top balances this block with the channelizer and the station
+controller, so that the registers of all three are clocked at the same time.
+The clock must therefore reach this block's clk and ring_clk pins earlier by
+the block's own insertion delay. Balance to the mean arrival at the block's
+registers. The table gives the mean and, in parentheses, the earliest and
+latest register, in ns after the edge at the pin.
+
++-----------------------------+----------+-------------------+-------------------+-------------------+
+| Database                    | Clock    | ss_100C_1v60      | tt_025C_1v80      | ff_n40C_1v95      |
++=============================+==========+===================+===================+===================+
+| Frozen (run r09)            | clk      | 2.562 (2.247 to   | 1.431 (1.260 to   | 0.945 (0.828 to   |
+|                             |          | 2.819)            | 1.542)            | 1.017)            |
++-----------------------------+----------+-------------------+-------------------+-------------------+
+| Frozen (run r09)            | ring_clk | 3.003 (2.675 to   | 1.665 (1.471 to   | 1.086 (0.958 to   |
+|                             |          | 3.547)            | 1.983)            | 1.295)            |
++-----------------------------+----------+-------------------+-------------------+-------------------+
+| Kit-update ECO              | clk,     | Not yet built     | Not yet built     | Not yet built     |
+|                             | ring_clk |                   |                   |                   |
++-----------------------------+----------+-------------------+-------------------+-------------------+
+
+The earliest clk sinks are the SRAM clock pins. The figures are the same in
+both modes. The NOTES file of each set of views gives the means of its own
+database.
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. Once the tree is balanced, that instant is
+also when the neighbours launch and capture. An input budget of B ns means
+that the data must reach the pin no later than B ns after that instant, and
+every minimum budget is 0, so it must not change before that instant. An
+output budget of B ns is the part of the period left to the outside, from the
+pin to the capturing register. For example, at ss in r09 the block's clk
+registers are clocked 2.562 ns after the edge at the clk pin:
+
+* spec_data, with its 5.5 ns budget, must reach the pin by 2.562 + 5.5 =
+  8.062 ns after that edge.
+* trig_data, with its 6.7 ns budget, is at the pin by 2.562 + 12.121 - 6.7 -
+  0.35 = 7.633 ns after that edge (0.35 ns is the setup uncertainty).
+
+The budgets of every port in both modes are listed in Physical design, Port
+budgets. In the SDCs each budget names the register clock pin nearest the
+mean at every corner as its -reference_pin. For r09 these are
+trigger.entry[3].stored[8]$_DFF_P_/CLK on clk and
+ring.phase_register[21].increment[9]$_DFF_PN0_/CLK on ring_clk.
+
+Pins
+----
+
+flow/pins.tcl places every port in bit order. The pins on the west and east
+edges are on met3 (0.30 um wide), those on the south edge on met2 (0.14 um
+wide), and each reaches 2 um into the block. The north edge has no pins.
+Positions are pin centres along the edge, measured from the lower left corner
+of the die in run r09's abstract.
+
+West edge, x = 0, met3 at a 2.04 um pitch, south to north:
+
++--------------------------------------+-----+----------+--------------------+
+| Ports                                | Dir | Clock    | y (um)             |
++======================================+=====+==========+====================+
+| spec_data[0] to spec_data[127]       | in  | clk      | 579.02 to 838.10   |
++--------------------------------------+-----+----------+--------------------+
+| spec_valid                           | in  | clk      | 840.14             |
++--------------------------------------+-----+----------+--------------------+
+| spec_antenna[0] to spec_antenna[2]   | in  | clk      | 842.18 to 846.26   |
++--------------------------------------+-----+----------+--------------------+
+| spec_group[0] to spec_group[2]       | in  | clk      | 848.30 to 852.38   |
++--------------------------------------+-----+----------+--------------------+
+| spec_block[0] to spec_block[15]      | in  | clk      | 854.42 to 885.02   |
++--------------------------------------+-----+----------+--------------------+
+| spec_data[128] to spec_data[255]     | in  | clk      | 887.06 to 1146.14  |
++--------------------------------------+-----+----------+--------------------+
+
+East edge, x = 2586.72, met3 at a 2.04 um pitch, south to north:
+
++--------------------------------------+-----+----------+--------------------+
+| Ports                                | Dir | Clock    | y (um)             |
++======================================+=====+==========+====================+
+| trig_data[0] to trig_data[63]        | out | clk      | 795.94 to 924.46   |
++--------------------------------------+-----+----------+--------------------+
+| trig_valid                           | out | clk      | 926.50             |
++--------------------------------------+-----+----------+--------------------+
+| trig_ready                           | in  | clk      | 928.54             |
++--------------------------------------+-----+----------+--------------------+
+
+South edge, y = 0, met2 at about 10 um, west to east:
+
++--------------------------------------+-----+----------+--------------------+
+| Ports                                | Dir | Clock    | x (um)             |
++======================================+=====+==========+====================+
+| scan_mode                            | in  | static   | 1103.31            |
++--------------------------------------+-----+----------+--------------------+
+| scan_en                              | in  | clk,     | 1113.43            |
+|                                      |     | ring_clk |                    |
++--------------------------------------+-----+----------+--------------------+
+| scan_in[0] to scan_in[7]             | in  | clk,     | 1123.55 to 1193.47 |
+|                                      |     | ring_clk |                    |
++--------------------------------------+-----+----------+--------------------+
+| scan_out[0] to scan_out[7]           | out | clk,     | 1203.59 to 1273.51 |
+|                                      |     | ring_clk |                    |
++--------------------------------------+-----+----------+--------------------+
+| rst_n                                | in  | async    | 1283.17            |
++--------------------------------------+-----+----------+--------------------+
+| clk                                  | in  |          | 1293.29            |
++--------------------------------------+-----+----------+--------------------+
+| ring_clk                             | in  |          | 1303.41            |
++--------------------------------------+-----+----------+--------------------+
+| ring_rst_n                           | in  | async    | 1313.53            |
++--------------------------------------+-----+----------+--------------------+
+| ring_rx_valid                        | in  | ring_clk | 1323.19            |
++--------------------------------------+-----+----------+--------------------+
+| ring_rx_data[0] to ring_rx_data[7]   | in  | ring_clk | 1333.31 to 1403.23 |
++--------------------------------------+-----+----------+--------------------+
+| ring_tx_valid                        | out | ring_clk | 1413.35            |
++--------------------------------------+-----+----------+--------------------+
+| ring_tx_data[0] to ring_tx_data[7]   | out | ring_clk | 1423.47 to 1493.39 |
++--------------------------------------+-----+----------+--------------------+
+
+scan_in[7] and scan_out[7] belong to ring_clk, the other scan ports to clk.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and the SRAMs' vccd1 and vssd1
+are joined to them inside. The timing corners take VDD at 1.60 V (ss),
+1.80 V (tt) and 1.95 V (ff). The top of the block's grid is a set of
+horizontal met5 straps over vertical met4 straps, whose widths and pitches
+are given in Physical design, Power grid. Both layers run out to the die
+edge and are the VDD and VSS pins of the abstract. In run r09's abstract only
+the met5 straps were pins, and they ended at the core edge.
+
+met5 is the kit's top layer, so the chip top cannot reach the straps from
+above. You must feed every met5 strap at its east end and every met4 strap at
+its north and south ends, on the die edge. The west edge abuts the
+channelizer and carries no feed. Sign-off judges the static drop with exactly
+these feed points (Physical design, Power feed). With the points of this
+plan, run r09's routed design dropped 0.73% (13.1 mV) on VDD and 0.68% on
+VSS at the west end of the central band, within the 3% limit that the block
+and the chip top's grid share. The drop of your grid up to the strap ends
+adds to this figure.
+
+Resets
+------
+
+rst_n resets the clk domain and ring_rst_n the ring_clk domain. Both are
+active low, asserted asynchronously and released through a two-stage
+synchronizer, so you can drive them from any clock domain. The logic behind a
+reset runs from the third rising edge of its clock at which the reset input
+is high.
+
+A reset of one domain leaves the other running:
+
++-------------+-----------------------------------------------------------------+
+| Reset alone | Effect                                                          |
++=============+=================================================================+
+| rst_n       | Blocks in flight, the trigger FIFO, the medians, the noise      |
+|             | levels and the status counters are cleared, and trig_valid is   |
+|             | low. The active setting returns to its defaults, which disable  |
+|             | every trigger. The programmed setting in the ring is kept, so a |
+|             | write to COMMIT restores operation, and STATUS.core_reset reads |
+|             | 1 until then.                                                   |
++-------------+-----------------------------------------------------------------+
+| ring_rst_n  | The programmed setting and the holding registers read 0, and a  |
+|             | commit or snapshot in flight is withdrawn. The clk side keeps   |
+|             | working with its active setting. The ring forwards nothing      |
+|             | during the reset, and the bytes before the first idle cycle     |
+|             | after it are discarded as one run.                              |
++-------------+-----------------------------------------------------------------+
+
+The full list, with the cycle at which input is first taken, is in
+Shaoxing-BFT interface, Resets. With scan_mode at 1 the synchronizers are
+bypassed and both reset pins reach their flops directly, so hold both high
+while you shift.
+
+Scan
+----
+
+Every flop is on one of eight chains, which are stitched by location at
+placement. Each scan_in drives its chain through a buffer, and each scan_out
+is driven by a buffer from the chain's last flop. No chain crosses a clock,
+and no chain ends on the first stage of a synchronizer. The lengths below are
+those of run r09, traced again in its final database.
+
++--------+----------+----------+--------------------------+----------------------------+
+| Chain  | Clock    | Flops    | Input                    | Output                     |
++========+==========+==========+==========================+============================+
+| 0      | clk      | 790      | scan_in[0]               | scan_out[0]                |
++--------+----------+----------+--------------------------+----------------------------+
+| 1 to 6 | clk      | 791 each | scan_in[1] to scan_in[6] | scan_out[1] to scan_out[6] |
++--------+----------+----------+--------------------------+----------------------------+
+| 7      | ring_clk | 986      | scan_in[7]               | scan_out[7]                |
++--------+----------+----------+--------------------------+----------------------------+
+
++------------------------+-----------------+---------------+---------------+
+| Signal                 | Functional      | Shift         | Capture       |
++========================+=================+===============+===============+
+| scan_mode              | 0               | 1             | 1             |
++------------------------+-----------------+---------------+---------------+
+| scan_en                | 0               | 1             | 0             |
++------------------------+-----------------+---------------+---------------+
+| rst_n, ring_rst_n      | As needed       | 1             | 1             |
++------------------------+-----------------+---------------+---------------+
+| clk                    | 82.5 MHz        | 20 MHz        | 20 MHz        |
++------------------------+-----------------+---------------+---------------+
+| ring_clk               | 10 MHz          | 20 MHz        | 20 MHz        |
++------------------------+-----------------+---------------+---------------+
+
+scan_en also drives the test enable of every clock gate, so the gated flops
+are clocked in shift. It reaches flops of both domains and is timed against
+both clocks. The scan ports leave 40% of their clock's period outside the
+block in both modes, because the chip top routes them to its test pins
+(Physical design, Port budgets). A full load takes 986 shifts (chain 7), or
+49.3 us at 20 MHz.
+
+scripts/scan_shift.sh shifts 256 bits through every chain of a database in
+simulation (``make scan-shift`` runs it on the placed database). Sign-off's
+own checks run it on the final database, where every chain of run r09 passed
+with no wrong bit.
+
+Register map
+------------
+
+The ring registers, with their addresses, fields, reset values and access,
+are listed in Shaoxing-BFT interface, Register map. The frame format and the
+answers to each access are in Shaoxing-BFT interface, Register ring.
