@@ -123,6 +123,11 @@ if {![design_is_routed]} {
 foreach inst [lsort -unique $::repair_padded] {
   dpl::set_padding_inst $inst 0 0
 }
+
+# Drop the tie cells' padding before the placement check. Antenna repair places its
+# diodes without padding, and in run r11 one abutted a conb_1, which failed the check
+# after filling; the kit's DRC deck judges such a pair.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 orfs_write_db $::env(RESULTS_DIR)/${repair_name}_routed.odb
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
