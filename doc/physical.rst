@@ -287,11 +287,11 @@ tree builder (OpenROAD's clock_tree_synthesis) builds only ring_clk.
 | Level 1           | clkbuf_16           | Centre of its loads             | Up to 8 leaves within 400 um |
 |                   | (clk_level_1_N)     |                                 |                              |
 +-------------------+---------------------+---------------------------------+------------------------------+
-| Leaves            | clkbuf_16           | Centre of its flops             | Up to 20 flops within 250    |
+| Leaves            | clkbuf_16           | Centre of its flops             | Up to 20 flops within 200    |
 |                   | (clk_leaf_N)        |                                 | um, or one SRAM clock pin    |
 +-------------------+---------------------+---------------------------------+------------------------------+
 | Clock gates       | sdlclkp_4           | Centre of its flops, on level 2 | Its own leaf buffer for up   |
-|                   |                     |                                 | to 24 flops within 200 um    |
+|                   |                     |                                 | to 24 flops within 130 um    |
 +-------------------+---------------------+---------------------------------+------------------------------+
 
 Spans are width plus height of the loads' spread. flow/config.mk sets
@@ -304,7 +304,7 @@ Building the tree
 ~~~~~~~~~~~~~~~~~
 
 flow/cts_trunk.tcl first copies every clk gate so that each copy serves at
-most CLOCK_GATE_FANOUT flops within 200 um, at the centre of its flops, and
+most CLOCK_GATE_FANOUT flops within 130 um, at the centre of its flops, and
 gives each copy a CLOCK_GATE_STAGE buffer (clkbuf_16) beside it that drives
 those flops.
 Every copy takes the gate's own CLK, GATE and SCE nets, so the logic is
@@ -332,15 +332,27 @@ Balancing
 
 The split gives branches of different lengths, so the script balances the
 tree at the slow corner on the placement estimate of the wires, stage by
-stage from the band stages down, for up to five rounds. A
-buffer or gate whose latest sink is more than 0.15 ns
-ahead of the tree's latest sink gets the next smaller cell (clkbuf_16, 8, 4,
-2, 1, or sdlclkp_4, 2, 1). The change is taken back if the cell's output
-slew at the slow corner would pass 0.18 ns (about 130 ps at typical) or a
-sink below it would become the latest. A cell that is still more than 0.3 ns
-early and can get no smaller gets a
-clkbuf_1 in front of it. Smaller cells alone left the skew at 0.64 to 0.68
-ns. The pads closed it.
+stage from the band stages down, for up to ten rounds, on legal positions
+(detailed placement runs before balancing and after each stage's changes).
+A buffer or gate whose latest sink is more than 0.1 ns ahead of the tree's
+latest sink gets the next smaller cell (clkbuf_16, 8, 4, 2, 1, or sdlclkp_4,
+2, 1). A cell that can get no smaller gets a pad in front of it, first a
+clkbuf_1, and after a pad that overshot the next stronger one (clkbuf_2, 4,
+8), which is quicker. A change is taken back if a sink below it would become
+the latest, and a smaller cell also if its output slew at ss would pass
+0.18 ns or the slew at a clock pin that it drives would pass 0.16 ns (about
+115 ps at tt, so that the kit update's 15% on met1 and met2 keeps the pins
+under 130 ps). The kept changes are checked once more after the take-backs,
+because a change taken back puts a larger input on the net above and makes
+its neighbours later.
+
+While balancing, the clock wires are estimated at 0.18 fF/um instead of
+met3's 0.215. With met3, the branches below band nets longer than 1.1 mm
+came out about 0.05 ns earlier after extraction than the short ones in run
+r09, because their drivers see less of the far wire. In r09 the SRAM clock
+pins were the earliest sinks (2.247 ns at ss against 2.819 ns for the
+latest), and the window of 0.15 ns with single clkbuf_1 pads left 54 leaves
+more than 0.3 ns early. Run r12 records the change on r09's placement.
 
 The tree builder then gets ring_clk and the gated ring_clk nets by
 -clk_nets with CLOCK_TREE_ARGS, so it builds no second tree on clk.

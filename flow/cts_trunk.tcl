@@ -146,8 +146,10 @@ proc net_loads {net} {
 # Copy every clk gate so that each copy sits beside the flops it serves, and give each copy a
 # buffer that drives its flops. Every copy takes the gate's CLK, GATE and SCE nets, so the logic
 # is unchanged. A gate that drove 12 flops itself gave them more than 150 ps of slew at typical.
+# Keep each copy's flops within 130 um. Gate leaves of 24 scan flops over 150 to 200 um
+# read up to 149 ps at typical on the placement estimate.
 set gate_fanout $env(CLOCK_GATE_FANOUT)
-set gate_span [expr {200 * $dbu}]
+set gate_span [expr {130 * $dbu}]
 set gate_stage [[ord::get_db] findMaster $env(CLOCK_GATE_STAGE)]
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -207,8 +209,9 @@ puts "clock tree: [llength $loads] flops, [llength $sram_loads] SRAM clock pins,
 
 # Build the levels from the leaves up, each with at most so many loads within a span
 # (width plus height, um). A gate and its buffer take about as long as a level-1 buffer
-# and a leaf, so the gates join at level 2.
-set tree_levels_spec {20 250 8 400 4 800}
+# and a leaf, so the gates join at level 2. Leaves over 200 um reached 129 ps at typical,
+# which leaves no room for the wire capacitance of the kit update.
+set tree_levels_spec {20 200 8 400 4 800}
 set gate_level 2
 set level 0
 foreach {size span} $tree_levels_spec {
@@ -320,17 +323,72 @@ proc clock_input {inst} {
   expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}
 }
 
-# Balance the tree at the slow corner, stage by stage from the trunk down, for up to five
-# rounds. A buffer or gate whose latest sink is more than 0.15 ns ahead of the tree's latest
-# sink gets the next smaller cell, unless its output slew at the slow corner would pass 0.18 ns
-# (about 130 ps at typical). One that is still more than 0.3 ns ahead and can get no smaller
-# gets a clkbuf_1 in front. A change that would clock a sink after the latest is taken back.
+# Return the slew at a pin at the slow corner
+proc slew_at {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  string trim [[lindex [$pin vertices] 0] slew_scenes_string rise [sta::scenes] max 0 4]
+}
+
+# Return the worst slew on the clock pins that a cell drives
+proc sink_slew {inst} {
+  global tree_buffers
+  set worst 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [dict exists $tree_buffers [[$iterm getInst] getName]]} continue
+    set worst [expr {max($worst, [slew_at $iterm])}]
+  }
+  return $worst
+}
+
+# Return the earliest sink arrival in the tree at the slow corner
+proc earliest_sink {} {
+  global block tree_buffers
+  set earliest 1e9
+  foreach name [dict keys $tree_buffers] {
+    foreach iterm [[[[$block findInst $name] getFirstOutput] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [dict exists $tree_buffers [[$iterm getInst] getName]]} continue
+      set earliest [expr {min($earliest, [slow_arrival $iterm])}]
+    }
+  }
+  return $earliest
+}
+
+# Take a pad out from in front of a cell and feed the cell from the pad's input net again
+proc remove_pad {inst pad_name feed} {
+  global block tree_buffers
+  set input [clock_input $inst]
+  set pad_net [$input getNet]
+  $input disconnect
+  $input connect $feed
+  dict unset tree_buffers $pad_name
+  odb::dbInst_destroy [$block findInst $pad_name]
+  odb::dbNet_destroy $pad_net
+}
+
+# Balance the tree at the slow corner, stage by stage from the trunk down, for up to ten
+# rounds. A buffer or gate whose latest sink is more than 0.1 ns ahead of the tree's latest
+# sink gets the next smaller cell. One that can get no smaller gets a pad in front, first
+# clkbuf_1, and after a pad that overshot the next stronger one, which is quicker. A change
+# is taken back if it would clock a sink after the latest. A smaller cell is also taken back
+# if its output slew at the slow corner would pass 0.18 ns, or the slew on a clock pin it
+# drives would pass 0.16 ns (about 115 ps at typical, so that the kit update stays under
+# 130 ps). The pin slew is read at the pin, because the SRAM's liberty measures it from
+# 10% to 90%.
 set_propagated_clock [get_clocks clk]
-set window 0.15
+set window 0.10
 set slew_limit 0.18
-set pad_early 0.3
-set balance_rounds 5
-set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set sink_slew_limit 0.16
+set balance_rounds 10
+
+# Estimate the clock wires at 0.18 fF/um rather than met3's 0.215 while balancing. With met3,
+# the r09 branches below band nets longer than 1.1 mm came out about 0.05 ns earlier after
+# extraction than the short branches did, because their drivers see less of the far wire.
+set_wire_rc -clock -resistance 1.567e-04 -capacitance 1.8e-04
+
+set pad_sizes {}
+foreach size {1 2 4 8} {
+  lappend pad_sizes [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+}
 set sizes {}
 foreach size {16 8 4 2 1} {
   lappend sizes sky130_fd_sc_hd__clkbuf_$size
@@ -338,12 +396,19 @@ foreach size {16 8 4 2 1} {
 foreach size {4 2 1} {
   lappend sizes sky130_fd_sc_hd__sdlclkp_$size
 }
+
+# Legalize the tree first. A clkbuf_1 pad that legalization moved 30 um from the buffer it
+# feeds took 0.1 ns longer, so every round is timed on legal positions.
+detailed_placement
+
 set root [$block findInst clk_trunk_root]
 set stuck {}
+set pad_step {}
 set pads 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set swaps 0
   set padded 0
+  set overshot 0
   foreach stage $stages {
     update_arrivals
     array unset latest_cache
@@ -357,16 +422,16 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       if {$early <= $window} continue
       set name [[$inst getMaster] getName]
       set next [lindex $sizes [expr {[lsearch $sizes $name] + 1}]]
+      set step [expr {[dict exists $pad_step [$inst getName]] ? [dict get $pad_step [$inst getName]] : 0}]
       if {[regsub {\d+$} $next ""] eq [regsub {\d+$} $name ""] && ![dict exists $stuck [$inst getName]]} {
         lappend tried [list $inst [$inst getMaster]]
         $inst swapMaster [[ord::get_db] findMaster $next]
-      } elseif {$early > $pad_early} {
+      } elseif {$step < [llength $pad_sizes]} {
         set input [clock_input $inst]
         set feed [$input getNet]
         set pad_name clk_pad_$pads
         incr pads
-        set pad_net [clock_buffer $pad_name {*}[$inst getLocation] $feed]
-        [$block findInst $pad_name] swapMaster $pad_master
+        set pad_net [clock_buffer $pad_name {*}[$inst getLocation] $feed [lindex $pad_sizes $step]]
         $input disconnect
         $input connect $pad_net
         dict set tree_buffers $pad_name 1
@@ -374,42 +439,70 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       }
     }
 
-    # Take back the changes that break the slew limit or clock a sink late
+    # Take back the changes that clock a sink late or break the slew limit
+    detailed_placement
     update_arrivals
     array unset latest_cache
+    set kept_swaps {}
     foreach entry $tried {
       lassign $entry inst master
-      set output [lindex [[sta::find_pin "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"] vertices] 0]
-      set slew [string trim [$output slew_scenes_string rise [sta::scenes] max 0 4]]
-      if {$slew > $slew_limit || [latest_below $inst] > $latest} {
+      set slew [slew_at [$inst getFirstOutput]]
+      if {$slew > $slew_limit || [sink_slew $inst] > $sink_slew_limit || [latest_below $inst] > $latest} {
+        $inst swapMaster $master
+        dict set stuck [$inst getName] 1
+      } else {
+        lappend kept_swaps $entry
+      }
+    }
+    set kept_pads {}
+    foreach entry $added {
+      lassign $entry inst pad_name feed
+      if {[latest_below $inst] > $latest} {
+        remove_pad {*}$entry
+        dict incr pad_step [$inst getName]
+        incr overshot
+      } else {
+        lappend kept_pads $entry
+      }
+    }
+
+    # Check the kept changes again. A change taken back puts a larger input on the net above,
+    # which makes the kept changes beside it later. Without this check the latest sink crept
+    # up by 0.2 ns over the rounds.
+    update_arrivals
+    array unset latest_cache
+    foreach entry $kept_swaps {
+      lassign $entry inst master
+      if {[latest_below $inst] > $latest} {
         $inst swapMaster $master
         dict set stuck [$inst getName] 1
       } else {
         incr swaps
       }
     }
-    foreach entry $added {
+    foreach entry $kept_pads {
       lassign $entry inst pad_name feed
       if {[latest_below $inst] > $latest} {
-        set input [clock_input $inst]
-        set pad_net [$input getNet]
-        $input disconnect
-        $input connect $feed
-        dict unset tree_buffers $pad_name
-        odb::dbInst_destroy [$block findInst $pad_name]
-        odb::dbNet_destroy $pad_net
+        remove_pad {*}$entry
+        dict incr pad_step [$inst getName]
+        incr overshot
       } else {
+        dict set pad_step [$inst getName] 0
         incr padded
       }
     }
   }
   update_arrivals
   array unset latest_cache
-  puts [format "clock tree: balance round %d, %d cells made smaller, %d pads, latest sink %.3f ns" \
-    $round $swaps $padded [latest_below $root]]
-  if {!$swaps && !$padded} break
+  set latest [latest_below $root]
+  puts [format "clock tree: balance round %d, %d cells made smaller, %d pads, %d pads taken back, sinks %.3f to %.3f ns" \
+    $round $swaps $padded $overshot [earliest_sink] $latest]
+  if {!$swaps && !$padded && !$overshot} break
 }
+
+# Return to the platform's clock wire estimate
 unset_propagated_clock [get_clocks clk]
+set_wire_rc -clock -layer met3
 
 # List ring_clk and its gated nets for the tree builder
 set ring_net [[$block findBTerm ring_clk] getNet]
