@@ -32,7 +32,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -97,10 +97,37 @@ final: route_repair_final
 	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
 	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
 
-# Full sign-off from a clean checkout: every stage to GDS, the command, then the own checks
-signoff: final
+# Kit-update ECO on a copy of the frozen final database (flow/eco.tcl, flow/eco_route.tcl),
+# with the update written by scripts/kit_update.py and sign-off's extraction of the frozen
+# database with the update's rules
+ECO_CONFIG = signoff/shaoxing_bft-eco.toml
+ECO_HOOKS = flow/eco.tcl flow/eco_route.tcl flow/route_setup.tcl flow/padding.tcl scripts/kit_update.py
+eco: final
+	@$(STAGE) $(BUILD)/eco $(BUILD)/final/stamp $(CONFIG) $(CONSTRAINTS) $(ECO_HOOKS) $(ECO_CONFIG) -- \
+	  sh -c 'python3 scripts/kit_update.py --out $(BUILD)/kit_update && mkdir -p $(BUILD)/eco/results && \
+	    cp $(BUILD)/final/results/6_final.odb $(BUILD)/eco/results/6_frozen.odb && \
+	    cp $(BUILD)/final/results/6_final.sdc $(BUILD)/eco/results/5_route.sdc && \
+	    { signoff run $(ECO_CONFIG) --only parasitics -D build=$(BUILD) -D stage=final --out $(BUILD)/eco/signoff; \
+	      echo "eco: sign-off extraction of the final stage ended with status $$?"; } && \
+	    $(call orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update ECO_SPEF_DIR=$(BUILD_PATH)/eco/signoff/parasitics \
+	      ECO_CLOCK_SLEW=0.149 ECO_SLEW=0.95 ECO_SETUP_MARGIN=0.1 ECO_BUDGET_PERCENT=5 && \
+	    cp $(BUILD)/eco/results/6_eco.odb $(BUILD)/eco/results/5_route.odb && $(call orfs,eco) do-finish do-gds'
+	@cp $(BUILD)/eco/results/6_final.odb $(BUILD)/eco/shaoxing_bft.odb
+	@cp $(BUILD)/eco/results/6_final.gds $(BUILD)/eco/shaoxing_bft.gds
+
+# Full sign-off from a clean checkout: every stage to the GDS and the ECO, the command on
+# both databases, then the own checks on both. The frozen database's ECO report is kept as
+# a record only: it fails on the banned cells that the frozen design still holds.
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  scripts/own_checks.sh $(BUILD) || status=1; \
+	  signoff run $(ECO_CONFIG) || status=1; \
+	  scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
+	  scripts/eco_report $(BUILD)/final/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
+	    $(BUILD)/cts/results/4_1_pre_repair.odb > $(BUILD)/signoff/eco_report_frozen.log; \
+	  scripts/eco_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
+	    $(BUILD)/cts/results/4_1_pre_repair.odb || status=1; \
 	  exit $$status
 
 # Hand-off views of the frozen database, from sign-off's extraction of it. Run after
@@ -140,6 +167,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco)
 
 -include model/cases.mk

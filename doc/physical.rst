@@ -783,6 +783,65 @@ database. The repairs judge on sign-off's parasitics for the nets they leave
 alone and on placement estimates for those they change, so the final
 sign-off run, on a fresh extraction, is the figure that counts.
 
+Kit-update ECO
+--------------
+
+The kit update bans every dlygate4sd*, dlymetal6s*, xor3, xnor3 and mux4 cell
+and raises wire capacitance by 15% on met1 and met2 and by 10% on met3 to
+met5. The frozen design is not rebuilt. The eco stage (`make eco`, after
+final) runs scripts/kit_update.py into build/kit_update, extracts the frozen
+database with the update's rules (`signoff run signoff/shaoxing_bft-eco.toml
+--only parasitics -D stage=final`) and runs flow/eco.tcl on a copy of it. The
+script replaces every banned cell, then repairs slew and capacitance, the
+drivers of pins still over ECO_SLEW (0.95 ns) at ss, clock pin slew at tt
+against ECO_CLOCK_SLEW (0.149 ns), setup with ECO_SETUP_MARGIN (0.1 ns), and
+hold at HOLD_SLACK_MARGIN in func mode and with scan_en free. Only new and
+resized cells are legalized, and only the nets whose pins changed are routed
+again.
+
+=================  ==============================================================
+Banned cell        Replacement
+=================  ==============================================================
+dlygate4sd1_1      clkdlybuf4s18_1
+dlygate4sd2_1      clkdlybuf4s25_1
+dlygate4sd3_1      clkdlybuf4s50_1 (same footprint, swapped in place)
+dlymetal6s2s_1     clkdlybuf4s15_1
+dlymetal6s4s_1     clkdlybuf4s18_1
+dlymetal6s6s_1     clkdlybuf4s25_1
+xor3_N, xnor3_N    xor2_1 (A, B), then xor2_N or xnor2_N with C
+mux4_N             mux2_1 (A0, A1, S0), mux2_1 (A2, A3, S0), then mux2_N by S1
+=================  ==============================================================
+
+Each delay cell gets the clkdlybuf4s cell nearest in delay at tt (0.12 ns
+input slew, 3.4 fF load). The cells that replace a logic cell are placed in
+the nearest free sites within three rows, with a free site on each side, and
+no neighbour moves. A swapped delay cell whose hold at ff falls short of
+HOLD_SLACK_MARGIN gets a clkdlybuf4s15_1 after it.
+
+Besides the replacements, the ECO may change at most 5% of the frozen standard
+cells (ECO_BUDGET_PERCENT). Every added, removed, resized or moved cell
+counts, decap and antenna diodes included, fill and tap cells not. The script
+prints the count after each step ("eco: budget after ..."), skips the
+remaining repairs once the budget is spent and limits hold repair to what is
+left. ECO_CLOCK_SLEW is only 1 ps inside the 0.150 ns limit because the clock
+slew repair copies a loaded clkbuf_16 leaf onto its clock gate's output, which
+delays the gate's other sinks. At a target of 0.145 ns, eight such copies
+raised the clk skew at ss from 0.57 to 0.74 ns, which is over the 0.6 ns
+limit.
+
+You check the result with `signoff run signoff/shaoxing_bft-eco.toml`, which
+uses the limits, modes and constraints of the frozen design and the update's
+extraction rules. Its [frozen] table keeps the ports, pin shapes, pin order,
+outline and logic of build/final/shaoxing_bft.odb. It excepts the
+block_power.power registers, whose xor3 and xnor3 cells are rebuilt.
+scripts/eco_report DATABASE FROZEN DONT_USE TREE (the tree is
+build/cts/results/4_1_pre_repair.odb) reports banned cells by type and drive,
+changed cells against the budget, macro places, pin shapes, the outline, and
+the hold buffer share. Hold buffers are found by function, as buffer or delay
+cells that were added after the tree and lie between data nets, so the share
+is an upper bound. Run on the frozen database, the report fails on its banned
+cells.
+
 Sign-off
 --------
 

@@ -44,6 +44,16 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | kit    |       | with the  | (func ss)   |         |           |          |     |           |                               |
 |     | update |       | kit update|             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r12 | ca7b170| 3     | clock     | +0.06       | 0       | +0.05     | -        | -   | -         | r12_tree_trial.rst            |
+|     | (tree) |       | tree on   | (cts log)   |         |           |          |     |           |                               |
+|     |        |       | r09's     |             |         |           |          |     |           |                               |
+|     |        |       | placement |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r13 | r09 +  | 3     | kit-update| +0.050      | 0       | +0.056    | -        | not | 567,668   | r13_eco_trial.rst             |
+|     | eco    |       | ECO on    | (func ss,   |         |           |          | run |           |                               |
+|     | stage  |       | r09, part | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -67,3 +77,6 @@ now means only the kit update.
 r10 is a measurement: r09's final database with the kit update's banned cells
 replaced and its extraction rules, timed by scripts/kit_trial/run.sh and
 repaired nowhere.
+r12 is a clock-tree trial only (the cts step by hand on r09's placement).
+r13 ran the eco stage's commands by hand on a copy of r09's final database,
+in its own build folder.
