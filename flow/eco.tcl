@@ -434,10 +434,12 @@ proc legalize {} {
   puts "eco: legalized [dict size $wanted] new or resized cells, $far moved over 20 um"
 }
 
-# Take the cells as replaced. The new logic cells stay free for legalization.
+# Take the cells as replaced. The new logic cells and the hold cells after swapped delay
+# cells stay free for legalization: on r11 the hold cells, LOCKED where insert_buffer put
+# them, overlapped their delay cells.
 set after_replacement {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] ni $replacements} {
+  if {[$inst getName] ni $replacements && ![string match kit_hold_* [$inst getName]]} {
     dict set after_replacement [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
