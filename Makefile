@@ -74,7 +74,7 @@ route_repair: route
 	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route --out $(BUILD)/route_repair/signoff; \
 	      echo "route_repair: sign-off extraction of the route stage ended with status $$?"; } && \
 	    $(call orfs,route_repair) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_route_repair \
-	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair/signoff/parasitics REPAIR_CLOCK_SLEW=0.13 REPAIR_SETUP_MARGIN=0.6 && \
+	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair/signoff/parasitics REPAIR_CLOCK_SLEW=0.14 REPAIR_SETUP_MARGIN=0.6 && \
 	    cp $(BUILD)/route_repair/results/5_route.sdc $(BUILD)/route_repair/results/5_route_repair.sdc'
 	@cp $(BUILD)/route_repair/results/5_route_repair.odb $(BUILD)/route_repair/shaoxing_bft.odb
 
@@ -87,7 +87,7 @@ route_repair_final: route_repair
 	    { signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D stage=route_repair --out $(BUILD)/route_repair_final/signoff; \
 	      echo "route_repair_final: sign-off extraction of the route_repair stage ended with status $$?"; } && \
 	    $(call orfs,route_repair_final) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_final.tcl RUN_LOG_NAME_STEM=5_route_repair_final \
-	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair_final/signoff/parasitics REPAIR_CLOCK_SLEW=0.13'
+	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair_final/signoff/parasitics REPAIR_CLOCK_SLEW=0.14'
 	@cp $(BUILD)/route_repair_final/results/5_route_repair_final.odb $(BUILD)/route_repair_final/shaoxing_bft.odb
 
 final: route_repair_final

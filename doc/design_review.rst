@@ -121,7 +121,7 @@ same form.
 |       |          | back-to-back blocks leave one      | multiply and a compare.            |                          |
 |       |          | cycle for multiply and compare.    |                                    |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-18 | Minor    | The planned trunk with the tree    | flow/cts_trunk.tcl builds clk by   | r07, scripts/clock_tree_ |
+| DR-18 | Minor    | The planned trunk with the tree    | flow/cts_trunk.tcl builds clk by   | r07, own clock tree      |
 |       |          | builder's H-tree below it took     | script: root at the pin, band      | report on the final      |
 |       |          | seven clkbuf_16 stages and 3.68 ns | stages, a south stage, three       | database with extracted  |
 |       |          | at ss (r06), over the 3.5 ns       | levels, and balancing at ss. Gate  | parasitics (2.844 ns,    |
@@ -161,10 +161,11 @@ same form.
 |       |          | channelizer, so the top can feed   | edges. These points are sign-off's |                          |
 |       |          | only at the outline.               | power sources.                     |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-23 | Serious  | Clock skew at ss 0.572 ns (r09)    | flow/cts_trunk.tcl balances the    | r11, scripts/clock_tree_ |
-|       |          | against the 0.4 ns target, 28 ps   | branches that set the earliest     | report                   |
-|       |          | inside the limit, with the SRAM    | and latest sinks.                  |                          |
-|       |          | clock pins earliest.               |                                    |                          |
+| DR-23 | Serious  | Clock skew at ss 0.572 ns (r09)    | flow/cts_trunk.tcl balances the    | r12 (tree trial); r11    |
+|       |          | against the 0.4 ns target, 28 ps   | branches that set the earliest     | used the earlier tree    |
+|       |          | inside the limit, with the SRAM    | and latest sinks. Repair after     | and reached 0.722 ns     |
+|       |          | clock pins earliest.               | routing no longer copies gate      | (open, signoff/pending)  |
+|       |          |                                    | leaves to a 0.13 ns target.        |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | DR-24 | Minor    | The repair stages after routing    | Renamed route_repair and           | Makefile, documents      |
 |       |          | were called eco and eco_finish,    | route_repair_final.                |                          |

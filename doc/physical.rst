@@ -689,16 +689,16 @@ replaced, and measured these losses:
 +-----------------------------+-----------------+------------------------------+
 | Figure                      | Loss in r10     | Margin in the frozen flow    |
 +=============================+=================+==============================+
-| Setup, func ss              | 0.538 ns        | SETUP_SLACK_MARGIN 0.6 ns    |
-|                             |                 | after the tree and at global |
+| Setup, func ss              | 0.538 ns (r09), | SETUP_SLACK_MARGIN 0.6 ns    |
+|                             | 0.69 ns (r11)   | after the tree and at global |
 |                             |                 | route, REPAIR_SETUP_MARGIN   |
 |                             |                 | 0.6 ns after routing         |
 +-----------------------------+-----------------+------------------------------+
 | Slew at ss                  | 41 to 202 pins  | SLEW_MARGIN and CAP_MARGIN   |
 |                             | over 1.0 ns     | 20% from placement on        |
 +-----------------------------+-----------------+------------------------------+
-| Clock pin slew at tt        | 0.139 to 0.148  | REPAIR_CLOCK_SLEW 0.13 ns    |
-|                             | ns              |                              |
+| Clock pin slew at tt        | 0.139 to 0.148  | 0.16 ns at the pins at ss    |
+|                             | ns              | while balancing the tree     |
 +-----------------------------+-----------------+------------------------------+
 | Hold through swapped delay  | 0.06 ns at ff   | None: hold moved by under    |
 | cells                       |                 | 10 ps overall                |
@@ -728,9 +728,10 @@ eco_finish up to run r09, and the name ECO now means only the kit update.
 3. repair_design with a 20% slew and capacitance margin. Its buffers on long
    wires over the macros land far from where it put them once legalized, so
    the placement is legalized and repair_design runs a second time.
-4. Clock pin slew at tt, against REPAIR_CLOCK_SLEW (0.13 ns, 20 ps inside the
-   limit, because the kit update's 15% on met1 and met2 raised the worst pin
-   by 9 ps in run r10). The driver of a slow clock pin is made one clock buffer size
+4. Clock pin slew at tt, against REPAIR_CLOCK_SLEW (0.14 ns, 10 ps inside the
+   limit). Run r11 tried 0.13 ns for the kit update's headroom: 639 pins were
+   over it, the repair copied 26 gate leaves, and clk skew at ss rose to
+   0.722 ns. The headroom now comes from the tree itself (Balancing). The driver of a slow clock pin is made one clock buffer size
    larger. If it is already clkbuf_16 and its slow loads lie over 100 um away,
    which is a long wire and not a heavy load, a clkbuf_8 at the centre of
    those loads takes them over. If it is clkbuf_16 with its loads close by,
@@ -811,6 +812,16 @@ dlymetal6s6s_1     clkdlybuf4s25_1
 xor3_N, xnor3_N    xor2_1 (A, B), then xor2_N or xnor2_N with C
 mux4_N             mux2_1 (A0, A1, S0), mux2_1 (A2, A3, S0), then mux2_N by S1
 =================  ==============================================================
+
+The frozen database of run r11 holds 311 banned cells: 309 dlygate4sd3_1,
+all of them hold cells, most right after the spec_data inputs, and 2
+xnor3_1 ahead of block_power registers. It holds no mux4, because synthesis
+builds the rotators from mux2 and nand/o21ai cells. The update's extraction
+costs r11 0.69 ns of setup at ss (+0.310 to -0.379 ns), on the read data
+path from the read registers through the rotator to the requantizer, so the
+ECO must win back about 0.4 ns by resizing on that path; its first attempt
+on r11 had reached +0.233 ns with 0.34% of the cells changed when it stopped
+at legalization (run r11, Kit update on r11).
 
 Each delay cell gets the clkdlybuf4s cell nearest in delay at tt (0.12 ns
 input slew, 3.4 fF load). The cells that replace a logic cell are placed in

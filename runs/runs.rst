@@ -44,6 +44,10 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | kit    |       | with the  | (func ss)   |         |           |          |     |           |                               |
 |     | update |       | kit update|             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r11 | 6a0d9d6| 3     | GDS, full | +0.310      | 0       | +0.048    | 0        | 0   | 562,322   | r11_closure.rst               |
+|     | then   |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | 22af25c|       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 | r12 | ca7b170| 3     | clock     | +0.06       | 0       | +0.05     | -        | -   | -         | r12_tree_trial.rst            |
 |     | (tree) |       | tree on   | (cts log)   |         |           |          |     |           |                               |
 |     |        |       | r09's     |             |         |           |          |     |           |                               |
@@ -80,3 +84,6 @@ repaired nowhere.
 r12 is a clock-tree trial only (the cts step by hand on r09's placement).
 r13 ran the eco stage's commands by hand on a copy of r09's final database,
 in its own build folder.
+r11 started from an empty build folder at 6a0d9d6 and, after route_repair
+stopped on a placement check, continued in the same folder at 22af25c
+(r11_closure.rst says how).
