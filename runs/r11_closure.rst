@@ -220,6 +220,24 @@ legalization (DPL-0033: the hold cells added after three swapped delay cells
 were locked on top of them), fixed in 2cad4e8. Its repairs had reached
 +0.233 ns at ss with 0.34% of the cells changed.
 
+Record run
+----------
+
+`signoff run signoff/shaoxing_bft.toml --record` on r11's build folder, from
+the repository at 1e81b0c (signoff/pending without the electrical rows and
+with the clock_tree row), wrote runs/signoff.csv::
+
+    PASS  electrical   19 of 19 items passed, 239 s
+    PASS  clocks       16 of 16 items passed, 424 s
+    PASS  lvs          10 of 10 items passed, 731 s
+    PASS  drc          3 of 3 items passed, 1297 s
+    SIGNOFF PASS shaoxing_bft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+So the command passes r11, and lock passes there too. The design is still
+not signed off, because the own clock tree check fails on the 0.6 ns skew
+limit, which is the project's own row in signoff/pending and which the
+command does not judge.
+
 Not checked or open
 -------------------
 

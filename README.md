@@ -25,8 +25,9 @@ placement check and continued in the same folder at 22af25c, which fixes that
 check, so it is not one clean run at one commit. Its sign-off verdict as run
 was SIGNOFF FAIL, on two stale pending rows (the SRAM input slew class, which
 r11 closed) and on runs/signoff.csv, which still held r09's figures. With the
-pending rows as committed since and `--record`, the command's own verdict on
-r11 is given in runs/r11_closure.rst. The own clock tree check fails: clk skew
+pending rows as committed since, `signoff run --record` on the same build
+folder gave SIGNOFF PASS and wrote runs/signoff.csv. The design is still not
+signed off, because the own clock tree check fails: clk skew
 at ss is 0.722 ns against the 0.6 ns limit, because repair after routing
 copied gate leaves to meet a 0.13 ns clock pin slew target. That target is
 back at 0.14 ns, and the balanced tree of trial r12 (0.247 ns skew on the
@@ -66,7 +67,7 @@ the hand-off views of both databases from one run, and release 1.0.
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes, every target | trial on r09 (r13): 0 banned cells, 1.32% changed, setup +0.050 ns, 79 slew pins left; on r11: not finished (runs/r11_closure.rst) | eco_report, signoff shaoxing_bft-eco | open |
-| Sign-off | SIGNOFF PASS and own checks | not reached: clock skew at ss | signoff run, own_checks.sh | open |
+| Sign-off | SIGNOFF PASS and own checks | SIGNOFF PASS with the committed pending file (record run on r11); own clock tree check fails on skew at ss | signoff run, own_checks.sh | open |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
 two mutant survivors are lost resets on pulse registers (noise_update in
