@@ -58,6 +58,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | stage  |       | r09, part | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r14 | 2cad4e8| 3     | kit-update| +0.062      | 0       | +0.045    | -        | not | 563,892   | r14_eco_r11.rst               |
+|     | (eco)  |       | ECO on    | (func ss,   |         |           |          | run |           |                               |
+|     | on r11 |       | r11, part | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -87,3 +92,4 @@ in its own build folder.
 r11 started from an empty build folder at 6a0d9d6 and, after route_repair
 stopped on a placement check, continued in the same folder at 22af25c
 (r11_closure.rst says how).
+r14 ran the eco stage's commands by hand on a copy of r11's final database.

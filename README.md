@@ -33,7 +33,8 @@ copied gate leaves to meet a 0.13 ns clock pin slew target. That target is
 back at 0.14 ns, and the balanced tree of trial r12 (0.247 ns skew on the
 placement estimate) has not yet been through a full run. Later commits
 (ca7b170 the tree, 9c7e990 and 2cad4e8 the kit-update ECO stage) are not in
-r11's figures.
+r11's figures. The ECO figures come from run r14, the ECO stage's commands
+of 2cad4e8 run by hand on a copy of r11's final database.
 
 Closed since r09: slew at ss on SRAM inputs (no pin over 1.0 ns), the power
 feed plan (met4 and met5 straps to the die edge, fed at the east, north and
@@ -66,7 +67,7 @@ the hand-off views of both databases from one run, and release 1.0.
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
-| Kit-update ECO | no banned cell, 5% changes, every target | trial on r09 (r13): 0 banned cells, 1.32% changed, setup +0.050 ns, 79 slew pins left; on r11: not finished (runs/r11_closure.rst) | eco_report, signoff shaoxing_bft-eco | open |
+| Kit-update ECO | no banned cell, 5% changes, every target | on r11 (r14, stage commands by hand): 0 of 311 banned cells left, 401 changed cells (0.54%), setup +0.062 ns and hold +0.045 ns with the update; 6 slew pins over 1.0 ns, one ring_clk pin at 150.8 ps, skew 0.734 ns; DRC, LVS, IR and function checks not run | eco_report, signoff shaoxing_bft-eco (part) | open |
 | Sign-off | SIGNOFF PASS and own checks | SIGNOFF PASS with the committed pending file (record run on r11); own clock tree check fails on skew at ss | signoff run, own_checks.sh | open |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
