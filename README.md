@@ -103,7 +103,7 @@ This is the command that `.ci/run` calls. It runs the model's self-test, the
 sign-off groups `lock,design,bench,mutants,coverage`, the four-state
 simulation, synthesis, floorplan and placement with scan stitching, the
 floorplan check, the scan shift simulation, and `signoff run --early` on the
-placed database in both modes. It takes about 25 minutes at 8 threads.
+placed database in both modes. It takes about 21 minutes at 8 threads.
 
 `make signoff` builds every stage to the GDS and the kit-update ECO (about 4
 hours at 8 threads), runs `signoff run signoff/shaoxing_bft.toml` and the
