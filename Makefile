@@ -116,12 +116,20 @@ eco: final
 	@cp $(BUILD)/eco/results/6_final.odb $(BUILD)/eco/shaoxing_bft.odb
 	@cp $(BUILD)/eco/results/6_final.gds $(BUILD)/eco/shaoxing_bft.gds
 
-# Full sign-off from a clean checkout: every stage to the GDS and the ECO, the command on
-# both databases, then the own checks on both. The frozen database's ECO report is kept as
-# a record only: it fails on the banned cells that the frozen design still holds.
-signoff: eco
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  scripts/own_checks.sh $(BUILD) || status=1; \
+# Full sign-off from a clean checkout: every stage to the GDS, the command and the own
+# checks on the frozen database while the ECO is built from it, then the command and the
+# ECO's own checks on the ECO database. The frozen database's ECO report is kept as a record
+# only: it fails on the banned cells that the frozen design still holds.
+signoff: final
+	@mkdir -p $(BUILD)/signoff
+	( signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/frozen.log 2>&1; echo $$? > $(BUILD)/signoff/frozen.status; \
+	  scripts/own_checks.sh $(BUILD) > $(BUILD)/signoff/own_checks.log 2>&1; echo $$? > $(BUILD)/signoff/own_checks.status ) & \
+	  $(MAKE) --no-print-directory eco; eco=$$?; wait; \
+	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log; \
+	  status=0; \
+	  [ "$$(cat $(BUILD)/signoff/frozen.status)" = 0 ] || status=1; \
+	  [ "$$(cat $(BUILD)/signoff/own_checks.status)" = 0 ] || status=1; \
+	  [ $$eco = 0 ] || { echo "signoff: the eco stage failed, so the ECO database is not signed off"; exit 1; }; \
 	  signoff run $(ECO_CONFIG) || status=1; \
 	  scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
 	  scripts/eco_report $(BUILD)/final/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
