@@ -111,7 +111,7 @@ eco: final
 	      echo "eco: sign-off extraction of the final stage ended with status $$?"; } && \
 	    $(call orfs,eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update ECO_SPEF_DIR=$(BUILD_PATH)/eco/signoff/parasitics \
-	      ECO_CLOCK_SLEW=0.149 ECO_SLEW=0.95 ECO_SETUP_MARGIN=0.1 ECO_BUDGET_PERCENT=5 && \
+	      ECO_CLOCK_SLEW=0.149 ECO_RING_CLOCK_SLEW=0.14 ECO_SLEW=0.95 ECO_SETUP_MARGIN=0.1 ECO_BUDGET_PERCENT=5 && \
 	    cp $(BUILD)/eco/results/6_eco.odb $(BUILD)/eco/results/5_route.odb && $(call orfs,eco) do-finish do-gds'
 	@cp $(BUILD)/eco/results/6_final.odb $(BUILD)/eco/shaoxing_bft.odb
 	@cp $(BUILD)/eco/results/6_final.gds $(BUILD)/eco/shaoxing_bft.gds
@@ -138,10 +138,11 @@ signoff: final
 	    $(BUILD)/cts/results/4_1_pre_repair.odb || status=1; \
 	  exit $$status
 
-# Hand-off views of the frozen database, from sign-off's extraction of it. Run after
-# sign-off: the script stops when an input is missing or older than the database.
+# Hand-off views of the frozen and the ECO database, each from sign-off's extraction of it.
+# Run after sign-off: the script stops when an input is missing or older than the database.
 handoff:
 	scripts/handoff_views.sh $(BUILD)/final $(BUILD)/signoff/shaoxing_bft $(BUILD)/handoff/frozen
+	scripts/handoff_views.sh $(BUILD)/eco $(BUILD)/signoff/shaoxing_bft-eco $(BUILD)/handoff/eco
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb

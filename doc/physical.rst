@@ -838,7 +838,22 @@ left. ECO_CLOCK_SLEW is only 1 ps inside the 0.150 ns limit because the clock
 slew repair copies a loaded clkbuf_16 leaf onto its clock gate's output, which
 delays the gate's other sinks. At a target of 0.145 ns, eight such copies
 raised the clk skew at ss from 0.57 to 0.74 ns, which is over the 0.6 ns
-limit.
+limit. ring_clk pins are held to ECO_RING_CLOCK_SLEW (0.14 ns) instead,
+because routing after the ECO moves slew by a few ps (run r14: one ring_clk
+pin went from 147.6 ps on the frozen extraction to 150.8 ps), and ring_clk has
+no skew limit that a copied leaf could break.
+
+A pin still over ECO_SLEW whose driver has no larger drive has its net
+relieved. The first time, a clock buffer gets a copy beside it that takes half
+of its loads, so the trunk net that feeds it keeps its length. Any other
+driver, or a clock buffer whose net is still slow after the copy, gets a
+buffer (buf_8, or clkbuf_16 on a clock net) halfway between the driver and
+the centre of its loads, moved out of the SRAMs and their 10 um halo. Port
+nets are handled the same way, from the port's driver. On r11 this class
+held scan_out[6], whose port buffer sits 1,750 um from its pin and stays at
+0.96 ns as buf_16, and the band stage clk_level_2_4, whose 1,140 um input
+wire from clk_trunk_band_1 reaches 1.07 ns at ss with the update and 1.03 ns
+after the copy.
 
 You check the result with `signoff run signoff/shaoxing_bft-eco.toml`, which
 uses the limits, modes and constraints of the frozen design and the update's

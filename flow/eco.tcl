@@ -6,6 +6,7 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set kit_update $::env(ECO_KIT_DIR)
 set spef_dir $::env(ECO_SPEF_DIR)
 set clock_slew_target $::env(ECO_CLOCK_SLEW)
+set ring_clock_slew_target $::env(ECO_RING_CLOCK_SLEW)
 set slew_target $::env(ECO_SLEW)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set budget_percent $::env(ECO_BUDGET_PERCENT)
@@ -444,37 +445,88 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move the half of a clock buffer's loads that lies east (or north, for a column) to a
+# copy of it on the same input net. The copy stands at the centre of its loads, or beside
+# the buffer when the input net must not grow.
+proc clone_clock_driver {inst at_loads} {
+  global block
+  set all_loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend all_loads [list $iterm $x $y]
+  }
+  set xs [lmap item $all_loads {lindex $item 1}]
+  set ys [lmap item $all_loads {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $all_loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  incr ::clones
+  set clone [odb::dbInst_create $block [$inst getMaster] kit_clock_clone_$::clones]
+  set clone_net [odb::dbNet_create $block kit_clock_clone_net_$::clones]
+  if {$clone eq "NULL" || $clone_net eq "NULL"} {
+    error "eco: kit_clock_clone_$::clones or its net exists already"
+  }
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  set sx 0
+  set sy 0
+  foreach item $moved {
+    lassign $item iterm x y
+    $iterm disconnect
+    $iterm connect $clone_net
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {$at_loads} {
+    $clone setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+  } else {
+    $clone setLocation {*}[$inst getLocation]
+  }
+  $clone setPlacementStatus PLACED
+  return "kit_clock_clone_$::clones takes [llength $moved] of its [llength $sorted] loads"
+}
+
 # Clock pin slew at typical. A clock buffer that drives a register clock pin slower than the
 # target is made one size larger. One that is already clkbuf_16 and whose slow loads lie
 # over 100 um away gets a clkbuf_8 at their centre, which then drives them. One with its
-# slow loads close by carries a heavy load, so a copy of it on the same input net takes the
-# half of its loads that lies east (or north, for a column), and both halves keep about
-# the arrival that they had.
-proc slow_clock_pins {target} {
+# slow loads close by carries a heavy load, so a copy of it takes half of its loads, and
+# both halves keep about the arrival that they had.
+# ring_clk pins get the lower ECO_RING_CLOCK_SLEW. Routing after the ECO moves wires by a
+# few ps of slew (r14: 147.6 to 150.8 ps on one ring_clk pin), and ring_clk has no skew
+# limit that a copied leaf could break, unlike clk.
+set clones 0
+proc slow_clock_pins {target ring_target} {
+  set ring_pins {}
+  foreach pin [sta::all_registers -clock [get_clocks ring_clk] -clock_pins] {
+    dict set ring_pins [sta::get_full_name $pin] 1
+  }
   set over {}
   foreach pin [sta::all_registers -clock_pins] {
     if {[string match *dlclkp* [[[$pin instance] cell] name]]} continue
+    set limit [expr {[dict exists $ring_pins [sta::get_full_name $pin]] ? $ring_target : $target}]
     set vertex [lindex [$pin vertices] 0]
     set worst 0.0
     foreach edge {rise fall} {
       set value [string trim [$vertex slew_scenes_string $edge [get_scenes typical] max 0 4]]
       set worst [expr {max($worst, $value)}]
     }
-    if {$worst > $target} {
+    if {$worst > $limit} {
       lappend over $pin $worst
     }
   }
   return $over
 }
 
-proc repair_clock_slew {target} {
+proc repair_clock_slew {target ring_target} {
   global block dbu
   set sizes {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
   set splits 0
-  set clones 0
   for {set round 1} {$round <= 3} {incr round} {
-    set over [slow_clock_pins $target]
-    puts "eco: clock round $round, [expr {[llength $over] / 2}] register clock pins over $target ns at typical"
+    set over [slow_clock_pins $target $ring_target]
+    puts "eco: clock round $round, [expr {[llength $over] / 2}] register clock pins over $target ns (ring_clk $ring_target ns) at typical"
     set loads {}
     foreach {pin slew} $over {
       set iterm [sta::sta_to_db_pin $pin]
@@ -504,7 +556,6 @@ proc repair_clock_slew {target} {
       }
       set sx 0
       set sy 0
-      set load_pins $pins
       foreach pin $pins {
         lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
         set sx [expr {$sx + $x}]
@@ -518,50 +569,18 @@ proc repair_clock_slew {target} {
         incr splits
         set location [list [expr {$sx / $count / double($dbu)}] [expr {$sy / $count / double($dbu)}]]
         puts [format "eco:   %s drives %d slow pins %.0f um away: clkbuf_8 kit_clock_split_%d" $name $count $distance $splits]
-        insert_buffer -buffer_cell ${::lib}clkbuf_8 -net [get_nets -of_objects [lindex $load_pins 0]] \
-          -load_pins $load_pins -location $location \
+        insert_buffer -buffer_cell ${::lib}clkbuf_8 -net [get_nets -of_objects [lindex $pins 0]] \
+          -load_pins $pins -location $location \
           -buffer_name kit_clock_split_$splits -net_name kit_clock_split_net_$splits
         continue
       }
-      set all_loads {}
-      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend all_loads [list $iterm $x $y]
-      }
-      set xs [lmap item $all_loads {lindex $item 1}]
-      set ys [lmap item $all_loads {lindex $item 2}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set sorted [lsort -integer -index $axis $all_loads]
-      set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-      incr clones
-      set clone [odb::dbInst_create $block [$inst getMaster] kit_clock_clone_$clones]
-      set clone_net [odb::dbNet_create $block kit_clock_clone_net_$clones]
-      if {$clone eq "NULL" || $clone_net eq "NULL"} {
-        error "eco: kit_clock_clone_$clones or its net exists already"
-      }
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [[$inst findITerm A] getNet]
-      [$clone findITerm X] connect $clone_net
-      set sx 0
-      set sy 0
-      foreach item $moved {
-        lassign $item iterm x y
-        $iterm disconnect
-        $iterm connect $clone_net
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      $clone setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
-      $clone setPlacementStatus PLACED
-      puts "eco:   $name drives $count slow pins close by: kit_clock_clone_$clones takes [llength $moved] of its [llength $sorted] loads"
+      puts "eco:   $name drives $count slow pins close by: [clone_clock_driver $inst 1]"
     }
     if {!$changed} break
   }
 }
 
-# Size up the drivers of slow pins at ss, for up to two rounds. repair_design buffers a
+# Size up the drivers of slow pins at ss, for up to three rounds. repair_design buffers a
 # net by its own estimate, which misses the long extracted nets to the SRAM inputs.
 proc slow_pins {target} {
   set report [file join $::env(REPORTS_DIR) eco_slow_pins.rpt]
@@ -612,36 +631,108 @@ proc larger_master {master} {
   return [lindex $best 0]
 }
 
+# Move a point out of the SRAMs and their 10 um halo, to the nearest side. A buffer placed
+# over a macro would be legalized far from the wire that it splits.
+proc off_macros {x y} {
+  set halo 10.0
+  foreach inst [$::block getInsts] {
+    if {![string match *sram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($::dbu) - $halo}]
+    set y0 [expr {[$box yMin] / double($::dbu) - $halo}]
+    set x1 [expr {[$box xMax] / double($::dbu) + $halo}]
+    set y1 [expr {[$box yMax] / double($::dbu) + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set sides [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+    lassign [lindex $sides 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Relieve a slow net whose driver has no larger drive. The first time, a clock buffer gets a
+# copy beside it that takes half of its loads, so the trunk that feeds it keeps its length.
+# Any other driver, or a clock buffer still slow after its copy, gets a buffer halfway to
+# the centre of its loads, which splits the long wire.
+set slew_buffers 0
+proc relieve_net {net slew attempt} {
+  global block dbu
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set clock [string match *clkbuf_* $master]
+  if {$clock && $attempt == 1} {
+    puts "eco:   [$inst getName] ($master) drives $slew ns: [clone_clock_driver $inst 0]"
+    return
+  }
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  lassign [$inst getLocation] dx dy
+  lassign [off_macros [expr {($dx + $sx / double($count)) / 2 / $dbu}] [expr {($dy + $sy / double($count)) / 2 / $dbu}]] x y
+  set buffer [expr {$clock ? "clkbuf_16" : "buf_8"}]
+  incr ::slew_buffers
+  set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+  insert_buffer -buffer_cell ${::lib}$buffer -net [get_nets -of_objects $pin] -location [list $x $y] \
+    -buffer_name kit_slew_buffer_$::slew_buffers -net_name kit_slew_net_$::slew_buffers
+  puts [format "eco:   %s (%s) drives %s ns: %s kit_slew_buffer_%d at (%.0f, %.0f)" \
+    [$inst getName] $master $slew $buffer $::slew_buffers $x $y]
+}
+
 proc size_slow_drivers {target} {
   global block
-  for {set round 1} {$round <= 2} {incr round} {
+  set relieved {}
+  for {set round 1} {$round <= 3} {incr round} {
     set pins [slow_pins $target]
     set drivers {}
     foreach {pin slew} $pins {
-      set iterm [find_iterm $pin]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {[string first / $pin] < 0} {
+        set bterm [$block findBTerm $pin]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      } else {
+        set iterm [find_iterm $pin]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      }
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
       if {$driver eq "NULL"} {
         puts "eco:   $pin ($slew ns) has no cell driver"
         continue
       }
       set name [[$driver getInst] getName]
-      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
-        dict set drivers $name $slew
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 0] < $slew} {
+        dict set drivers $name [list $slew $net]
       }
     }
     puts "eco: slew round $round, [dict size $pins] pins over $target ns at ss, [dict size $drivers] drivers"
     set changed 0
-    dict for {name slew} $drivers {
+    dict for {name item} $drivers {
+      lassign $item slew net
       set inst [$block findInst $name]
       set larger [larger_master [$inst getMaster]]
-      if {$larger eq ""} {
-        puts "eco:   $name ([[$inst getMaster] getName]) drives $slew ns and has no larger drive"
-        continue
+      if {$larger ne ""} {
+        puts "eco:   $name [[$inst getMaster] getName] -> $larger ($slew ns)"
+        replace_cell $name $larger
+        incr changed
+      } else {
+        set attempt [expr {[dict exists $relieved [$net getName]] ? [dict get $relieved [$net getName]] + 1 : 1}]
+        if {$attempt > 2} continue
+        dict set relieved [$net getName] $attempt
+        relieve_net $net $slew $attempt
+        incr changed
       }
-      puts "eco:   $name [[$inst getMaster] getName] -> $larger ($slew ns)"
-      replace_cell $name $larger
-      incr changed
     }
     if {!$changed} break
   }
@@ -686,7 +777,7 @@ set steps {
     size_slow_drivers $slew_target
   }
   clock_slew {
-    repair_clock_slew $clock_slew_target
+    repair_clock_slew $clock_slew_target $ring_clock_slew_target
   }
   setup {
     repair_timing -setup -setup_margin $setup_margin -verbose
