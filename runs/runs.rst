@@ -63,6 +63,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | on r11 |       | r11, part | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r16 | 30fa91e| 3     | kit-update| +0.054      | 0       | +0.051    | -        | 0   | 564,740   | r16_eco_relief.rst            |
+|     | (eco)  |       | ECO on    | (func ss,   |         |           |          |     |           |                               |
+|     | on r11 |       | r11, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -93,3 +98,5 @@ r11 started from an empty build folder at 6a0d9d6 and, after route_repair
 stopped on a placement check, continued in the same folder at 22af25c
 (r11_closure.rst says how).
 r14 ran the eco stage's commands by hand on a copy of r11's final database.
+r16 ran the eco stage's commands of 30fa91e by hand on a copy of r11's final
+database, with r14's extraction of it, then the whole ECO sign-off.
