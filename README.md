@@ -32,9 +32,12 @@ at ss is 0.722 ns against the 0.6 ns limit, because repair after routing
 copied gate leaves to meet a 0.13 ns clock pin slew target. That target is
 back at 0.14 ns, and the balanced tree of trial r12 (0.247 ns skew on the
 placement estimate) has not yet been through a full run. Later commits
-(ca7b170 the tree, 9c7e990 and 2cad4e8 the kit-update ECO stage) are not in
-r11's figures. The ECO figures come from run r14, the ECO stage's commands
-of 2cad4e8 run by hand on a copy of r11's final database.
+(ca7b170 the tree, 9c7e990, 2cad4e8 and 30fa91e the kit-update ECO stage)
+are not in r11's figures. The ECO figures come from run r16
+(runs/r16_eco_relief.rst), the ECO stage's commands of 30fa91e run by hand on
+a copy of r11's final database, then the whole ECO sign-off on it; it failed
+only on record, since runs/signoff.csv has no row for shaoxing_bft-eco. No
+`make signoff` has yet run end to end at one commit since r11.
 
 Closed since r09: slew at ss on SRAM inputs (no pin over 1.0 ns), the power
 feed plan (met4 and met5 straps to the die edge, fed at the east, north and
@@ -67,7 +70,7 @@ the hand-off views of both databases from one run, and release 1.0.
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
-| Kit-update ECO | no banned cell, 5% changes, every target | on r11 (r14, stage commands by hand): 0 of 311 banned cells left, 401 changed cells (0.54%), setup +0.062 ns and hold +0.045 ns with the update; 6 slew pins over 1.0 ns, one ring_clk pin at 150.8 ps, skew 0.734 ns; DRC, LVS, IR and function checks not run | eco_report, signoff shaoxing_bft-eco (part) | open |
+| Kit-update ECO | no banned cell, 5% changes, every target | on r11 (r16, stage commands of 30fa91e by hand): 0 of 311 banned cells left; 313 replacement cells shown apart; 539 changed cells (0.72%): 239 added, 0 removed, 207 resized, 93 moved; setup +0.054 ns func, +0.741 ns shift, hold +0.051 ns with the update; no slew pin over 1.0 ns; clock pin slew 137.9 ps; DRC 0, LVS clean, IR 0.73%; skew at ss 0.799 ns (own clock tree check) | eco_report, signoff shaoxing_bft-eco (30 passed, record failed: no csv row) | open: skew, record, not from `make signoff` |
 | Sign-off | SIGNOFF PASS and own checks | SIGNOFF PASS with the committed pending file (record run on r11); own clock tree check fails on skew at ss | signoff run, own_checks.sh | open |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
@@ -112,8 +115,8 @@ tree, hold buffers, floorplan), each judged against `signoff/pending`, then
 `signoff run signoff/shaoxing_bft-eco.toml`, the clock tree report on the ECO
 database with the update's extraction, and scripts/eco_report on both
 databases (banned cells, changed cells against the 5% budget, macros, pins,
-hold buffers). `make handoff` writes the hand-off views of the frozen
-database after sign-off.
+hold buffers). `make handoff` writes the hand-off views of both the frozen
+and the ECO database after sign-off (doc/integration.rst).
 
 ## Tools
 
