@@ -29,6 +29,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(BUILD_PATH)/$(1) RESULTS_DIR=$(BUILD_PATH)/$(1)/results LOG_DIR=$(BUILD_PATH)/$(1)/logs \
 	REPORTS_DIR=$(BUILD_PATH)/$(1)/reports OBJECTS_DIR=$(BUILD_PATH)/$(1)/objects
 
+# Copy a stage's database to its fixed name only when the content differs. The nested make
+# of the signoff target passes every stage again while sign-off reads the final database,
+# and a copy made then would truncate the file under it.
+publish = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
@@ -43,27 +48,27 @@ views:
 synth: views
 	@$(STAGE) $(BUILD)/synth $(BUILD)/views/stamp $(RTL) $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
 	  $(call orfs,synth) do-yosys-canonicalize do-yosys do-1_synth
-	@cp $(BUILD)/synth/results/1_2_yosys.v $(BUILD)/synth/shaoxing_bft.v
+	@$(call publish,$(BUILD)/synth/results/1_2_yosys.v,$(BUILD)/synth/shaoxing_bft.v)
 
 floorplan: synth
 	@$(STAGE) $(BUILD)/floorplan $(BUILD)/synth/stamp $(CONFIG) $(CONSTRAINTS) $(FLOORPLAN_HOOKS) -- \
 	  sh -c '$(call handover,synth,floorplan,1_synth.odb 1_synth.sdc) && $(call orfs,floorplan) do-floorplan'
-	@cp $(BUILD)/floorplan/results/2_floorplan.odb $(BUILD)/floorplan/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/floorplan/results/2_floorplan.odb,$(BUILD)/floorplan/shaoxing_bft.odb)
 
 place: floorplan
 	@$(STAGE) $(BUILD)/place $(BUILD)/floorplan/stamp $(CONFIG) $(CONSTRAINTS) $(PLACE_HOOKS) -- \
 	  sh -c '$(call handover,floorplan,place,2_floorplan.odb 2_floorplan.sdc) && $(call orfs,place) do-place do-3_6_place_repair_timing && cp $(BUILD)/place/results/3_6_place_repair_timing.odb $(BUILD)/place/results/3_place.odb'
-	@cp $(BUILD)/place/results/3_place.odb $(BUILD)/place/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/place/results/3_place.odb,$(BUILD)/place/shaoxing_bft.odb)
 
 cts: place
 	@$(STAGE) $(BUILD)/cts $(BUILD)/place/stamp $(CONFIG) $(CONSTRAINTS) $(CTS_HOOKS) -- \
 	  sh -c '$(call handover,place,cts,3_place.odb 3_place.sdc) && $(call orfs,cts) do-cts'
-	@cp $(BUILD)/cts/results/4_cts.odb $(BUILD)/cts/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/cts/results/4_cts.odb,$(BUILD)/cts/shaoxing_bft.odb)
 
 route: cts
 	@$(STAGE) $(BUILD)/route $(BUILD)/cts/stamp $(CONFIG) $(CONSTRAINTS) $(ROUTE_HOOKS) -- \
 	  sh -c '$(call handover,cts,route,4_cts.odb 4_cts.sdc) && $(call orfs,route) do-route'
-	@cp $(BUILD)/route/results/5_route.odb $(BUILD)/route/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/route/results/5_route.odb,$(BUILD)/route/shaoxing_bft.odb)
 
 # Repair after routing, on the routed database with sign-off's own extraction of it
 # (flow/route_repair.tcl). The parasitics check judges the route stage's database; its
@@ -76,7 +81,7 @@ route_repair: route
 	    $(call orfs,route_repair) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_route_repair \
 	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair/signoff/parasitics REPAIR_CLOCK_SLEW=0.14 REPAIR_SETUP_MARGIN=0.6 && \
 	    cp $(BUILD)/route_repair/results/5_route.sdc $(BUILD)/route_repair/results/5_route_repair.sdc'
-	@cp $(BUILD)/route_repair/results/5_route_repair.odb $(BUILD)/route_repair/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/route_repair/results/5_route_repair.odb,$(BUILD)/route_repair/shaoxing_bft.odb)
 
 # Second repair round on the first round's database, with sign-off's extraction of it
 # (flow/route_repair_final.tcl)
@@ -88,14 +93,14 @@ route_repair_final: route_repair
 	      echo "route_repair_final: sign-off extraction of the route_repair stage ended with status $$?"; } && \
 	    $(call orfs,route_repair_final) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_final.tcl RUN_LOG_NAME_STEM=5_route_repair_final \
 	      REPAIR_SPEF_DIR=$(BUILD_PATH)/route_repair_final/signoff/parasitics REPAIR_CLOCK_SLEW=0.14'
-	@cp $(BUILD)/route_repair_final/results/5_route_repair_final.odb $(BUILD)/route_repair_final/shaoxing_bft.odb
+	@$(call publish,$(BUILD)/route_repair_final/results/5_route_repair_final.odb,$(BUILD)/route_repair_final/shaoxing_bft.odb)
 
 final: route_repair_final
 	@$(STAGE) $(BUILD)/final $(BUILD)/route_repair_final/stamp $(CONFIG) $(CONSTRAINTS) $(FINAL_HOOKS) -- \
 	  sh -c 'mkdir -p $(BUILD)/final/results && cp $(BUILD)/route_repair_final/results/5_route_repair_final.odb $(BUILD)/final/results/5_route.odb && \
 	    cp $(BUILD)/route_repair/results/5_route_repair.sdc $(BUILD)/final/results/5_route.sdc && $(call orfs,final) do-finish do-gds'
-	@cp $(BUILD)/final/results/6_final.odb $(BUILD)/final/shaoxing_bft.odb
-	@cp $(BUILD)/final/results/6_final.gds $(BUILD)/final/shaoxing_bft.gds
+	@$(call publish,$(BUILD)/final/results/6_final.odb,$(BUILD)/final/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/final/results/6_final.gds,$(BUILD)/final/shaoxing_bft.gds)
 
 # Kit-update ECO on a copy of the frozen final database (flow/eco.tcl, flow/eco_route.tcl),
 # with the update written by scripts/kit_update.py and sign-off's extraction of the frozen
@@ -113,8 +118,8 @@ eco: final
 	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update ECO_SPEF_DIR=$(BUILD_PATH)/eco/signoff/parasitics \
 	      ECO_CLOCK_SLEW=0.149 ECO_RING_CLOCK_SLEW=0.14 ECO_SLEW=0.95 ECO_SETUP_MARGIN=0.1 ECO_BUDGET_PERCENT=5 && \
 	    cp $(BUILD)/eco/results/6_eco.odb $(BUILD)/eco/results/5_route.odb && $(call orfs,eco) do-finish do-gds'
-	@cp $(BUILD)/eco/results/6_final.odb $(BUILD)/eco/shaoxing_bft.odb
-	@cp $(BUILD)/eco/results/6_final.gds $(BUILD)/eco/shaoxing_bft.gds
+	@$(call publish,$(BUILD)/eco/results/6_final.odb,$(BUILD)/eco/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/eco/results/6_final.gds,$(BUILD)/eco/shaoxing_bft.gds)
 
 # Full sign-off from a clean checkout: every stage to the GDS, the command and the own
 # checks on the frozen database while the ECO is built from it, then the command and the

@@ -27,17 +27,17 @@ run_check() {
   grep -E "^(PASS|FAIL|MISS) |SCAN SHIFT|FOUR-STATE" "$logs/$key.log" | sed 's/^/    /'
 }
 
-# Take the extracted parasitics of the sign-off run when it wrote them
-clock_tree_args=("$final")
-if [ -d "$parasitics" ]; then
-  clock_tree_args+=("$parasitics")
-else
-  echo "own check clock_tree: no sign-off parasitics in $parasitics, so placement estimates are used"
-fi
-
 run_check scan_shift scripts/scan_shift.sh "$final" "$logs/scan_shift"
 run_check four_state scripts/four_state.sh
-run_check clock_tree scripts/clock_tree_report "${clock_tree_args[@]}"
+
+# Judge the tree on sign-off's extraction only. A placement estimate is no sign-off figure,
+# so without the extraction the check fails even where signoff/pending lists it.
+if ls "$parasitics"/*.spef >/dev/null 2>&1; then
+  run_check clock_tree scripts/clock_tree_report "$final" "$parasitics"
+else
+  echo "own check clock_tree: FAIL, no sign-off parasitics in $parasitics"
+  failures=$((failures + 1))
+fi
 run_check hold_buffer_area scripts/hold_buffer_area "$final" "$before"
 run_check floorplan scripts/check_floorplan "$final"
 
