@@ -1,16 +1,31 @@
 name,figure,value
 shaoxing_bft,bench_cycles_per_block,64
 shaoxing_bft,bench_trigger_latency_cycles,75
-shaoxing_bft,cell_area_um2,562322
+shaoxing_bft,cell_area_um2,568343
 shaoxing_bft,core_area_um2,4.36976e+06
 shaoxing_bft,die_area_um2,4.46075e+06
-shaoxing_bft,excepted_endpoints,22106
+shaoxing_bft,excepted_endpoints,22344
 shaoxing_bft,exceptions,14
-shaoxing_bft,hold_slack_ns,0.047715
+shaoxing_bft,hold_slack_ns,0.037222
 shaoxing_bft,max_delays_ns,93.121
 shaoxing_bft,period_ns,12.121
-shaoxing_bft,power_mw,120.465
-shaoxing_bft,setup_slack_ns,0.310054
+shaoxing_bft,power_mw,122.454
+shaoxing_bft,setup_slack_ns,0.832656
 shaoxing_bft,synth_cells,60081
-shaoxing_bft,timed_endpoints,39466
-shaoxing_bft,wire_length_um,3.17541e+06
+shaoxing_bft,timed_endpoints,39821
+shaoxing_bft,wire_length_um,3.20328e+06
+shaoxing_bft-eco,bench_cycles_per_block,64
+shaoxing_bft-eco,bench_trigger_latency_cycles,75
+shaoxing_bft-eco,cell_area_um2,570112
+shaoxing_bft-eco,core_area_um2,4.36976e+06
+shaoxing_bft-eco,die_area_um2,4.46075e+06
+shaoxing_bft-eco,excepted_endpoints,22344
+shaoxing_bft-eco,exceptions,14
+shaoxing_bft-eco,hold_slack_ns,0.048584
+shaoxing_bft-eco,max_delays_ns,93.121
+shaoxing_bft-eco,period_ns,12.121
+shaoxing_bft-eco,power_mw,125.28
+shaoxing_bft-eco,setup_slack_ns,0.294484
+shaoxing_bft-eco,synth_cells,60081
+shaoxing_bft-eco,timed_endpoints,39821
+shaoxing_bft-eco,wire_length_um,3.20662e+06
