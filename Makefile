@@ -123,8 +123,9 @@ eco: final
 
 # Full sign-off from a clean checkout: every stage to the GDS, the command and the own
 # checks on the frozen database while the ECO is built from it, then the command and the
-# ECO's own checks on the ECO database. The frozen database's ECO report is kept as a record
-# only: it fails on the banned cells that the frozen design still holds.
+# ECO's own checks (clock tree, scan shift, eco_report) on the ECO database. The frozen
+# database's ECO report is kept as a record only: it fails on the banned cells that the
+# frozen design still holds.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	( signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/frozen.log 2>&1; echo $$? > $(BUILD)/signoff/frozen.status; \
@@ -137,6 +138,7 @@ signoff: final
 	  [ $$eco = 0 ] || { echo "signoff: the eco stage failed, so the ECO database is not signed off"; exit 1; }; \
 	  signoff run $(ECO_CONFIG) || status=1; \
 	  scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
+	  scripts/scan_shift.sh $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/own/scan_shift_eco || status=1; \
 	  scripts/eco_report $(BUILD)/final/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
 	    $(BUILD)/cts/results/4_1_pre_repair.odb > $(BUILD)/signoff/eco_report_frozen.log; \
 	  scripts/eco_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \

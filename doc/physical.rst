@@ -250,9 +250,9 @@ flow/pdn.tcl changes. A met5 strap fed from its east end alone is 2566 um of
 its share of the whole block's current. The met4 feeds at the north and south
 edges carry part of that current, so the west side of the central band is
 where the drop is largest. With the points of this plan at the core edge, the
-ir check on run r09's routed design gave 0.73% (13.1 mV) on VDD at the west
-end of the band and 0.68% on VSS, against 0.055% with every met5 strap fed
-along its whole length. The drop of the chip top's own grid up to these
+ir check on run r18's frozen database gave 0.71% (12.8 mV) on VDD at the west
+end of the band and 0.66% on VSS (0.74% and 0.69% on the ECO database),
+against 0.055% with every met5 strap fed along its whole length (run r09). The drop of the chip top's own grid up to these
 points adds to the block's, so the chip top must keep its share within the
 3% that both levels together may drop.
 
@@ -813,15 +813,14 @@ xor3_N, xnor3_N    xor2_1 (A, B), then xor2_N or xnor2_N with C
 mux4_N             mux2_1 (A0, A1, S0), mux2_1 (A2, A3, S0), then mux2_N by S1
 =================  ==============================================================
 
-The frozen database of run r11 holds 311 banned cells: 309 dlygate4sd3_1,
+The frozen database of run r18 holds 283 banned cells: 281 dlygate4sd3_1,
 all of them hold cells, most right after the spec_data inputs, and 2
 xnor3_1 ahead of block_power registers. It holds no mux4, because synthesis
-builds the rotators from mux2 and nand/o21ai cells. The update's extraction
-costs r11 0.69 ns of setup at ss (+0.310 to -0.379 ns), on the read data
-path from the read registers through the rotator to the requantizer, so the
-ECO must win back about 0.4 ns by resizing on that path; its first attempt
-on r11 had reached +0.233 ns with 0.34% of the cells changed when it stopped
-at legalization (run r11, Kit update on r11).
+builds the rotators from mux2 and nand/o21ai cells. After the replacements
+the update's extraction costs r18 0.57 ns of setup at ss (+0.830 to
++0.262 ns on the stage's estimate), inside the 0.6 ns margin that the frozen
+flow keeps, so the ECO needs no setup repair to stay positive. On r11, whose
+flow did not yet keep the margin in full, the same step gave -0.379 ns.
 
 Each delay cell gets the clkdlybuf4s cell nearest in delay at tt (0.12 ns
 input slew, 3.4 fF load). The cells that replace a logic cell are placed in
@@ -897,7 +896,14 @@ runs the project's own checks on the final database:
 Each check's log is kept in build/signoff/own/. A check that fails is
 accepted only while signoff/pending lists its key, and the target fails
 otherwise. The same file lists every open sign-off item as
-shaoxing_bft:CHECK or shaoxing_bft:CHECK:ITEM with its figure.
+shaoxing_bft:CHECK or shaoxing_bft:CHECK:ITEM with its figure. The
+clock_tree check fails when the sign-off run wrote no extraction, because a
+placement estimate is no sign-off figure.
+
+On the ECO database the target then runs ``signoff run
+signoff/shaoxing_bft-eco.toml``, scripts/clock_tree_report on that run's
+extraction, scripts/scan_shift.sh and scripts/eco_report. Any failure of
+these fails the target, and signoff/pending does not apply to them.
 
 The configuration takes the database from build/final by default. While
 working, ``-D stage=place`` (or cts, route) judges an earlier stage, and

@@ -76,7 +76,7 @@ for chain in range(8):
             sys.exit(f"chain {chain}: net {net} after {len(flops)} flops has no driver on the chain")
         seen.add(net)
         master, instance, pin, pins = driver[net]
-        if re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+        if re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)", master):
             net = pins.get("A", "")
         elif pin == "Q" and "SCE" in pins:
             if not pins.get("SCD"):
