@@ -6,9 +6,9 @@ working concrete cases through it and recomputing its budgets. Each row is a
 case that broke the plan as it then stood, with the fix that is now in the
 specification and the bench run or flow step that covers it. Bench runs are
 named by their +test value (tb/README.rst). DR-17 and DR-18 were found later,
-in the RTL and in the clock tree, and DR-19 to DR-24 in the closure of the
-frozen design from run r09 and the kit-update trial r10. They are kept in the
-same form.
+in the RTL and in the clock tree, DR-19 to DR-24 in the closure of the
+frozen design from run r09 and the kit-update trial r10, and DR-25 to DR-27
+in the plan of the kit-update ECO. They are kept in the same form.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -51,10 +51,10 @@ same form.
 |       |          | trigger comes 81 cycles after its  | outcome table of the interface and |                          |
 |       |          | last beat.                         | a counter for each case.           |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-6  | Serious  | Rebuilding hold delay from buf_1   | Swap each dlygate4sd3_1 in place   | ECO run (not yet built)  |
-|       |          | in the kit update takes 2.24 times | for clkdlybuf4s50_1 and add a      |                          |
-|       |          | the area, so 5% of hold buffers    | buffer only where hold is then     |                          |
-|       |          | becomes 11.2%, over the 8% limit.  | short.                             |                          |
+| DR-6  | Serious  | Rebuilding hold delay from buf_1   | Swap each dlygate4sd3_1 in place   | r18 ECO: 281 swapped in  |
+|       |          | in the kit update takes 2.24 times | for clkdlybuf4s50_1 and add a      | place, 4 hold buffers    |
+|       |          | the area, so 5% of hold buffers    | buffer only where hold is then     | after them, 0.90% hold   |
+|       |          | becomes 11.2%, over the 8% limit.  | short.                             | cells (eco_report)       |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | DR-7  | Minor    | The 74-cycle pipeline outlasts a   | Every stage uses the setting that  | commit                   |
 |       |          | 64-cycle block, so one copy edge   | was active when the block's read   |                          |
@@ -129,7 +129,7 @@ same form.
 |       |          | drives even 12 flops gives them    | own leaf buffer, not at the        |                          |
 |       |          | over 150 ps of slew at typical.    | leaves.                            |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-19 | Serious  | 41 SRAM input pins at 1.0 to 1.17  | flow/sram_registers.tcl removes    | r11, electrical; the     |
+| DR-19 | Serious  | 41 SRAM input pins at 1.0 to 1.17  | flow/sram_registers.tcl removes    | r11, r18 electrical; the |
 |       |          | ns of slew at ss (r09). A din0     | every buffer between a register    | floorplan check's SRAM   |
 |       |          | register sits beside its pin, but  | and the SRAM pins, gives each      | input nets item (fails   |
 |       |          | global placement had buffered the  | distant bank a buffer beside its   | on r09's placement)      |
@@ -140,13 +140,13 @@ same form.
 |       |          | the shared addr0 bits reaching all | 20% from placement on.             |                          |
 |       |          | eight banks, did the same.         |                                    |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-20 | Serious  | The kit update on r09 turns setup  | Setup margin of 0.6 ns in the      | r10, then r11            |
-|       |          | at func ss from +0.038 to -0.500   | repairs after the tree and at      |                          |
-|       |          | ns (r10), slew misses from 41 to   | global route, slew and             |                          |
+| DR-20 | Serious  | The kit update on r09 turns setup  | Setup margin of 0.6 ns in the      | r10, then r18: the       |
+|       |          | at func ss from +0.038 to -0.500   | repairs after the tree and at      | update cost 0.57 ns at   |
+|       |          | ns (r10), slew misses from 41 to   | global route, slew and             | ss, ECO +0.294 ns        |
 |       |          | 202 pins, and clock pin slew at tt | capacitance margins of 20%, and    |                          |
 |       |          | to 148 ps of the 150 ps limit.     | the rotator select below.          |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-21 | Serious  | The worst path of every run is the | corner_turn registers a bank index | r11, timing              |
+| DR-21 | Serious  | The worst path of every run is the | corner_turn registers a bank index | r11, r18 timing          |
 |       |          | read rotator's 3-bit select,       | for each antenna (keep stops       |                          |
 |       |          | registered once and spread by a    | synthesis from merging the         |                          |
 |       |          | buffer tree over 256 muxes, then   | copies), so each copy drives one   |                          |
@@ -156,20 +156,36 @@ same form.
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | DR-22 | Serious  | Sign-off fed every met5 strap      | met4 and met5 straps run to the    | r09 with the planned     |
 |       |          | along its length (0.055%, a        | die edge and are pins; the chip    | points (0.73%), then     |
-|       |          | floor). met5 is the top layer and  | top feeds met5 at the east edge    | r11, ir                  |
-|       |          | the west edge abuts the            | and met4 at the north and south    |                          |
+|       |          | floor). met5 is the top layer and  | top feeds met5 at the east edge    | r18, ir (0.71% frozen,   |
+|       |          | the west edge abuts the            | and met4 at the north and south    | 0.74% ECO)               |
 |       |          | channelizer, so the top can feed   | edges. These points are sign-off's |                          |
 |       |          | only at the outline.               | power sources.                     |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-23 | Serious  | Clock skew at ss 0.572 ns (r09)    | flow/cts_trunk.tcl balances the    | r12 (tree trial); r11    |
-|       |          | against the 0.4 ns target, 28 ps   | branches that set the earliest     | used the earlier tree    |
-|       |          | inside the limit, with the SRAM    | and latest sinks. Repair after     | and reached 0.722 ns     |
-|       |          | clock pins earliest.               | routing no longer copies gate      | (open, signoff/pending)  |
+| DR-23 | Serious  | Clock skew at ss 0.572 ns (r09)    | flow/cts_trunk.tcl balances the    | r12 (tree trial), r18:   |
+|       |          | against the 0.4 ns target, 28 ps   | branches that set the earliest     | 0.511 ns frozen, 0.390   |
+|       |          | inside the limit, with the SRAM    | and latest sinks. Repair after     | ns ECO at ss (r11 with   |
+|       |          | clock pins earliest.               | routing no longer copies gate      | the earlier tree: 0.722) |
 |       |          |                                    | leaves to a 0.13 ns target.        |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | DR-24 | Minor    | The repair stages after routing    | Renamed route_repair and           | Makefile, documents      |
 |       |          | were called eco and eco_finish,    | route_repair_final.                |                          |
 |       |          | which reads as the kit-update ECO. |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-25 | Serious  | The ECO router also moves          | The own clock tree report runs on  | r18 ECO: 2.955 ns        |
+|       |          | neighbouring wires and clock       | the final ECO database with sign-  | insertion, 0.390 ns skew |
+|       |          | trunks, so a tree measured on the  | off's extraction under the         | at ss                    |
+|       |          | ECO database before its routing    | update's rules, in both modes.     |                          |
+|       |          | can break the limits after it.     |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-26 | Minor    | Counting hold cells by instance    | scripts/eco_report counts buffer   | r18: 0.79% frozen, 0.90% |
+|       |          | name misses buffers that           | and delay cells on data nets added | ECO                      |
+|       |          | insert_buffer adds with names of   | after the tree, by cell function,  |                          |
+|       |          | its own.                           | on both databases.                 |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| DR-27 | Minor    | The 5% change budget of the ECO    | Decap cells count as standard      | r18 ECO: neither         |
+|       |          | could be met by removing decap     | cells in the budget, and the ECO   | database has a decap     |
+|       |          | cells to make room.                | removes none to place a cell.      | cell; the one removed    |
+|       |          |                                    |                                    | cell is a buffer         |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
 Cases worked through that needed no change: the corner-turn bank and address

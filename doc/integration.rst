@@ -13,11 +13,12 @@ Views
 -----
 
 ``make handoff`` builds the views of the frozen database into
-build/handoff/frozen. It runs scripts/handoff_views.sh on the final stage's
-database (build/final) and on sign-off's extraction of it
-(build/signoff/shaoxing_bft), so sign-off must have run on that database
-first. The script can be run on any other database with its own sign-off
-folder, and the kit-update ECO database will get its own set in the same way:
+build/handoff/frozen and those of the kit-update ECO database into
+build/handoff/eco. It runs scripts/handoff_views.sh on each database
+(build/final and build/eco) with sign-off's extraction of it
+(build/signoff/shaoxing_bft and build/signoff/shaoxing_bft-eco), so
+`make signoff` must have run first. The script can also be run on any other
+database with its own sign-off folder:
 
 .. code-block:: sh
 
@@ -75,27 +76,33 @@ constraints/func.sdc or constraints/shift.sdc with all three corners and the
 propagated clocks. They read no other file. Each port budget names one
 register clock pin as its -reference_pin (see Clock latency).
 
-The checks of run r09's views gave these arcs at 10 fF. The func and shift
-models agree on them, and the shift models add the scan_en arcs.
+The checks of run r18's views gave these arcs at 10 fF, frozen database
+first and ECO database second. The func and shift models agree on them, and
+the shift models add the scan_en arcs.
 
-+-------------------------------------+--------------+--------------+--------------+
-| Arc (ns) or capacitance (pF), r09   | ss_100C_1v60 | tt_025C_1v80 | ff_n40C_1v95 |
-+=====================================+==============+==============+==============+
-| clk to trig_data[5]                 | 3.633        | 1.977        | 1.294        |
-+-------------------------------------+--------------+--------------+--------------+
-| spec_data[5] setup to clk           | -0.473       | -0.441       | -0.317       |
-+-------------------------------------+--------------+--------------+--------------+
-| spec_data[5] hold to clk            | 0.846        | 0.584        | 0.387        |
-+-------------------------------------+--------------+--------------+--------------+
-| ring_clk to ring_tx_data[0]         | 3.978        | 2.170        | 1.437        |
-+-------------------------------------+--------------+--------------+--------------+
-| clk pin capacitance                 | 0.0094       | 0.0093       | 0.0093       |
-+-------------------------------------+--------------+--------------+--------------+
-| ring_clk pin capacitance            | 0.1714       | 0.1677       | 0.1565       |
-+-------------------------------------+--------------+--------------+--------------+
++-------------------------------------+-----------------+-----------------+-----------------+
+| Arc (ns) or capacitance (pF), r18,  | ss_100C_1v60    | tt_025C_1v80    | ff_n40C_1v95    |
+| frozen / ECO                        |                 |                 |                 |
++=====================================+=================+=================+=================+
+| clk to trig_data[5]                 | 3.830 / 3.945   | 2.061 / 2.123   | 1.340 / 1.378   |
++-------------------------------------+-----------------+-----------------+-----------------+
+| spec_data[5] setup to clk           | -0.588 / -1.130 | -0.490 / -0.680 | -0.336 / -0.461 |
++-------------------------------------+-----------------+-----------------+-----------------+
+| spec_data[5] hold to clk            | 0.961 / 1.340   | 0.628 / 0.757   | 0.404 / 0.503   |
++-------------------------------------+-----------------+-----------------+-----------------+
+| ring_clk to ring_tx_data[0]         | 4.358 / 4.532   | 2.380 / 2.472   | 1.543 / 1.601   |
++-------------------------------------+-----------------+-----------------+-----------------+
+| clk pin capacitance                 | 0.0094 / 0.0096 | 0.0092 / 0.0095 | 0.0092 / 0.0094 |
++-------------------------------------+-----------------+-----------------+-----------------+
+| ring_clk pin capacitance            | 0.1434 / 0.1575 | 0.1377 / 0.1517 | 0.1303 / 0.1435 |
++-------------------------------------+-----------------+-----------------+-----------------+
 
-The ring_clk port drives two clkbuf_16 over about 0.15 pF of wire, so size
-its driver for the larger load.
+The ECO database's arcs are longer because its extraction carries the kit
+update's wire capacitance. spec_data[5] passes a hold delay cell, which is a
+dlygate4sd3_1 in the frozen database and a clkdlybuf4s50_1 after the ECO,
+and its hold arc at ss is 0.38 ns longer there. The ring_clk port drives
+two clkbuf_16 over about 0.14 pF of wire, so size its driver for the larger
+load.
 
 Clock latency
 -------------
@@ -110,19 +117,25 @@ latest register, in ns after the edge at the pin.
 +-----------------------------+----------+-------------------+-------------------+-------------------+
 | Database                    | Clock    | ss_100C_1v60      | tt_025C_1v80      | ff_n40C_1v95      |
 +=============================+==========+===================+===================+===================+
-| Frozen (run r09)            | clk      | 2.562 (2.247 to   | 1.431 (1.260 to   | 0.945 (0.828 to   |
-|                             |          | 2.819)            | 1.542)            | 1.017)            |
+| Frozen (run r18)            | clk      | 2.691 (2.447 to   | 1.489 (1.373 to   | 0.978 (0.897 to   |
+|                             |          | 2.957)            | 1.691)            | 1.113)            |
 +-----------------------------+----------+-------------------+-------------------+-------------------+
-| Frozen (run r09)            | ring_clk | 3.003 (2.675 to   | 1.665 (1.471 to   | 1.086 (0.958 to   |
-|                             |          | 3.547)            | 1.983)            | 1.295)            |
+| Frozen (run r18)            | ring_clk | 2.895 (2.569 to   | 1.599 (1.408 to   | 1.048 (0.924 to   |
+|                             |          | 3.811)            | 2.146)            | 1.417)            |
 +-----------------------------+----------+-------------------+-------------------+-------------------+
-| Kit-update ECO              | clk,     | Not yet built     | Not yet built     | Not yet built     |
-|                             | ring_clk |                   |                   |                   |
+| Kit-update ECO (run r18)    | clk      | 2.791 (2.565 to   | 1.545 (1.438 to   | 1.013 (0.933 to   |
+|                             |          | 2.955)            | 1.622)            | 1.087)            |
++-----------------------------+----------+-------------------+-------------------+-------------------+
+| Kit-update ECO (run r18)    | ring_clk | 3.029 (2.679 to   | 1.674 (1.470 to   | 1.095 (0.963 to   |
+|                             |          | 3.997)            | 2.251)            | 1.484)            |
 +-----------------------------+----------+-------------------+-------------------+-------------------+
 
-The earliest clk sinks are the SRAM clock pins. The figures are the same in
-both modes. The NOTES file of each set of views gives the means of its own
-database.
+The means are sign-off's, and the earliest and latest registers come from
+scripts/clock_tree_report on sign-off's extraction of each database. The
+earliest clk sinks are the write data registers beside the SRAMs. The figures
+are the same in both modes. The ECO database's clk arrives 0.1 ns later at
+ss, so rebalance the chip top when you change from one database to the other.
+The NOTES file of each set of views gives the means of its own database.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. Once the tree is balanced, that instant is
@@ -130,19 +143,21 @@ also when the neighbours launch and capture. An input budget of B ns means
 that the data must reach the pin no later than B ns after that instant, and
 every minimum budget is 0, so it must not change before that instant. An
 output budget of B ns is the part of the period left to the outside, from the
-pin to the capturing register. For example, at ss in r09 the block's clk
-registers are clocked 2.562 ns after the edge at the clk pin:
+pin to the capturing register. For example, at ss in r18's frozen database
+the block's clk registers are clocked 2.691 ns after the edge at the clk pin:
 
-* spec_data, with its 5.5 ns budget, must reach the pin by 2.562 + 5.5 =
-  8.062 ns after that edge.
-* trig_data, with its 6.7 ns budget, is at the pin by 2.562 + 12.121 - 6.7 -
-  0.35 = 7.633 ns after that edge (0.35 ns is the setup uncertainty).
+* spec_data, with its 5.5 ns budget, must reach the pin by 2.691 + 5.5 =
+  8.191 ns after that edge.
+* trig_data, with its 6.7 ns budget, is at the pin by 2.691 + 12.121 - 6.7 -
+  0.35 = 7.762 ns after that edge (0.35 ns is the setup uncertainty).
 
 The budgets of every port in both modes are listed in Physical design, Port
 budgets. In the SDCs each budget names the register clock pin nearest the
-mean at every corner as its -reference_pin. For r09 these are
-trigger.entry[3].stored[8]$_DFF_P_/CLK on clk and
-ring.phase_register[21].increment[9]$_DFF_PN0_/CLK on ring_clk.
+mean at every corner as its -reference_pin. For r18's frozen database these
+are sequencer.fetch_offset[1]$_DFF_P_/CLK on clk and
+ring.phase_register[23].start[6]$_DFF_PN0_/CLK on ring_clk. The ECO
+database's SDCs name interference.store[54][5]$_DFF_P_/CLK on clk and the
+same ring_clk register.
 
 Pins
 ----
@@ -151,7 +166,7 @@ flow/pins.tcl places every port in bit order. The pins on the west and east
 edges are on met3 (0.30 um wide), those on the south edge on met2 (0.14 um
 wide), and each reaches 2 um into the block. The north edge has no pins.
 Positions are pin centres along the edge, measured from the lower left corner
-of the die in run r09's abstract.
+of the die in run r18's abstract. The ECO keeps every pin in place.
 
 West edge, x = 0, met3 at a 2.04 um pitch, south to north:
 
@@ -226,18 +241,18 @@ are joined to them inside. The timing corners take VDD at 1.60 V (ss),
 1.80 V (tt) and 1.95 V (ff). The top of the block's grid is a set of
 horizontal met5 straps over vertical met4 straps, whose widths and pitches
 are given in Physical design, Power grid. Both layers run out to the die
-edge and are the VDD and VSS pins of the abstract. In run r09's abstract only
-the met5 straps were pins, and they ended at the core edge.
+edge and are the VDD and VSS pins of the abstract.
 
 met5 is the kit's top layer, so the chip top cannot reach the straps from
 above. You must feed every met5 strap at its east end and every met4 strap at
 its north and south ends, on the die edge. The west edge abuts the
 channelizer and carries no feed. Sign-off judges the static drop with exactly
 these feed points (Physical design, Power feed). With the points of this
-plan, run r09's routed design dropped 0.73% (13.1 mV) on VDD and 0.68% on
-VSS at the west end of the central band, within the 3% limit that the block
-and the chip top's grid share. The drop of your grid up to the strap ends
-adds to this figure.
+plan, run r18's frozen database dropped 0.71% (12.8 mV) on VDD and 0.66%
+(11.9 mV) on VSS at the west end of the central band, and the ECO database
+0.74% (13.3 mV) and 0.69% (12.4 mV), within the 3% limit that the block and
+the chip top's grid share. The drop of your grid up to the strap ends adds to
+this figure.
 
 Resets
 ------
@@ -279,14 +294,15 @@ Every flop is on one of eight chains, which are stitched by location at
 placement. Each scan_in drives its chain through a buffer, and each scan_out
 is driven by a buffer from the chain's last flop. No chain crosses a clock,
 and no chain ends on the first stage of a synchronizer. The lengths below are
-those of run r09, traced again in its final database.
+those of run r18, traced in its final database by scripts/scan_shift.sh. The
+ECO keeps every scan connection.
 
 +--------+----------+----------+--------------------------+----------------------------+
 | Chain  | Clock    | Flops    | Input                    | Output                     |
 +========+==========+==========+==========================+============================+
-| 0      | clk      | 790      | scan_in[0]               | scan_out[0]                |
+| 0      | clk      | 793      | scan_in[0]               | scan_out[0]                |
 +--------+----------+----------+--------------------------+----------------------------+
-| 1 to 6 | clk      | 791 each | scan_in[1] to scan_in[6] | scan_out[1] to scan_out[6] |
+| 1 to 6 | clk      | 794 each | scan_in[1] to scan_in[6] | scan_out[1] to scan_out[6] |
 +--------+----------+----------+--------------------------+----------------------------+
 | 7      | ring_clk | 986      | scan_in[7]               | scan_out[7]                |
 +--------+----------+----------+--------------------------+----------------------------+
@@ -314,7 +330,7 @@ block in both modes, because the chip top routes them to its test pins
 
 scripts/scan_shift.sh shifts 256 bits through every chain of a database in
 simulation (``make scan-shift`` runs it on the placed database). Sign-off's
-own checks run it on the final database, where every chain of run r09 passed
+own checks run it on the final database, where every chain of run r18 passed
 with no wrong bit.
 
 Register map

@@ -68,6 +68,13 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | on r11 |       | r11, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r18 | 6eaa9f3| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r18_closure.rst               |
+|     | (clean)|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r18 | 6eaa9f3| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r18_closure.rst               |
+| ECO | (clean)|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -100,3 +107,8 @@ stopped on a placement check, continued in the same folder at 22af25c
 r14 ran the eco stage's commands by hand on a copy of r11's final database.
 r16 ran the eco stage's commands of 30fa91e by hand on a copy of r11's final
 database, with r14's extraction of it, then the whole ECO sign-off.
+r17 was a clean run on a machine that was replaced before it reached
+sign-off; it left no figures. r18 started from an empty build folder at
+6eaa9f3 and ran every stage and both ECO levels once; its sign-off figures
+come from `signoff run --record` on its build folder and from `make signoff`
+on the same folder at 5be95cb (r18_closure.rst).

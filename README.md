@@ -9,69 +9,66 @@ of the band mean, and sends a 64-bit trigger word when a beam's block power
 rises above its tracked noise level. It is configured over a byte-wide
 register ring. It is one block on sky130hd at 82.5 MHz.
 
-![Routed layout, run r11](runs/img/layout.png)
+![Routed layout, run r18](runs/img/layout.png)
 
 ## Status
 
-The design is not signed off. The RTL, its specification, the reference model
-and the testbench are complete at full size. `make signoff` builds the design
-from RTL to a routed GDS with eight scan chains, a scripted clock tree, two
-repair rounds after routing with sign-off's own extraction, then the
-kit-update ECO, and signs off both databases.
+The frozen design and its kit-update ECO database both pass sign-off and
+every own check on run r18's build, but not yet as one `make signoff` from an
+empty build folder, so the design is not signed off. The RTL, its
+specification, the reference model and the testbench are complete at full
+size. `make signoff` builds the design from RTL to a routed GDS with eight
+scan chains, a scripted clock tree, two repair rounds after routing with
+sign-off's own extraction, then the kit-update ECO, and signs off both
+databases.
 
-Figures come from run r11 (runs/r11_closure.rst), built with `make signoff`
-from an empty build folder at commit 6a0d9d6; it stopped in route_repair on a
-placement check and continued in the same folder at 22af25c, which fixes that
-check, so it is not one clean run at one commit. Its sign-off verdict as run
-was SIGNOFF FAIL, on two stale pending rows (the SRAM input slew class, which
-r11 closed) and on runs/signoff.csv, which still held r09's figures. With the
-pending rows as committed since, `signoff run --record` on the same build
-folder gave SIGNOFF PASS and wrote runs/signoff.csv. The design is still not
-signed off, because the own clock tree check fails: clk skew
-at ss is 0.722 ns against the 0.6 ns limit, because repair after routing
-copied gate leaves to meet a 0.13 ns clock pin slew target. That target is
-back at 0.14 ns, and the balanced tree of trial r12 (0.247 ns skew on the
-placement estimate) has not yet been through a full run. Later commits
-(ca7b170 the tree, 9c7e990, 2cad4e8 and 30fa91e the kit-update ECO stage)
-are not in r11's figures. The ECO figures come from run r16
-(runs/r16_eco_relief.rst), the ECO stage's commands of 30fa91e run by hand on
-a copy of r11's final database, then the whole ECO sign-off on it; it failed
-only on record, since runs/signoff.csv has no row for shaoxing_bft-eco. No
-`make signoff` has yet run end to end at one commit since r11.
+Figures come from run r18 (runs/r18_closure.rst). `make signoff` started from
+an empty build folder at 6eaa9f3 and built every stage and the ECO once. Its
+verdicts as run were SIGNOFF FAIL on both levels: the frozen sign-off read
+the final database while the nested make copied it again (fixed in 33d4ef2),
+and runs/signoff.csv had no row for the ECO level. `signoff run --record` on
+that build folder gave SIGNOFF PASS on both levels and wrote
+runs/signoff.csv (5be95cb). `make signoff` at 5be95cb on the same build
+folder, with every stage up to date by content, then gave SIGNOFF PASS on
+both levels with the record check passing, every own check passing and
+eco_report passing on the ECO database, and `signoff run --release` passed
+on both levels. What remains open is the same `make signoff` from an empty
+build folder at one commit (the runs repeat exactly at 8 threads, so it is
+expected to give r18's figures), `signoff run --release` on that run and the
+v1.0 tag. The scan shift simulation of the ECO database joined the target in
+f4e7b08 and was run by hand on r18's ECO database.
 
-Closed since r09: slew at ss on SRAM inputs (no pin over 1.0 ns), the power
-feed plan (met4 and met5 straps to the die edge, fed at the east, north and
-south edges; 0.70% drop), the locked die-area goal, the renamed repair stages
-(route_repair, route_repair_final). Open: clk skew at ss (limit), the 0.6 ns
-kit-update setup margin (r11 has +0.310 ns, and the update costs it 0.69 ns),
-the 0.4 ns skew and 3.3 ns insertion targets, the ECO database's sign-off,
-the hand-off views of both databases from one run, and release 1.0.
+Closed since r11: clk skew at ss (0.511 ns against the 0.6 ns limit), the
+kit-update setup margin (the update costs 0.57 ns, r18 has +0.833 ns), the
+ECO database's sign-off, and the hand-off views of both databases from one
+run. Open: the clean run above, release 1.0, and the 0.4 ns skew target
+(0.511 ns at ss on the frozen database; a design target, not a limit).
 
-| Target | Limit | Measured (r11) | Source | State |
+| Target | Limit | Measured (r18, frozen) | Source | State |
 |---|---|---|---|---|
 | Throughput | one block per 64 cycles | 64 cycles per block | signoff bench, workload run | met |
 | Trigger latency, port ready | 80 cycles | 75 cycles, worst of every run | signoff bench, goals | met |
 | Size | 39,000 cells planned, BEAMS 3 to 5 | 58,250 logic cells at BEAMS = 3 (nearest) | signoff size | recorded in doc/plan.rst |
-| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | +0.310 ns func, +1.138 ns shift (r09: +0.038 func) | signoff slack, extracted | met; kit-update margin of 0.6 ns not reached |
-| Hold, ff, 0.05 ns | 0 ns | +0.048 ns, both modes | signoff slack | met |
+| Setup, ss 1.60 V 100C, 5% OCV, 0.35 ns | 0 ns | +0.833 ns func, +1.155 ns shift | signoff slack, extracted | met, with the 0.6 ns kit-update margin |
+| Hold, ff, 0.05 ns | 0 ns | +0.037 ns, both modes | signoff slack | met |
 | Outline | 3:2 at 44%, die area goal | 2586.72 x 1724.48 um, 4,460,747 um2, 44.2% at the floorplan | check_floorplan, signoff goals | met, fixed at RTL freeze |
 | Pins | spectrum west, trigger east, ring and scan south | as required | check_floorplan | met |
-| Scan | full scan, 8 chains, none across domains | 7 x 793-794 clk flops, 986 ring_clk flops; shift simulation passes on the final netlist | scan_shift, crossings | met |
+| Scan | full scan, 8 chains, none across domains | 793 and 6 x 794 clk flops, 986 ring_clk flops; shift simulation passes on both final netlists | scan_shift, crossings | met |
 | Layers | signals met1 to met4, met5 power only | met | signoff routing, check_floorplan | met |
-| Clock insertion, both modes | 3.5 ns | 3.126 ns ss, 1.705 tt, 1.110 ff | clock_tree_report, extracted | met, target 3.3 ns |
-| Clock skew, both modes | 0.6 ns | 0.722 ns ss, 0.356 tt, 0.223 ff | clock_tree_report, extracted | open (signoff/pending) |
-| Clock pin slew at tt | 150 ps | 131 ps | signoff clocks, clock_tree_report | met |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over its limit (r09: 41 SRAM inputs at ss) | signoff electrical | met |
-| Hold buffers | 8% of cell area | 0.51% | hold_buffer_area | met |
+| Clock insertion, both modes | 3.5 ns | 2.957 ns ss, 1.691 tt, 1.113 ff | clock_tree_report, extracted | met, within the 3.3 ns target |
+| Clock skew, both modes | 0.6 ns | 0.511 ns ss, 0.318 tt, 0.216 ff | clock_tree_report, extracted | met; 0.4 ns target missed at ss |
+| Clock pin slew at tt | 150 ps | 136 ps | signoff clocks, clock_tree_report | met |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over its limit | signoff electrical | met |
+| Hold buffers | 8% of cell area | 0.46% | hold_buffer_area | met |
 | Global route | no overflow | 0 | flow | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC, LVS | none | 0 markers; LVS clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail | 0.70% (12.6 mV) on VDD, fed only at the die edge (doc/physical.rst, Power feed), at 120.5 mW | signoff ir, power | met |
+| Static IR drop | 3% per rail | 0.71% (12.8 mV) on VDD, 0.66% on VSS, fed only at the die edge (doc/physical.rst, Power feed), at 122.5 mW | signoff ir, power | met |
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
-| Kit-update ECO | no banned cell, 5% changes, every target | on r11 (r16, stage commands of 30fa91e by hand): 0 of 311 banned cells left; 313 replacement cells shown apart; 539 changed cells (0.72%): 239 added, 0 removed, 207 resized, 93 moved; setup +0.054 ns func, +0.741 ns shift, hold +0.051 ns with the update; no slew pin over 1.0 ns; clock pin slew 137.9 ps; DRC 0, LVS clean, IR 0.73%; skew at ss 0.799 ns (own clock tree check) | eco_report, signoff shaoxing_bft-eco (30 passed, record failed: no csv row) | open: skew, record, not from `make signoff` |
-| Sign-off | SIGNOFF PASS and own checks | SIGNOFF PASS with the committed pending file (record run on r11); own clock tree check fails on skew at ss | signoff run, own_checks.sh | open |
+| Kit-update ECO | no banned cell, 5% changes, every target | 283 banned cells in the frozen database (281 dlygate4sd3_1, 2 xnor3_1), 0 left; 285 replacement cells shown apart; 392 changed cells (0.52%): 125 added, 1 removed, 230 resized, 36 moved; setup +0.294 ns func, +0.779 ns shift, hold +0.049 ns with the update; clk insertion 2.955 ns and skew 0.390 ns at ss; clock pin slew 135 ps; hold cells 0.90%; IR 0.74%; DRC 0, LVS clean; scan shift passes | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-eco | met on r18 |
+| Sign-off | SIGNOFF PASS and own checks, one clean run | r18's build folder: `make signoff` at 5be95cb gives SIGNOFF PASS on both levels, own checks and eco_report pass; `--release` passes on both. As run from the empty folder at 6eaa9f3: SIGNOFF FAIL on both (copy race, no csv row for the ECO level) | signoff run, own_checks.sh, eco_report | open: not yet from an empty build folder at one commit |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
 two mutant survivors are lost resets on pulse registers (noise_update in
@@ -108,14 +105,14 @@ simulation, synthesis, floorplan and placement with scan stitching, the
 floorplan check, the scan shift simulation, and `signoff run --early` on the
 placed database in both modes. It takes about 21 minutes at 8 threads.
 
-`make signoff` builds every stage to the GDS and the kit-update ECO (about 4
-hours at 8 threads), runs `signoff run signoff/shaoxing_bft.toml` and the
-project's own checks (scripts/own_checks.sh: scan shift, four-state, clock
-tree, hold buffers, floorplan), each judged against `signoff/pending`, then
-`signoff run signoff/shaoxing_bft-eco.toml`, the clock tree report on the ECO
-database with the update's extraction, and scripts/eco_report on both
-databases (banned cells, changed cells against the 5% budget, macros, pins,
-hold buffers). `make handoff` writes the hand-off views of both the frozen
+`make signoff` builds every stage to the GDS and the kit-update ECO (3 hours
+20 minutes at 8 threads in r18), runs `signoff run signoff/shaoxing_bft.toml`
+and the project's own checks (scripts/own_checks.sh: scan shift, four-state,
+clock tree, hold buffers, floorplan), each judged against `signoff/pending`,
+then `signoff run signoff/shaoxing_bft-eco.toml`, the clock tree report on
+the ECO database with the update's extraction, the scan shift simulation of
+the ECO database, and scripts/eco_report on both databases (banned cells,
+changed cells against the 5% budget, macros, pins, hold buffers). `make handoff` writes the hand-off views of both the frozen
 and the ECO database after sign-off (doc/integration.rst).
 
 ## Tools
