@@ -15,7 +15,10 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 
 The frozen design and its kit-update ECO database both pass sign-off and
 every own check on run r18's build, but not yet as one `make signoff` from an
-empty build folder, so the design is not signed off. The RTL, its
+empty build folder, so the design is not signed off. This commit is the
+candidate for release 1.0: run r19, one `make signoff THREADS=8` from an
+empty build folder at this commit, decides it, and its record
+(runs/r19_closure.rst) can only land in a later commit. The RTL, its
 specification, the reference model and the testbench are complete at full
 size. `make signoff` builds the design from RTL to a routed GDS with eight
 scan chains, a scripted clock tree, two repair rounds after routing with
