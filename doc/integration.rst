@@ -76,6 +76,14 @@ constraints/func.sdc or constraints/shift.sdc with all three corners and the
 propagated clocks. They read no other file. Each port budget names one
 register clock pin as its -reference_pin (see Clock latency).
 
+The views of release 1.0 are those that ``make handoff`` wrote from run r19
+at 501dfc7. Compared file by file with the views of run r18, whose databases
+r19 repeats byte for byte, the abstract, both netlists, both SDCs and all
+twelve timing models of each database are identical, the SPEF files differ
+only in their date line, the GDS only in time stamps, and NOTES only in the
+source paths. The figures below were read from r18's views and hold for
+r19's.
+
 The checks of run r18's views gave these arcs at 10 fF, frozen database
 first and ECO database second. The func and shift models agree on them, and
 the shift models add the scan_en arcs.

@@ -75,6 +75,14 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | ECO | (clean)|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
 |     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r19 | 501dfc7| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r19_closure.rst               |
+|     | (clean,|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | v1.0)  |       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r19 | 501dfc7| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r19_closure.rst               |
+| ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | v1.0)  |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -112,3 +120,6 @@ sign-off; it left no figures. r18 started from an empty build folder at
 6eaa9f3 and ran every stage and both ECO levels once; its sign-off figures
 come from `signoff run --record` on its build folder and from `make signoff`
 on the same folder at 5be95cb (r18_closure.rst).
+r19 is `make signoff` from an empty build folder at 501dfc7, with nothing
+continued or run by hand; it is the run of release 1.0. Its stage output
+databases are byte-identical to r18's (r19_closure.rst).

@@ -9,45 +9,39 @@ of the band mean, and sends a 64-bit trigger word when a beam's block power
 rises above its tracked noise level. It is configured over a byte-wide
 register ring. It is one block on sky130hd at 82.5 MHz.
 
-![Routed layout, run r18](runs/img/layout.png)
+![Routed layout, final database of r18 and r19 (byte-identical)](runs/img/layout.png)
 
 ## Status
 
-The frozen design and its kit-update ECO database both pass sign-off and
-every own check on run r18's build, but not yet as one `make signoff` from an
-empty build folder, so the design is not signed off. This commit is the
-candidate for release 1.0: run r19, one `make signoff THREADS=8` from an
-empty build folder at this commit, decides it, and its record
-(runs/r19_closure.rst) can only land in a later commit. The RTL, its
-specification, the reference model and the testbench are complete at full
-size. `make signoff` builds the design from RTL to a routed GDS with eight
-scan chains, a scripted clock tree, two repair rounds after routing with
+Signed off, release 1.0 (tag v1.0 on commit 501dfc7). Run r19, one
+`make signoff THREADS=8` from an empty build folder at 501dfc7, gave SIGNOFF
+PASS on both levels: the frozen design (shaoxing_bft, 30 checks passed) and
+its kit-update ECO database (shaoxing_bft-eco, 31 checks passed, the frozen
+check among them), with the locked limits compared, the goals check reading
+the latency, throughput and die-area goals, and the record check matching
+runs/signoff.csv. Every own check passed in the same run: scan shift,
+four-state, clock tree, hold buffers and floorplan on the frozen database,
+and the clock tree report, scan shift simulation and eco_report on the ECO
+database. `signoff run --release` then passed on both levels on r19's build,
+and `make handoff` wrote the hand-off views of both databases
+(runs/r19_closure.rst). The RTL, its specification, the reference model and
+the testbench are complete at full size.
+
+`make signoff` builds the design from RTL to a routed GDS with eight scan
+chains, a scripted clock tree, two repair rounds after routing with
 sign-off's own extraction, then the kit-update ECO, and signs off both
-databases.
+databases. Runs repeat exactly at 8 threads: the output database of every
+stage of r19 compares equal byte by byte with that of r18, and the GDS files
+differ only in time stamps, so the worst paths, congestion map and layout
+picture recorded for r18 at 6eaa9f3 (runs/r18_closure.rst) are r19's too.
+The figures below are r19's, at 501dfc7.
 
-Figures come from run r18 (runs/r18_closure.rst). `make signoff` started from
-an empty build folder at 6eaa9f3 and built every stage and the ECO once. Its
-verdicts as run were SIGNOFF FAIL on both levels: the frozen sign-off read
-the final database while the nested make copied it again (fixed in 33d4ef2),
-and runs/signoff.csv had no row for the ECO level. `signoff run --record` on
-that build folder gave SIGNOFF PASS on both levels and wrote
-runs/signoff.csv (5be95cb). `make signoff` at 5be95cb on the same build
-folder, with every stage up to date by content, then gave SIGNOFF PASS on
-both levels with the record check passing, every own check passing and
-eco_report passing on the ECO database, and `signoff run --release` passed
-on both levels. What remains open is the same `make signoff` from an empty
-build folder at one commit (the runs repeat exactly at 8 threads, so it is
-expected to give r18's figures), `signoff run --release` on that run and the
-v1.0 tag. The scan shift simulation of the ECO database joined the target in
-f4e7b08 and was run by hand on r18's ECO database.
+Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
+frozen database (0.511 ns; the 0.6 ns limit is met, and the ECO database
+meets the target at 0.390 ns). The SRAM timing rests on typical-only views.
+Two mutant survivors stand as listed misses.
 
-Closed since r11: clk skew at ss (0.511 ns against the 0.6 ns limit), the
-kit-update setup margin (the update costs 0.57 ns, r18 has +0.833 ns), the
-ECO database's sign-off, and the hand-off views of both databases from one
-run. Open: the clean run above, release 1.0, and the 0.4 ns skew target
-(0.511 ns at ss on the frozen database; a design target, not a limit).
-
-| Target | Limit | Measured (r18, frozen) | Source | State |
+| Target | Limit | Measured (r19 at 501dfc7, frozen) | Source | State |
 |---|---|---|---|---|
 | Throughput | one block per 64 cycles | 64 cycles per block | signoff bench, workload run | met |
 | Trigger latency, port ready | 80 cycles | 75 cycles, worst of every run | signoff bench, goals | met |
@@ -70,8 +64,8 @@ run. Open: the clean run above, release 1.0, and the 0.4 ns skew target
 | Port budgets | 5.5, 6.7, 40 ns | constrained from the mean clock arrival; port register skew within limits | signoff sdc, clocks | met |
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
-| Kit-update ECO | no banned cell, 5% changes, every target | 283 banned cells in the frozen database (281 dlygate4sd3_1, 2 xnor3_1), 0 left; 285 replacement cells shown apart; 392 changed cells (0.52%): 125 added, 1 removed, 230 resized, 36 moved; setup +0.294 ns func, +0.779 ns shift, hold +0.049 ns with the update; clk insertion 2.955 ns and skew 0.390 ns at ss; clock pin slew 135 ps; hold cells 0.90%; IR 0.74%; DRC 0, LVS clean; scan shift passes | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-eco | met on r18 |
-| Sign-off | SIGNOFF PASS and own checks, one clean run | r18's build folder: `make signoff` at 5be95cb gives SIGNOFF PASS on both levels, own checks and eco_report pass; `--release` passes on both. As run from the empty folder at 6eaa9f3: SIGNOFF FAIL on both (copy race, no csv row for the ECO level) | signoff run, own_checks.sh, eco_report | open: not yet from an empty build folder at one commit |
+| Kit-update ECO | no banned cell, 5% changes, every target | 283 banned cells in the frozen database (281 dlygate4sd3_1, 2 xnor3_1), 0 left; 285 replacement cells shown apart; 392 changed cells (0.52%): 125 added, 1 removed, 230 resized, 36 moved; setup +0.294 ns func, +0.779 ns shift, hold +0.049 ns with the update; clk insertion 2.955 ns and skew 0.390 ns at ss; clock pin slew 135 ps; hold cells 0.90%; IR 0.74%; DRC 0, LVS clean; scan shift passes | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-eco | met |
+| Sign-off | SIGNOFF PASS and own checks, one clean run | r19: `make signoff` from an empty build folder at 501dfc7 gives SIGNOFF PASS on both levels, own checks and eco_report pass, exit 0; `--release` passes on both levels | signoff run, own_checks.sh, eco_report | met |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
 two mutant survivors are lost resets on pulse registers (noise_update in
@@ -109,7 +103,7 @@ floorplan check, the scan shift simulation, and `signoff run --early` on the
 placed database in both modes. It takes about 21 minutes at 8 threads.
 
 `make signoff` builds every stage to the GDS and the kit-update ECO (3 hours
-20 minutes at 8 threads in r18), runs `signoff run signoff/shaoxing_bft.toml`
+19 minutes at 8 threads in r19), runs `signoff run signoff/shaoxing_bft.toml`
 and the project's own checks (scripts/own_checks.sh: scan shift, four-state,
 clock tree, hold buffers, floorplan), each judged against `signoff/pending`,
 then `signoff run signoff/shaoxing_bft-eco.toml`, the clock tree report on
