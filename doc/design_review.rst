@@ -188,6 +188,10 @@ in the plan of the kit-update ECO. They are kept in the same form.
 |       |          |                                    |                                    | cell is a buffer         |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
+The rows that name run r18 hold for run r19, the clean run of release 1.0 at
+501dfc7, whose stage databases and sign-off timing reports are byte-identical
+to r18's (runs/r19_closure.rst).
+
 Cases worked through that needed no change: the corner-turn bank and address
 mapping, back-to-back reads, the accumulator hand-over between blocks, the
 arithmetic widths (block power under 2^29), the trigger word at five beams,

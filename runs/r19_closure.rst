@@ -83,6 +83,89 @@ are not repeated here. The layout picture runs/img/layout.png and the
 congestion map runs/img/r18_congestion.png were made from r18's final
 database, which is byte-identical to r19's.
 
+Worst paths
+-----------
+
+Frozen database, from sign-off's timing reports of r19. The twelve setup and
+hold reports of each level (two modes, three corners) are byte-identical to
+those of r18's record runs.
+
++-------+--------+-------+------------+--------------------------------------------------------------+
+| Mode  | Corner | Check | Slack (ns) | Path                                                         |
++=======+========+=======+============+==============================================================+
+| func  | ss     | setup | +0.833     | turn.rotate[7].sample_bank[0] to requantize.sample_real[30]  |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| func  | ss     | hold  | +0.222     | turn.write_data[186] to banks[5] SRAM                        |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| func  | tt     | setup | +2.860     | trig_ready to trigger.entry[2].entry_gate.gate_2             |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| func  | tt     | hold  | +0.090     | turn.write_data[186] to banks[5] SRAM                        |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| func  | ff     | setup | +3.672     | trig_ready to trigger.entry[2].entry_gate.gate_2             |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| func  | ff     | hold  | +0.037     | spec_data[219] to spectrum.beat_data[219]                    |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | ss     | setup | +1.155     | ring_rx_valid to ring.discarded_runs[15]                     |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | ss     | hold  | +0.222     | turn.write_data[186] to banks[5] SRAM                        |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | tt     | setup | +5.394     | ring_rx_valid to ring.discarded_runs[15]                     |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | tt     | hold  | +0.090     | turn.write_data[186] to banks[5] SRAM                        |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | ff     | setup | +7.072     | ring_rx_valid to ring.discarded_runs[15]                     |
++-------+--------+-------+------------+--------------------------------------------------------------+
+| shift | ff     | hold  | +0.037     | spec_data[219] to spectrum.beat_data[219]                    |
++-------+--------+-------+------------+--------------------------------------------------------------+
+
+The worst setup path is the rotator's bank index through the read mux tree
+into the requantizer; the worst hold is a spectrum input against its port
+register, with the input's minimum delay of 0 from the mean clock arrival
+(runs/r18_closure.rst gives the path in full). The ECO level's worst setup
+is +0.294 ns (func, ss) and its worst hold +0.049 ns (ff).
+
+Against r09
+-----------
+
+r09 was the first full pass, built by hand from a repair round; r19 is the
+clean run at one commit.
+
++---------------------------------+-----------------------+-----------------------+
+| Figure                          | r09                   | r19 frozen            |
++=================================+=======================+=======================+
+| Setup func ss / shift ss        | +0.038 / +1.084 ns    | +0.833 / +1.155 ns    |
++---------------------------------+-----------------------+-----------------------+
+| Hold, ff, both modes            | +0.053 ns             | +0.037 ns             |
++---------------------------------+-----------------------+-----------------------+
+| Pins over their slew limit at ss| 41 (SRAM inputs, up   | 0                     |
+|                                 | to 1.168 ns)          |                       |
++---------------------------------+-----------------------+-----------------------+
+| clk insertion ss / tt / ff      | 2.819 / 1.542 / 1.017 | 2.957 / 1.691 / 1.113 |
++---------------------------------+-----------------------+-----------------------+
+| clk skew ss / tt / ff           | 0.572 / 0.282 / 0.189 | 0.511 / 0.318 / 0.216 |
++---------------------------------+-----------------------+-----------------------+
+| Clock pin slew at tt            | 0.139 ns              | 0.136 ns              |
++---------------------------------+-----------------------+-----------------------+
+| Static IR drop, VDD             | 0.055% (every met5    | 0.71%, 12.8 mV (fed   |
+|                                 | strap fed along its   | at the die edge only) |
+|                                 | length)               |                       |
++---------------------------------+-----------------------+-----------------------+
+| Power, workload                 | 121.7 mW              | 122.5 mW              |
++---------------------------------+-----------------------+-----------------------+
+| Cell area                       | 564,345 um2           | 568,343 um2           |
++---------------------------------+-----------------------+-----------------------+
+| Wire length                     | 3.351 m               | 3.203 m               |
++---------------------------------+-----------------------+-----------------------+
+| Hold buffers                    | 0.42%                 | 0.46%                 |
++---------------------------------+-----------------------+-----------------------+
+| Setup at func ss with the kit   | -0.500 ns (r10 trial  | +0.294 ns (ECO level) |
+| update                          | on r09)               |                       |
++---------------------------------+-----------------------+-----------------------+
+| DRC, LVS, antenna               | 0, clean, pass        | 0, clean, pass        |
++---------------------------------+-----------------------+-----------------------+
+
+r09's figures are from runs/r09_eco_finish.rst and runs/r11_closure.rst.
+
 Release
 -------
 
@@ -134,8 +217,8 @@ Figures
 +---------------------------------+-----------------------+-----------------------+
 | Wire length                     | 3.203 m               | 3.207 m               |
 +---------------------------------+-----------------------+-----------------------+
-| Hold buffers                    | 0.46% (hold_buffer_   | 0.90% (eco_report)    |
-|                                 | area)                 |                       |
+| Hold buffers                    | 0.46% (own script     | 0.90% (eco_report)    |
+|                                 | hold_buffer_area)     |                       |
 +---------------------------------+-----------------------+-----------------------+
 | Banned cells                    | 283                   | 0                     |
 +---------------------------------+-----------------------+-----------------------+
