@@ -203,7 +203,8 @@ Trigger word
 +---------+-------------------+-------------------------------------------------------------+
 | 52:24   | power             | Block power E of the strongest beam                         |
 +---------+-------------------+-------------------------------------------------------------+
-| 59:53   | masked            | Number of masked bins in the block, 0 to 64                 |
+| 59:53   | masked            | Number of excluded bins in the block, 0 to 64 (see Bin      |
+|         |                   | mask)                                                       |
 +---------+-------------------+-------------------------------------------------------------+
 | 62:60   |                   | 0                                                           |
 +---------+-------------------+-------------------------------------------------------------+
@@ -216,8 +217,8 @@ Latency
 
 Count latency in clk cycles from the edge that takes a block's last beat to
 the edge that transfers its trigger word. With the FIFO empty and trig_ready
-high it is 75 cycles for every block (trig_valid rises after edge 74). The
-specification's limit is 80 cycles.
+high it is 75 cycles for every block in both map versions (trig_valid rises
+after edge 74). The specification's limit is 80 cycles.
 
 Processing
 ----------
@@ -265,7 +266,8 @@ For each beam b and bin m:
     P[b][m] = re^2 + im^2
 
 re and im lie in -1680 to +1680, and P below 2^23. The block power
-E[b] = sum of P[b][m] over the bins that are not masked, below 2^29.
+E[b] = sum of P[b][m] over the bins that are not excluded (see Bin mask),
+below 2^29.
 
 Bin mask
 ~~~~~~~~
@@ -288,6 +290,20 @@ of 1/4), bin m is masked in this block when
 that is, when its median exceeds u/4 times the mean median. With u = 0 every
 bin whose median is above 0 is masked.
 
+A strong narrowband line also leaks into the bins next to it through the
+channelizer's window, and those bins can stay under the mask multiple while
+they carry much of the line's power. In map version 2, CONTROL.mask_spread
+lets you exclude them. The bins excluded from E[b] and counted in the trigger
+word's masked field are:
+
+* with mask_spread = 0, the masked bins
+* with mask_spread = 1, every bin m for which bin m-1, m or m+1 is masked
+
+Bin 0 has only bin 1 as a neighbour and bin 63 only bin 62, so nothing reaches
+across to another block. A bin between two masked bins is excluded once. The
+medians, their update and the rule that masks a bin do not depend on
+mask_spread. In map version 1 every block is processed as with mask_spread = 0.
+
 Noise level and compare
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -302,9 +318,9 @@ count W. With k = CONTROL.noise_shift and h[b] = THRESHOLD[b] (units of 1/16):
 
 A block restarts the noise levels when it is the first block after a core
 reset, or the first block after an active setting took effect that changed
-REQUANT, any PHASE, any THRESHOLD, CONTROL.noise_shift or
-CONTROL.mask_multiple. Changes of CONTROL.enable or CONTROL.median_step alone do
-not restart it.
+REQUANT, any PHASE, any THRESHOLD, CONTROL.noise_shift,
+CONTROL.mask_multiple or, in map version 2, CONTROL.mask_spread. Changes of
+CONTROL.enable or CONTROL.median_step alone do not restart it.
 
 A block with any crossing beam forms a trigger word. With h = 0 every enabled
 beam whose E is above 0 crosses once warm-up has ended.
@@ -393,7 +409,9 @@ The addresses of beams at and above BEAMS are unmapped.
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | Address           | Name               | Type   | Reset        | Fields                                               |
 +===================+====================+========+==============+======================================================+
-| 0x0000            | ID                 | RO     | 0x42465413   | 31:8 0x424654, 7:4 map version 1, 3:0 BEAMS          |
+| 0x0000            | ID                 | RO     | 0x42465413,  | 31:8 0x424654, 7:4 map version (1 or 2), 3:0 BEAMS   |
+|                   |                    |        | 0x42465423   |                                                      |
+|                   |                    |        | in version 2 |                                                      |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0001            | COMMIT             | WO     | None         | Any write starts a commit                            |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
@@ -404,7 +422,8 @@ The addresses of beams at and above BEAMS are unmapped.
 |                   |                    |        | below        | (runs, wraps)                                        |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0010            | CONTROL            | RW     | 0x00000000   | BEAMS-1:0 enable (trigger enable of each beam), 11:8 |
-|                   |                    |        |              | noise_shift, 23:16 median_step, 31:24 mask_multiple  |
+|                   |                    |        |              | noise_shift, 12 mask_spread (version 2 only), 23:16  |
+|                   |                    |        |              | median_step, 31:24 mask_multiple                     |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0011            | REQUANT            | RW     | 0x00000000   | 4a+3:4a shift of antenna a                           |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
@@ -430,6 +449,29 @@ The addresses of beams at and above BEAMS are unmapped.
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0210 + b        | NOISE_LEVEL[b]     | H      | 0x00000000   | 28:0 N[b]                                            |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
+
+Map versions
+^^^^^^^^^^^^
+
+ID bits 7:4 tell you which map a database carries.
+
++---------+--------------------------------------------+-------------+------------------------------------+
+| Version | Databases                                  | ID (BEAMS=3)| Difference                         |
++=========+============================================+=============+====================================+
+| 1       | Release 1.0: the frozen database and its   | 0x42465413  | CONTROL bit 12 reads as 0 and      |
+|         | kit-update ECO database                    |             | ignores writes                     |
++---------+--------------------------------------------+-------------+------------------------------------+
+| 2       | Release 1.1: the mask-spread ECO database, | 0x42465423  | CONTROL bit 12 is mask_spread      |
+|         | built from the kit-update ECO database     |             | (RW, reset 0)                      |
++---------+--------------------------------------------+-------------+------------------------------------+
+
+With mask_spread = 0 a version 2 database gives the same trigger words, status
+counters and noise levels as version 1, bit for bit. On the ring only ID bits
+7:4 and CONTROL bit 12 differ. mask_spread is taken like the other CONTROL
+fields: the programmed copy is written over the ring, a commit copies it into
+the staging copy, and the active copy applies from the first block of the new
+setting (see Commit). A block takes it together with CONTROL.mask_multiple, so
+one block never mixes two values.
 
 H marks a holding register (read-only). The counters are 16 bits (bits 15:0),
 wrap at 2^16 and are cleared by a core reset. A holding register returns the

@@ -183,6 +183,54 @@ clk side sees the request fall only two or three edges later. A staging copy
 taken at edge E is therefore kept only if the synchronized request is still
 high at E+3, and neither the active load nor the acknowledge happens before.
 
+Neighbour masking (map version 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds CONTROL.mask_spread (interface page, Bin mask and Map
+versions). Release 1.0's two databases, the frozen one and its kit-update
+ECO, carry map version 1. The mask-spread database is built from the
+kit-update ECO database by a functional ECO and carries map version 2. The
+change lives in eco/mask_spread.patch, which ``make spread_source`` applies to
+a copy of rtl/, tb/, model/ and tests/, so that the files in the tree still
+build release 1.0.
+
+The change stays inside the compare stage of rfi_mask, so the latency stays
+75 cycles. While bin m is compared with the scaled mean, the rotating median
+store already holds bin m+1's old median at its read port, so the next bin's
+mask is formed in the same cycle from that read, taken after the gate that
+reads the store as 0 until the first block after a core reset has been
+written. The previous bin's mask is a register. The bin tags gate the
+previous-bin term at bin 0 and the next-bin term at bin 63. mask_spread is
+taken into the block context at bin 0, in the same gated register as the
+scaled mean, so a commit at the next block's boundary cannot reach bins 60
+to 63.
+
++--------------------------------+----------+-----------------------------------------------+
+| Register                       | Clock    | Function                                      |
++================================+==========+===============================================+
+| ring.prog_mask_spread          | ring_clk | Programmed copy, CONTROL bit 12               |
++--------------------------------+----------+-----------------------------------------------+
+| settings.staged_mask_spread    | clk      | Staging copy, crosses with the other fields   |
++--------------------------------+----------+-----------------------------------------------+
+| settings.cfg_mask_spread       | clk      | Active copy, in the restart comparison        |
++--------------------------------+----------+-----------------------------------------------+
+| interference.spread            | clk      | Block context, taken at bin 0                 |
++--------------------------------+----------+-----------------------------------------------+
+| interference.previous_mask     | clk      | Previous bin's own mask                       |
++--------------------------------+----------+-----------------------------------------------+
+
+The ECO (``make spread``, flow/spread_eco.tcl) adds these five registers and
+the logic difference of eco/mask_spread_delta.v to the kit-update ECO
+database with the kit update in force. Each new register sits beside a
+register of its own clock leaf, reset and scan enable, and is spliced into a
+scan chain of its clock after its nearest member. The four clk registers go
+to four different clk chains, the shortest first, so the clk chains stay
+within one flop of each other. The new cells take free sites beside the
+pins that they serve, and no start cell moves. The design target is that
+fewer than 1% of the standard cells beyond the new logic are added, removed,
+resized or moved. Sign-off level shaoxing_bft-spread holds the result to the
+same limits as release 1.0.
+
 Clocks, resets and modes
 ------------------------
 
