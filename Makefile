@@ -37,7 +37,7 @@ publish = cmp -s $(1) $(2) || cp $(1) $(2)
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -120,6 +120,43 @@ eco: final
 	    cp $(BUILD)/eco/results/6_eco.odb $(BUILD)/eco/results/5_route.odb && $(call orfs,eco) do-finish do-gds'
 	@$(call publish,$(BUILD)/eco/results/6_final.odb,$(BUILD)/eco/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/eco/results/6_final.gds,$(BUILD)/eco/shaoxing_bft.gds)
+
+# Release 1.1: the patched copy (eco/mask_spread.patch), its synthesis as the equivalence
+# reference, and the mask-spread ECO on the kit-update ECO database (flow/spread_eco.tcl,
+# with the logic difference eco/mask_spread_delta.v synthesized by flow/spread_delta.tcl)
+SPREAD_CONFIG = signoff/shaoxing_bft-spread.toml
+SPREAD_SOURCES = eco/mask_spread.patch scripts/spread_source.sh design.json scripts/four_state.sh \
+  $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+SPREAD_HOOKS = flow/spread_eco.tcl flow/spread_delta.tcl eco/mask_spread_delta.v flow/eco_route.tcl \
+  flow/route_setup.tcl flow/padding.tcl
+
+spread_source:
+	@$(STAGE) $(BUILD)/spread_source $(SPREAD_SOURCES) -- \
+	  scripts/spread_source.sh $(BUILD)/spread_source
+
+spread_synth: views spread_source
+	@$(STAGE) $(BUILD)/spread_synth $(BUILD)/views/stamp $(BUILD)/spread_source/rtl.sha256 $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
+	  sh -c '$(call orfs,spread_synth) VERILOG_FILES="$$(ls $(BUILD_PATH)/spread_source/src/rtl/*.sv | sort | tr "\n" " ")" \
+	    do-yosys-canonicalize do-yosys do-1_synth'
+	@$(call publish,$(BUILD)/spread_synth/results/1_2_yosys.v,$(BUILD)/spread_synth/shaoxing_bft.v)
+
+spread: eco spread_synth
+	@$(STAGE) $(BUILD)/spread $(BUILD)/eco/stamp $(BUILD)/spread_synth/stamp $(CONFIG) $(CONSTRAINTS) $(SPREAD_HOOKS) $(SPREAD_CONFIG) -- \
+	  sh -c 'mkdir -p $(BUILD)/spread/results && \
+	    cp $(BUILD)/eco/results/6_final.odb $(BUILD)/spread/results/6_start.odb && \
+	    cp $(BUILD)/eco/results/6_final.sdc $(BUILD)/spread/results/5_route.sdc && \
+	    { signoff run $(SPREAD_CONFIG) --only parasitics -D build=$(BUILD) -D stage=eco --out $(BUILD)/spread/signoff; \
+	      echo "spread: sign-off extraction of the eco stage ended with status $$?"; } && \
+	    $(call orfs,spread) run RUN_SCRIPT=$(CURDIR)/flow/spread_eco.tcl RUN_LOG_NAME_STEM=6_spread \
+	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update SPREAD_SPEF_DIR=$(BUILD_PATH)/spread/signoff/parasitics \
+	      SPREAD_SYNTH=$(BUILD_PATH)/spread_synth/shaoxing_bft.v SPREAD_BUDGET_PERCENT=1 && \
+	    cp $(BUILD)/spread/results/6_spread.odb $(BUILD)/spread/results/5_route.odb && $(call orfs,spread) do-finish do-gds'
+	@$(call publish,$(BUILD)/spread/results/6_final.odb,$(BUILD)/spread/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/spread/results/6_final.gds,$(BUILD)/spread/shaoxing_bft.gds)
+
+# The patched copy's bench, for CI
+spread-function: spread_source
+	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
 
 # Full sign-off from a clean checkout: every stage to the GDS, the command and the own
 # checks on the frozen database while the ECO is built from it, then the command and the

@@ -1,0 +1,53 @@
+// Mask-spread logic difference
+
+// The logic that the ECO adds to the kit-update database. Its inputs are nets that the
+// database already has, its outputs replace the next-state nets of five registers, and
+// the five new registers are placed by flow/spread_eco.tcl around it. The equivalence check
+// of shaoxing_bft-spread proves the result against the patched RTL's synthesis.
+module mask_spread_delta (
+  input  wire [3:0]  forward_count,
+  input  wire [7:0]  hop_count,
+  input  wire [7:0]  command,
+  input  wire [15:0] address,
+  input  wire        prog_mask_spread,
+  input  wire        identity_low_next,
+  input  wire        identity_high_next,
+  input  wire        control_spread_next,
+  output wire        identity_low,
+  output wire        identity_high,
+  output wire        control_spread,
+  input  wire        active_load,
+  input  wire        staged_mask_spread,
+  input  wire        cfg_mask_spread,
+  input  wire        restart_next,
+  output wire        restart,
+  input  wire [13:0] median_old,
+  input  wire [27:0] sum_scaled,
+  input  wire [21:0] last_scaled,
+  input  wire        compare_first,
+  input  wire        compare_last,
+  input  wire        spread,
+  input  wire        previous_mask,
+  input  wire        own_mask,
+  output wire        mask
+);
+
+  // Decode reads of ID and CONTROL. Neither can be an error or busy frame.
+  wire read_here = forward_count == 4'd8 && !command[7] && hop_count == 8'd0 && command[4:0] == 5'd0;
+  wire identity_read = read_here && address == 16'h0000;
+  wire control_read = read_here && address == 16'h0010;
+
+  // Move the map version from ID bit 4 to bit 5, and return CONTROL bit 12
+  assign identity_low = identity_low_next && !identity_read;
+  assign identity_high = identity_high_next || identity_read;
+  assign control_spread = control_spread_next || (control_read && prog_mask_spread);
+
+  // Restart the noise levels when the active mask_spread changes
+  assign restart = restart_next || (active_load && (staged_mask_spread != cfg_mask_spread));
+
+  // Exclude the neighbours of masked bins
+  wire [27:0] scaled_mean = sum_scaled + {6'd0, last_scaled};
+  wire next_mask = !compare_last && {median_old, 8'd0} > scaled_mean;
+  assign mask = own_mask || (spread && ((previous_mask && !compare_first) || next_mask));
+
+endmodule
