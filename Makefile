@@ -159,34 +159,44 @@ spread-function: spread_source
 	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
 
 # Full sign-off from a clean checkout: every stage to the GDS, the command and the own
-# checks on the frozen database while the ECO is built from it, then the command and the
-# ECO's own checks (clock tree, scan shift, eco_report) on the ECO database. The frozen
-# database's ECO report is kept as a record only: it fails on the banned cells that the
-# frozen design still holds.
+# checks on the frozen database while the kit-update ECO is built from it, then the command
+# and the ECO's own checks (clock tree, scan shift, eco_report) on the ECO database while the
+# mask-spread ECO is built from that, and last the command and scripts/spread_checks.sh on
+# the mask-spread database. The frozen database's ECO report is kept as a record only: it
+# fails on the banned cells that the frozen design still holds.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	( signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/frozen.log 2>&1; echo $$? > $(BUILD)/signoff/frozen.status; \
 	  scripts/own_checks.sh $(BUILD) > $(BUILD)/signoff/own_checks.log 2>&1; echo $$? > $(BUILD)/signoff/own_checks.status ) & \
-	  $(MAKE) --no-print-directory eco; eco=$$?; wait; \
-	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log; \
+	  $(MAKE) --no-print-directory eco; eco=$$?; \
+	  [ $$eco = 0 ] || { wait; cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log; \
+	    echo "signoff: the eco stage failed, so neither ECO database is signed off"; exit 1; }; \
+	  ( status=0; \
+	    signoff run $(ECO_CONFIG) || status=1; \
+	    scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
+	    scripts/scan_shift.sh $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/own/scan_shift_eco || status=1; \
+	    scripts/eco_report $(BUILD)/final/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
+	      $(BUILD)/cts/results/4_1_pre_repair.odb > $(BUILD)/signoff/eco_report_frozen.log; \
+	    scripts/eco_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
+	      $(BUILD)/cts/results/4_1_pre_repair.odb || status=1; \
+	    echo $$status > $(BUILD)/signoff/eco.status ) > $(BUILD)/signoff/eco.log 2>&1 & \
+	  $(MAKE) --no-print-directory spread; spread=$$?; wait; \
+	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log; \
 	  status=0; \
-	  [ "$$(cat $(BUILD)/signoff/frozen.status)" = 0 ] || status=1; \
-	  [ "$$(cat $(BUILD)/signoff/own_checks.status)" = 0 ] || status=1; \
-	  [ $$eco = 0 ] || { echo "signoff: the eco stage failed, so the ECO database is not signed off"; exit 1; }; \
-	  signoff run $(ECO_CONFIG) || status=1; \
-	  scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
-	  scripts/scan_shift.sh $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/own/scan_shift_eco || status=1; \
-	  scripts/eco_report $(BUILD)/final/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
-	    $(BUILD)/cts/results/4_1_pre_repair.odb > $(BUILD)/signoff/eco_report_frozen.log; \
-	  scripts/eco_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
-	    $(BUILD)/cts/results/4_1_pre_repair.odb || status=1; \
+	  for level in frozen own_checks eco; do \
+	    [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
+	  done; \
+	  [ $$spread = 0 ] || { echo "signoff: the spread stage failed, so the mask-spread database is not signed off"; exit 1; }; \
+	  signoff run $(SPREAD_CONFIG) || status=1; \
+	  scripts/spread_checks.sh $(BUILD) || status=1; \
 	  exit $$status
 
-# Hand-off views of the frozen and the ECO database, each from sign-off's extraction of it.
+# Hand-off views of the three databases, each from sign-off's extraction of it.
 # Run after sign-off: the script stops when an input is missing or older than the database.
 handoff:
 	scripts/handoff_views.sh $(BUILD)/final $(BUILD)/signoff/shaoxing_bft $(BUILD)/handoff/frozen
 	scripts/handoff_views.sh $(BUILD)/eco $(BUILD)/signoff/shaoxing_bft-eco $(BUILD)/handoff/eco
+	scripts/handoff_views.sh $(BUILD)/spread $(BUILD)/signoff/shaoxing_bft-spread $(BUILD)/handoff/spread
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
