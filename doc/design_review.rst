@@ -8,7 +8,9 @@ specification and the bench run or flow step that covers it. Bench runs are
 named by their +test value (tb/README.rst). DR-17 and DR-18 were found later,
 in the RTL and in the clock tree, DR-19 to DR-24 in the closure of the
 frozen design from run r09 and the kit-update trial r10, and DR-25 to DR-27
-in the plan of the kit-update ECO. They are kept in the same form.
+in the plan of the kit-update ECO. SR-1 to SR-4 come from the review of the
+release 1.1 change (CONTROL.mask_spread by functional ECO). They are kept in
+the same form.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -186,6 +188,38 @@ in the plan of the kit-update ECO. They are kept in the same form.
 |       |          | could be met by removing decap     | cells in the budget, and the ECO   | database has a decap     |
 |       |          | cells to make room.                | removes none to place a cell.      | cell; the one removed    |
 |       |          |                                    |                                    | cell is a buffer         |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SR-1  | Minor    | With mask_spread = 0 the change    | Equality is claimed for trigger    | Bench on the patched     |
+|       |          | was said to leave every output as  | words, counters and noise levels.  | copy: the 1.0 checks of  |
+|       |          | in 1.0, but ID reads 0x42465423    | ID bits 7:4 and CONTROL bit 12 are | every run with           |
+|       |          | instead of 0x42465413, and CONTROL | named as the only ring differences | mask_spread = 0, ring    |
+|       |          | written with 0x00001000 reads back | (interface page, Map versions).    | (read-back of ID and     |
+|       |          | bit 12, so a 1.0 bench fails on    |                                    | CONTROL bit 12)          |
+|       |          | those frames.                      |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SR-2  | Minor    | The median store has no reset.     | The look-ahead reads the store     | Bench on the patched     |
+|       |          | After a core reset with            | after the gate that reads it as 0  | copy: core_reset (large  |
+|       |          | mask_spread = 1 active, a          | until the first block after a core | medians, reset, first    |
+|       |          | look-ahead taken straight from the | reset is written. The bin tags     | block against the        |
+|       |          | store sees an old median of 12798  | gate the previous-bin term at bin  | model); four-state       |
+|       |          | at bin 20 against a scaled sum of  | 0 and the next-bin term at bin 63. | simulation of the        |
+|       |          | 0, excludes bin 19, and E and N    |                                    | patched copy             |
+|       |          | load a wrong value (X in           |                                    |                          |
+|       |          | simulation).                       |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SR-3  | Minor    | A local splice puts both new clk   | At most one new register per       | Floorplan check and scan |
+|       |          | registers of the mask unit into    | chain, the shortest chains first;  | shift simulation on the  |
+|       |          | one chain (790 to 792) while       | flow/spread_eco.tcl stops when no  | mask-spread database     |
+|       |          | another stays at 790, and the      | assignment keeps the clk chains    | (spread_checks.sh)       |
+|       |          | floorplan check holds clk chains   | within one flop.                   |                          |
+|       |          | within one flop.                   |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SR-4  | Minor    | Splicing a register between chain  | The [frozen] except list of        | frozen and equiv checks  |
+|       |          | neighbours moves the successor's   | shaoxing_bft-spread names each     | of shaoxing_bft-spread   |
+|       |          | scan input, and the ID change      | spliced successor and the          |                          |
+|       |          | reconnects two ring delay-line     | ID-carrying registers, with their  |                          |
+|       |          | registers. Neither is in a changed | reasons.                           |                          |
+|       |          | cone, so keep logic fails on them. |                                    |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
 The rows that name run r18 hold for run r19, the clean run of release 1.0 at

@@ -77,11 +77,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 | r19 | 501dfc7| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r19_closure.rst               |
 |     | (clean,|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
-|     | v1.0)  |       |           |             |         |           |          |     |           |                               |
+|     | 1.0)   |       |           |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 | r19 | 501dfc7| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r19_closure.rst               |
 | ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
-|     | v1.0)  |       | sign-off  | update)     |         |           |          |     |           |                               |
+|     | 1.0)   |       | sign-off  | update)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
