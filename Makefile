@@ -154,8 +154,11 @@ spread: eco spread_synth
 	@$(call publish,$(BUILD)/spread/results/6_final.odb,$(BUILD)/spread/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/spread/results/6_final.gds,$(BUILD)/spread/shaoxing_bft.gds)
 
-# The patched copy's bench, for CI
+# The patched copy's model self-test and bench, for CI. The level's corners name the kit
+# update's extraction rules, which must exist even where nothing is extracted.
 spread-function: spread_source
+	cd $(BUILD)/spread_source/src && python3 -m pytest model -q --cases tests/cases
+	python3 scripts/kit_update.py --out $(BUILD)/kit_update
 	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
 
 # Full sign-off from a clean checkout: every stage to the GDS, the command and the own
@@ -219,6 +222,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) four-state
+	$(MAKE) spread-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift

@@ -867,6 +867,63 @@ cells that were added after the tree and lie between data nets, so the share
 is an upper bound. Run on the frozen database, the report fails on its banned
 cells.
 
+Mask-spread ECO
+---------------
+
+Release 1.1 adds CONTROL.mask_spread (Shaoxing-BFT plan, Neighbour masking)
+by a functional ECO on the kit-update ECO database, with the kit update in
+force. Three stages build it:
+
+* ``make spread_source`` copies rtl/, tb/, model/, tests/ and design.json to
+  build/spread_source/src and applies eco/mask_spread.patch. It writes
+  build/spread_source/design.json with every path pointing into the copy, for
+  sign-off, which runs from the project root.
+* ``make spread_synth`` synthesizes the patched RTL with the settings of make
+  synth. The netlist is the equivalence reference of shaoxing_bft-spread.
+* ``make spread`` copies the kit-update ECO database, extracts it with the
+  update's rules (``signoff run signoff/shaoxing_bft-spread.toml --only
+  parasitics -D stage=eco``) and runs flow/spread_eco.tcl on it.
+
+flow/spread_eco.tcl finds every object it needs by register name. It adds the
+five new registers, each beside a register of the same clock leaf, reset and
+scan enable, on that register's clock net. The logic difference is written
+in eco/mask_spread_delta.v against the nets that the database already has:
+the ring's frame registers for the ID and CONTROL read-back, the active load
+enable and cfg_restart for the restart, and the median, scaled-mean and bin
+tag registers of rfi_mask for the mask. The script synthesizes it with
+flow/spread_delta.tcl against the slow corner with the kit update's banned
+cells left out, creates its cells, and moves the D pins of the five changed
+registers onto its outputs. The old next-state nets stay as they were and
+become inputs of the new logic.
+
+Each new cell first goes to the mean of the placed pins on its nets, relaxed
+over 20 rounds, and then to the nearest free site within six rows that leaves
+a free site on each side. Every start cell is LOCKED when the new cells are
+legalized, tie cells included, so no start cell moves. The four new clk
+registers go to four different clk chains, chosen among all assignments that
+keep the clk chains within one flop of each other at the least total
+distance, and the ring_clk register goes to chain 7. Each is spliced in after
+its nearest chain member, whose successor then takes its scan input from the
+new register.
+
+Repair runs only where a path or pin fails. Slew, capacitance and setup are
+repaired when sta reports a miss, and hold at HOLD_SLACK_MARGIN in func mode
+and with scan_en free, within SPREAD_BUDGET_PERCENT (1%) of the standard cells
+beyond the new logic. Routing, antenna repair and fill are those of the
+kit-update ECO (flow/eco_route.tcl): only nets whose pins changed are routed
+again.
+
+You check the result with ``signoff run signoff/shaoxing_bft-spread.toml``.
+It uses the locked limits, the modes and constraints of the frozen design and
+the update's extraction rules, with the patched copy's RTL, bench and
+synthesis. Its [frozen] table starts from build/eco/shaoxing_bft.odb and keeps
+the ports, pin shapes, pin order, outline, logic and placement, except the
+registers listed there with their reasons. scripts/spread_checks.sh runs the
+own checks: the clock tree report with the update's extraction in both
+modes, the scan shift simulation, eco_report against the kit-update database
+with the 1% target and the new logic counted apart, the floorplan check and
+the four-state simulation of the patched copy.
+
 Sign-off
 --------
 
