@@ -369,9 +369,12 @@ dict for {cell info} [dict get $module cells] {
 global_connect
 puts "spread: [llength $delta_cells] cells of the logic difference, [dict size $new_registers] registers"
 
-# Place the logic difference beside the pins that it serves. Each cell starts at the centre
-# of the placed pins on its nets and moves to the mean of its neighbours for 20 rounds;
-# then each takes the nearest free site, the most connected first.
+# Place the logic difference beside the pins that it serves. A cell that drives a changed
+# register stays beside that register. Each other cell starts at the centre of the placed
+# pins on its nets and moves to the mean of its neighbours for 20 rounds; then each takes
+# the nearest free site, the most connected first. In run r20 the restart logic, placed
+# without the first rule, lay along the new staging registers, and the wires to
+# settings.cfg_restart needed two buffers and missed setup by 0.081 ns.
 proc net_points {net skip} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -393,10 +396,23 @@ proc signal_iterms {inst} {
   }
 }
 
-set position {}
+set fixed {}
+foreach inst $delta_cells {
+  foreach iterm [signal_iterms $inst] {
+    if {![$iterm isOutputSignal]} continue
+    dict for {port target} $outputs {
+      if {[[$iterm getNet] getName] eq "spread_$port"} {
+        dict set fixed $inst [centre [register $target]]
+      }
+    }
+  }
+}
+puts "spread: [dict size $fixed] cells drive changed registers and stand beside them"
+set position $fixed
 for {set round 0} {$round <= 20} {incr round} {
-  set next {}
+  set next $fixed
   foreach inst $delta_cells {
+    if {[dict exists $fixed $inst]} continue
     set sx 0.0
     set sy 0.0
     set count 0
@@ -557,13 +573,26 @@ dict for {name chain} $chosen {
   set member [lindex [nearest_member $inst $chain] 1]
   set successor [dict get $following $member]
   set scd [$successor findITerm SCD]
-  [$inst findITerm SCD] connect [$scd getNet]
+  set scan_net [$scd getNet]
+
+  # Drive a far register from a buffer beside the member. In run r20 an unbuffered splice
+  # over about 1 mm loaded an sdfxtp_1 with 269 fF, and its antenna diodes saw 3.9 ns.
+  if {[distance $inst $member] > 100 * $dbu} {
+    set buffer [create_inst spread_scan_buffer_$chain buf_8]
+    [$buffer findITerm A] connect $scan_net
+    set scan_net [create_net spread_scan_net_$chain]
+    [$buffer findITerm X] connect $scan_net
+    place_at $buffer {*}[centre $member]
+    puts "spread: [$buffer getName] beside [$member getName] drives the splice over [expr {[distance $inst $member] / $dbu}] um"
+  }
+  [$inst findITerm SCD] connect $scan_net
   $scd disconnect
   $scd connect [[$inst findITerm Q] getNet]
   lappend spliced [$successor getName]
   puts "spread: $name on chain $chain after [$member getName], before [$successor getName]"
 }
 puts "spread: spliced successors [join $spliced { }]"
+global_connect
 
 # Count changes against the start snapshot, with the new logic apart
 proc count_changes {} {
