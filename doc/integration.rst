@@ -13,8 +13,9 @@ Views
 -----
 
 ``make handoff`` builds the views of the frozen database into
-build/handoff/frozen and those of the kit-update ECO database into
-build/handoff/eco. It runs scripts/handoff_views.sh on each database
+build/handoff/frozen, those of the kit-update ECO database into
+build/handoff/eco, and those of the mask-spread database (release 1.1) into
+build/handoff/spread. It runs scripts/handoff_views.sh on each database
 (build/final and build/eco) with sign-off's extraction of it
 (build/signoff/shaoxing_bft and build/signoff/shaoxing_bft-eco), so
 `make signoff` must have run first. The script can also be run on any other
@@ -343,6 +344,18 @@ with no wrong bit.
 
 Register map
 ------------
+
+The frozen and kit-update ECO databases (release 1.0) carry register map
+version 1 and ID 0x42465413. The mask-spread database (release 1.1) carries
+version 2 and ID 0x42465423, with CONTROL bit 12 (mask_spread). Read ID bits
+7:4 to tell which database a chip holds. With mask_spread = 0 both give the
+same trigger words, counters and noise levels.
+
+The mask-spread database is not yet signed off (README). In its run r20 the
+clock arrivals at ss were 2.793 ns mean on clk and 3.029 ns on ring_clk, as on
+the kit-update database, and the chains held 794, 794, 794, 795, 795, 795 and
+794 clk flops and 987 ring_clk flops. Take its views and latencies from the
+run that signs it off.
 
 The ring registers, with their addresses, fields, reset values and access,
 are listed in Shaoxing-BFT interface, Register map. The frame format and the

@@ -83,6 +83,19 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
 |     | 1.0)   |       | sign-off  | update)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r20 | 1236bd6| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r20_spread.rst                |
+|     | (empty |       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | folder)|       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r20 | 1236bd6| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r20_spread.rst                |
+| ECO |        |       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r20 | 5f87c23| 3     | mask-     | -0.081      | -0.141  | +0.052    | -        | 0   | 571,770   | r20_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -123,3 +136,9 @@ on the same folder at 5be95cb (r18_closure.rst).
 r19 is `make signoff` from an empty build folder at 501dfc7, with nothing
 continued or run by hand; it is the run of release 1.0. Its stage output
 databases are byte-identical to r18's (r19_closure.rst).
+
+r20 built every stage from an empty build folder, the frozen and kit-update
+stages with the inputs of 1236bd6 and the mask-spread stages with the scripts
+of 5f87c23, and ran the sign-off commands of each level as its stage finished
+rather than as one `make signoff` (r20_spread.rst). Its mask-spread row
+counts TNS over the two failing endpoints.

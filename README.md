@@ -11,35 +11,61 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 
 ![Routed layout, final database of r18 and r19 (byte-identical)](runs/img/layout.png)
 
+## Releases
+
+| Release | Databases | Register map | Commit | Run | State |
+|---|---|---|---|---|---|
+| 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
+| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | not yet released | r20 and r21, continued builds (runs/r20_spread.rst) | open: see below |
+
+The repository holds no release tag; a release is named by its commit and run.
+
 ## Status
 
-Signed off, release 1.0 (tag v1.0 on commit 501dfc7). Run r19, one
-`make signoff THREADS=8` from an empty build folder at 501dfc7, gave SIGNOFF
-PASS on both levels: the frozen design (shaoxing_bft, 30 checks passed) and
-its kit-update ECO database (shaoxing_bft-eco, 31 checks passed, the frozen
-check among them), with the locked limits compared, the goals check reading
-the latency, throughput and die-area goals, and the record check matching
-runs/signoff.csv. Every own check passed in the same run: scan shift,
-four-state, clock tree, hold buffers and floorplan on the frozen database,
-and the clock tree report, scan shift simulation and eco_report on the ECO
-database. `signoff run --release` then passed on both levels on r19's build,
-and `make handoff` wrote the hand-off views of both databases
-(runs/r19_closure.rst). The RTL, its specification, the reference model and
-the testbench are complete at full size.
+Release 1.0 is signed off. Run r19, one `make signoff THREADS=8` from an
+empty build folder at 501dfc7, gave SIGNOFF PASS on both levels: the frozen
+design (shaoxing_bft, 30 checks passed) and its kit-update ECO database
+(shaoxing_bft-eco, 31 checks passed, the frozen check among them), with the
+locked limits compared, the goals check reading the latency, throughput and
+die-area goals, and the record check matching runs/signoff.csv. Every own
+check passed in the same run, `signoff run --release` passed on both levels,
+and `make handoff` wrote the views of both databases (runs/r19_closure.rst).
+Run r20 rebuilt both databases from an empty build folder, with the stage
+inputs of 1236bd6, which no later commit changes, and signed them off again
+with the same figures (SIGNOFF PASS, 30 and 31 checks).
+
+Release 1.1 adds CONTROL.mask_spread, which excludes the neighbours of masked
+bins from the beam power (doc/interface.rst, Bin mask), by a functional ECO on
+the kit-update ECO database (doc/physical.rst, Mask-spread ECO). The change is
+specified, its patch (eco/mask_spread.patch) carries the RTL, model, bench and
+cases, and `make spread` builds the database. On the patched copy the bench
+passes (12 runs, latency 75, 64 cycles per block), the model self-test passes
+(112 tests), mutants leave only release 1.0's two survivors, coverage is 100%
+of lines and 99.5% of branches, and the four-state simulation passes. The
+mask-spread database of run r20 (ECO script of 5f87c23) passes equivalence
+with the patched synthesis, the frozen check, rtl, gate-level simulation,
+LVS and IR, with 0 banned cells and 64 changed cells beyond the 145 cells of
+the new logic (0.08% against the 1% target). It is not signed off: setup at
+func ss misses by 0.081 ns into settings.cfg_restart, and one scan splice over
+1,050 um overloads an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes).
+Both are listed in signoff/pending. a0c0eba places the new gates beside the
+registers that they drive and buffers far splices; no run of it has signed the level off yet.
+Release 1.1 also needs one clean `make signoff` at one commit, which builds and
+signs off all three levels; it has not been run.
 
 `make signoff` builds the design from RTL to a routed GDS with eight scan
 chains, a scripted clock tree, two repair rounds after routing with
-sign-off's own extraction, then the kit-update ECO, and signs off both
-databases. Runs repeat exactly at 8 threads: the output database of every
-stage of r19 compares equal byte by byte with that of r18, and the GDS files
-differ only in time stamps, so the worst paths, congestion map and layout
-picture recorded for r18 at 6eaa9f3 (runs/r18_closure.rst) are r19's too.
-The figures below are r19's, at 501dfc7.
+sign-off's own extraction, then the kit-update ECO and the mask-spread ECO,
+and signs off all three databases. Runs repeat exactly at 8 threads, given on
+the command line (`make signoff THREADS=8`), because the stage stamps include
+make's command-line variables. The frozen and kit-update figures below are
+r19's, at 501dfc7; r20 repeats them.
 
-Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
-frozen database (0.511 ns; the 0.6 ns limit is met, and the ECO database
-meets the target at 0.390 ns). The SRAM timing rests on typical-only views.
-Two mutant survivors stand as listed misses.
+Open: the mask-spread database (above). The 0.4 ns clk skew target of
+doc/physical.rst is missed at ss on the frozen database (0.511 ns; the 0.6 ns
+limit is met, and the ECO database meets the target at 0.390 ns). The SRAM
+timing rests on typical-only views. Two mutant survivors stand as listed
+misses.
 
 | Target | Limit | Measured (r19 at 501dfc7, frozen) | Source | State |
 |---|---|---|---|---|
@@ -56,7 +82,7 @@ Two mutant survivors stand as listed misses.
 | Clock skew, both modes | 0.6 ns | 0.511 ns ss, 0.318 tt, 0.216 ff | clock_tree_report, extracted | met; 0.4 ns target missed at ss |
 | Clock pin slew at tt | 150 ps | 136 ps | signoff clocks, clock_tree_report | met |
 | Slew, capacitance, fanout | Liberty and SDC | no pin over its limit | signoff electrical | met |
-| Hold buffers | 8% of cell area | 0.46% | hold_buffer_area | met |
+| Hold buffers | 8% of cell area | 0.79%, buffer and delay cells on data nets added after the tree (an upper bound) | hold_buffer_area, eco_report | met |
 | Global route | no overflow | 0 | flow | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC, LVS | none | 0 markers; LVS clean | signoff drc, lvs | met |
@@ -98,19 +124,21 @@ message, the report, review row or failing test that calls for it.
 
 This is the command that `.ci/run` calls. It runs the model's self-test, the
 sign-off groups `lock,design,bench,mutants,coverage`, the four-state
-simulation, synthesis, floorplan and placement with scan stitching, the
-floorplan check, the scan shift simulation, and `signoff run --early` on the
-placed database in both modes. It takes about 21 minutes at 8 threads.
+simulation, the patched copy's model self-test and bench (`make
+spread-function`), synthesis, floorplan and placement with scan stitching,
+the floorplan check, the scan shift simulation, and `signoff run --early` on
+the placed database in both modes. It takes about 22 minutes at 8 threads.
 
-`make signoff` builds every stage to the GDS and the kit-update ECO (3 hours
-19 minutes at 8 threads in r19), runs `signoff run signoff/shaoxing_bft.toml`
-and the project's own checks (scripts/own_checks.sh: scan shift, four-state,
-clock tree, hold buffers, floorplan), each judged against `signoff/pending`,
-then `signoff run signoff/shaoxing_bft-eco.toml`, the clock tree report on
-the ECO database with the update's extraction, the scan shift simulation of
-the ECO database, and scripts/eco_report on both databases (banned cells,
-changed cells against the 5% budget, macros, pins, hold buffers). `make handoff` writes the hand-off views of both the frozen
-and the ECO database after sign-off (doc/integration.rst).
+`make signoff THREADS=8` builds every stage to the GDS, the kit-update ECO and
+the mask-spread ECO, runs `signoff run signoff/shaoxing_bft.toml` and the
+project's own checks (scripts/own_checks.sh: scan shift, four-state, clock
+tree, hold buffers, floorplan), then `signoff run
+signoff/shaoxing_bft-eco.toml` with the clock tree report, scan shift
+simulation and scripts/eco_report on the ECO database, and last `signoff run
+signoff/shaoxing_bft-spread.toml` with scripts/spread_checks.sh on the
+mask-spread database, each judged against `signoff/pending`. r19 took 3 hours
+19 minutes for the first two levels. `make handoff` writes the hand-off views
+of all three databases after sign-off (doc/integration.rst).
 
 ## Tools
 
