@@ -63,7 +63,16 @@ Sign-off of the new level::
 
 bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, DRC, LVS,
 antenna, IR and the clocks check pass. IR drop is 0.738% on VDD and 0.689% on
-VSS at 125.3 mW. Hold is +0.052 ns.
+VSS at 125.3 mW. Hold is +0.052 ns. Every check of scripts/spread_checks.sh passes::
+
+   PASS  clk slow insertion          2.957 ns  limit 3.50  target 3.30
+   PASS  clk slow skew               0.395 ns  limit 0.60  target 0.40
+   PASS  typical clock pin slew      0.135 ns  limit 0.15  target 0.15
+   SCAN SHIFT PASS 8 chains
+   PASS  changed cells 64, 0.08%  limit 1%
+   PASS  hold buffer share 0.93%  limit 8%
+   PASS  scan chains            8 chains of 794 794 794 795 795 795 794 987 flops, 6548 flops once each, clk on 0-6, ring_clk on 7, SCE on scan_en
+   FOUR-STATE PASS
 
 Cause. The worst setup path runs from the block-complete register through the
 active load enable of config_registers into the new restart gates, whose
@@ -98,6 +107,10 @@ signoff/pending until a run of that commit signs the level off.
 +--------------------------------------+----------------------+----------------------+
 | Changed cells beyond the new logic   | 392 against frozen   | 64 against kit-update|
 |                                      | (0.52%)              | (0.08%), 145 new     |
++--------------------------------------+----------------------+----------------------+
+| clk insertion, skew at ss            | 2.955, 0.390 ns      | 2.957, 0.395 ns      |
++--------------------------------------+----------------------+----------------------+
+| Hold buffer share (by function)      | 0.90%                | 0.93%                |
 +--------------------------------------+----------------------+----------------------+
 | Scan chains                          | 793, 6 x 794, 986    | 794, 794, 794, 795,  |
 |                                      |                      | 795, 795, 794, 987   |

@@ -44,8 +44,11 @@ passes (12 runs, latency 75, 64 cycles per block), the model self-test passes
 of lines and 99.5% of branches, and the four-state simulation passes. The
 mask-spread database of run r20 (ECO script of 5f87c23) passes equivalence
 with the patched synthesis, the frozen check, rtl, gate-level simulation,
-LVS and IR, with 0 banned cells and 64 changed cells beyond the 145 cells of
-the new logic (0.08% against the 1% target). It is not signed off: setup at
+LVS and IR (0.74%), with 0 banned cells and 64 changed cells beyond the 145
+cells of the new logic (0.08% against the 1% target), and every own check of
+scripts/spread_checks.sh passes (clk insertion 2.957 ns and skew 0.395 ns at
+ss, scan shift of all eight chains, hold buffers 0.93%, chains within one
+flop, four-state). It is not signed off: setup at
 func ss misses by 0.081 ns into settings.cfg_restart, and one scan splice over
 1,050 um overloads an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes).
 Both are listed in signoff/pending. a0c0eba places the new gates beside the
