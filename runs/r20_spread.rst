@@ -1,5 +1,5 @@
-Run r20: release 1.0 rebuilt, first mask-spread ECO
-===================================================
+Runs r20 and r21: release 1.0 rebuilt, mask-spread ECO
+======================================================
 
 The build folder was empty when r20 started, so every stage was built again
 with THREADS=8: synthesis to the frozen GDS and the kit-update ECO from the
@@ -121,5 +121,28 @@ the ring node (runs/img/r20_spread.png, scripts/spread_image.tcl).
 
 .. image:: img/r20_spread.png
 
-Not run in r20: one ``make signoff`` end to end, ``signoff run --release`` and
+Run r21
+-------
+
+r21 ran the spread stage of a0c0eba on r20's kit-update ECO database, with
+the commands of the Makefile's spread recipe in a second build folder whose
+other stages link to r20's, and signed off the result with ``--record``
+(``-D build=`` that folder). It placed the five output gates beside their
+registers and drove the far splice from spread_scan_buffer_0::
+
+   spread: spread_scan_buffer_0 beside phases\[3\].generator.phase\[7\]$_DFF_P_ drives the splice over 1050 um
+   spread: budget after ECO: 146 new-logic cells; beyond them 87 added, 0 removed, 24 resized, 0 moved, 111 of 755 (0.15% of 75564 cells)
+   fail pending/slew/*: nothing fails under the pending row shaoxing_bft-spread:electrical:slew/*: remove the row
+   fail setup/func/ss_100C_1v60: -0.18731 ns (at least 0), interference.last_scaled[1]$_DFF_P_/Q to interference.mask$_DFF_P_/D; 1 of 13864 endpoints miss, by 0.1873 ns in all
+
+The slew and capacitance misses and the cfg_restart path are gone, and the
+pending rows for them are removed. The one miss left is the look-ahead
+compare: flow/spread_delta.tcl maps the 28-bit sum and compare of
+eco/mask_spread_delta.v as a ripple of maj3 cells, about 11 ns from
+interference.last_scaled to interference.mask, and repair before routing saw
+it on placement estimates only. The next attempt maps the logic difference
+for delay (a carry-lookahead adder) and repairs setup on it before routing.
+The 87 added cells include the routing's antenna diodes.
+
+Not run in r20 or r21: one ``make signoff`` end to end, ``signoff run --release`` and
 ``make handoff`` on the mask-spread database.

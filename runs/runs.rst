@@ -96,6 +96,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r21 | a0c0eba| 3     | mask-     | -0.187      | -0.187  | see       | -        | see | see       | r20_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         | record    |          | rec.| record    |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -141,4 +146,5 @@ r20 built every stage from an empty build folder, the frozen and kit-update
 stages with the inputs of 1236bd6 and the mask-spread stages with the scripts
 of 5f87c23, and ran the sign-off commands of each level as its stage finished
 rather than as one `make signoff` (r20_spread.rst). Its mask-spread row
-counts TNS over the two failing endpoints.
+counts TNS over the two failing endpoints. r21 is the spread stage of a0c0eba
+on r20's kit-update database, in a second build folder.

@@ -16,7 +16,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | Release | Databases | Register map | Commit | Run | State |
 |---|---|---|---|---|---|
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
-| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | not yet released | r20 and r21, continued builds (runs/r20_spread.rst) | open: see below |
+| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | not yet released | r20 (5f87c23) and r21 (a0c0eba), not one clean run (runs/r20_spread.rst) | open: setup -0.187 ns at func ss in r21 |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -48,11 +48,14 @@ LVS and IR (0.74%), with 0 banned cells and 64 changed cells beyond the 145
 cells of the new logic (0.08% against the 1% target), and every own check of
 scripts/spread_checks.sh passes (clk insertion 2.957 ns and skew 0.395 ns at
 ss, scan shift of all eight chains, hold buffers 0.93%, chains within one
-flop, four-state). It is not signed off: setup at
-func ss misses by 0.081 ns into settings.cfg_restart, and one scan splice over
-1,050 um overloads an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes).
-Both are listed in signoff/pending. a0c0eba places the new gates beside the
-registers that they drive and buffers far splices; no run of it has signed the level off yet.
+flop, four-state). It is not signed off: setup at func ss
+missed by 0.081 ns into settings.cfg_restart, and one scan splice over 1,050
+um overloaded an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes). Run r21
+(a0c0eba) places each gate beside the register that it drives and buffers far
+splices. It clears both, and its one miss is setup at func ss, -0.187 ns from
+interference.last_scaled to interference.mask through the look-ahead compare,
+which flow/spread_delta.tcl maps as a ripple adder. That miss stands in
+signoff/pending; the next attempt maps the logic difference for delay.
 Release 1.1 also needs one clean `make signoff` at one commit, which builds and
 signs off all three levels; it has not been run.
 
