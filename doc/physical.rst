@@ -896,15 +896,17 @@ cells left out, creates its cells, and moves the D pins of the five changed
 registers onto its outputs. The old next-state nets stay as they were and
 become inputs of the new logic.
 
-Each new cell first goes to the mean of the placed pins on its nets, relaxed
-over 20 rounds, and then to the nearest free site within six rows that leaves
-a free site on each side. Every start cell is LOCKED when the new cells are
+The gate that drives each changed register stands beside that register.
+Every other new cell first goes to the mean of the placed pins on its nets,
+relaxed over 20 rounds, and then to the nearest free site within six rows
+that leaves a free site on each side. Every start cell is LOCKED when the new cells are
 legalized, tie cells included, so no start cell moves. The four new clk
 registers go to four different clk chains, chosen among all assignments that
 keep the clk chains within one flop of each other at the least total
 distance, and the ring_clk register goes to chain 7. Each is spliced in after
 its nearest chain member, whose successor then takes its scan input from the
-new register.
+new register. A splice over 100 um is driven by a buf_8 beside the chain
+member, so that the member's Q does not carry the long wire.
 
 Repair runs only where a path or pin fails. Slew, capacitance and setup are
 repaired when sta reports a miss, and hold at HOLD_SLACK_MARGIN in func mode
