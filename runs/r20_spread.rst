@@ -144,5 +144,21 @@ it on placement estimates only. The next attempt maps the logic difference
 for delay (a carry-lookahead adder) and repairs setup on it before routing.
 The 87 added cells include the routing's antenna diodes.
 
+The run said SIGNOFF FAIL only because the electrical check found nothing
+under the two pending rows that r21 made stale; with the pending list of
+b3fb8e4 the level is open on the one setup miss. Everything else passed as in
+r20: 28 checks, DRC, LVS, equiv, frozen, gatesim, IR 0.738% on VDD and 0.689%
+on VSS at 125.3 mW, hold +0.053 ns, 571,893 um2. scripts/spread_checks.sh
+passed every check::
+
+   PASS  changed cells 111, 0.15%  limit 1%
+   PASS  clk slow insertion          2.959 ns  limit 3.50  target 3.30
+   PASS  clk slow skew               0.397 ns  limit 0.60  target 0.40
+   PASS  hold buffer share 0.94%  limit 8%
+   PASS  scan chains            8 chains of 794 794 794 795 795 795 794 987 flops, 6548 flops once each, clk on 0-6, ring_clk on 7, SCE on scan_en
+   SCAN SHIFT PASS 8 chains
+
+runs/signoff.csv holds r21's record of the level (``--record``).
+
 Not run in r20 or r21: one ``make signoff`` end to end, ``signoff run --release`` and
 ``make handoff`` on the mask-spread database.

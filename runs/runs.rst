@@ -96,8 +96,8 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r21 | a0c0eba| 3     | mask-     | -0.187      | -0.187  | see       | -        | see | see       | r20_spread.rst                |
-| spr.|        |       | spread    | (func ss,   |         | record    |          | rec.| record    |                               |
+| r21 | a0c0eba| 3     | mask-     | -0.187      | -0.187  | +0.053    | -        | 0   | 571,893   | r20_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
 |     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+

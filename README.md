@@ -54,8 +54,11 @@ um overloaded an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes). Run r21
 (a0c0eba) places each gate beside the register that it drives and buffers far
 splices. It clears both, and its one miss is setup at func ss, -0.187 ns from
 interference.last_scaled to interference.mask through the look-ahead compare,
-which flow/spread_delta.tcl maps as a ripple adder. That miss stands in
-signoff/pending; the next attempt maps the logic difference for delay.
+which flow/spread_delta.tcl maps as a ripple adder. Every other check and
+own check passes on r21's database (111 changed cells, 0.15%; clk skew 0.397
+ns at ss; hold +0.053 ns), and runs/signoff.csv holds its record. The miss
+stands in signoff/pending; the next attempt maps the logic difference for
+delay.
 Release 1.1 also needs one clean `make signoff` at one commit, which builds and
 signs off all three levels; it has not been run.
 
