@@ -896,6 +896,19 @@ cells left out, creates its cells, and moves the D pins of the five changed
 registers onto its outputs. The old next-state nets stay as they were and
 become inputs of the new logic.
 
+The look-ahead compare decides whether the median of the next bin stands
+above its mask threshold, {median_old, 8'd0} > sum_scaled + last_scaled with
+the sum wrapped to 28 bits as in the RTL. eco/mask_spread_delta.v writes it as
+one three-operand difference in 30 bits and the carry out of the 28-bit sum,
+so that synthesis maps a carry-save row and one carry chain. Written as an
+adder followed by a comparator, as in the RTL, flow/spread_delta.tcl mapped
+two ripple chains, 9.6 ns of logic at ss without wires, and run r21 missed
+setup by 0.187 ns on it. The three-operand form maps to 4.0 ns in the same
+estimate (the mapped logic of the delta alone in OpenSTA at ss, inputs 0.75 ns
+after the edge). A miter of the two forms of the module, proved by Yosys's
+sat, found them equal; sign-off's equiv check proves the whole database
+against the patched synthesis.
+
 The gate that drives each changed register stands beside that register.
 Every other new cell first goes to the mean of the placed pins on its nets,
 relaxed over 20 rounds, and then to the nearest free site within six rows

@@ -45,9 +45,17 @@ module mask_spread_delta (
   // Restart the noise levels when the active mask_spread changes
   assign restart = restart_next || (active_load && (staged_mask_spread != cfg_mask_spread));
 
-  // Exclude the neighbours of masked bins
-  wire [27:0] scaled_mean = sum_scaled + {6'd0, last_scaled};
-  wire next_mask = !compare_last && {median_old, 8'd0} > scaled_mean;
+  // Exclude the neighbours of masked bins. The look-ahead compare is the median rule's
+  // {median_old, 8'd0} > scaled_mean, with scaled_mean = sum_scaled + last_scaled wrapped to
+  // 28 bits as in the RTL. It is written as one three-operand sum, so that synthesis maps it
+  // as a carry-save row and one carry chain in place of an adder followed by a comparator:
+  // with difference = sum_scaled + last_scaled - {median_old, 8'd0} in 30 bits, the median is
+  // above the wrapped mean when the difference is negative, or when the sum carries out of
+  // 28 bits and 0 <= difference < 2^28.
+  wire        carry_out = ({1'b0, sum_scaled} + {7'd0, last_scaled}) >> 28;
+  wire [29:0] difference = {2'b00, sum_scaled} + {8'd0, last_scaled} - {8'd0, median_old, 8'd0};
+  wire        below = difference[29] || (carry_out && difference[29:28] == 2'b00);
+  wire        next_mask = !compare_last && below;
   assign mask = own_mask || (spread && ((previous_mask && !compare_first) || next_mask));
 
 endmodule
