@@ -682,21 +682,11 @@ proc legalize {} {
 legalize
 report_budget "legalization"
 
-# Constrain, then give every net the kit update's extraction of the start database. Nets
-# of the new cells keep their placement estimate with the kit update's layer RC.
+# Constrain, and estimate every net from its placement with the kit update's layer RC
 read_sdc $::env(SDC_FILE)
 source $kit_update/layer_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-dict for {corner suffix} $corners {
-  set spef $spef_dir/$suffix.spef
-  if {![file exists $spef]} {
-    error "spread: no parasitics at $spef"
-  }
-  read_spef -corner $corner $spef
-}
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 proc timing_report {title} {
   puts "spread: $title"
@@ -707,7 +697,69 @@ proc timing_report {title} {
   }
   puts "spread:   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
-timing_report "with the new logic, kit update parasitics"
+
+# The nets that the ECO made or whose pins it changed. The start database's extraction
+# holds none of their new wire, and read_spef leaves a net that it does not hold without
+# parasitics: run r22 read 0 slew misses after it where the placement estimate read 22,
+# and sign-off found 53. So slew, capacitance and setup of the new logic are repaired here
+# on the placement estimate, and every other net is dont_touch. Start cells cannot be
+# dont_touch, since the resizer then buffers no net that one of them loads (ODB-1211); a
+# start cell that a repair resizes is counted in the budget. Nets on a clock, reset or
+# scan enable pin are never repaired here, so that no tree is buffered again.
+proc repairable_nets {} {
+  global block frozen_nets
+  set nets {}
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $frozen_nets $name] && [dict get $frozen_nets $name] eq [net_signature $net]} continue
+    set control 0
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [[$mterm getMaster] isSequential] && [$mterm getName] in {CLK GATE SCE RESET_B SET_B}
+          || [string match *clkbuf* [[$mterm getMaster] getName]] || [string match *dlclkp* [[$mterm getMaster] getName]]} {
+        set control 1
+        break
+      }
+    }
+    if {!$control} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set repairable [repairable_nets]
+set repairable_names [lmap net $repairable { $net getName }]
+set touched {}
+foreach net [signal_nets $block] {
+  if {[$net getName] ni $repairable_names && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend touched $net
+  }
+}
+puts "spread: [llength $repairable] new or changed nets may be repaired; [llength $touched] other nets are dont_touch"
+
+# Worst setup slack into the new registers and the registers whose next state changed
+proc endpoint_slack {} {
+  global full_name outputs
+  set worst 1e9
+  set pins [lmap name [dict values $full_name] { get_pins "$name/D" }]
+  foreach name [dict values $outputs] {
+    lappend pins [get_pins "[[register $name] getName]/D"]
+  }
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc estimate_report {title} {
+  timing_report "$title, placement estimate"
+  puts [format "spread:   worst setup into the new and changed registers %.3f ns" [endpoint_slack]]
+}
+estimate_report "with the new logic"
+report_check_types -max_slew -max_capacitance -violators -format end
 
 # Report the paths through the new registers and the changed next states
 foreach name [dict values $full_name] {
@@ -720,20 +772,39 @@ foreach name [dict values $outputs] {
   report_checks -to [get_pins "[$inst getName]/D"] -path_delay min -format end -corner fast
 }
 
-# Repair only what is short, in both modes, while the budget lasts. The start database
-# met every target, so any repair here serves the new paths.
-proc hold_round {percent} {
-  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $percent -verbose} message]} {
-    puts "spread: hold repair stopped: $message"
-  }
-}
+# Repair slew and capacitance, then setup into the new and changed registers
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_budget "design repair"
 }
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+if {[endpoint_slack] < 0.1} {
   repair_timing -setup -setup_margin 0.1 -verbose
   report_budget "setup repair"
+}
+estimate_report "after design and setup repair"
+report_check_types -max_slew -max_capacitance -violators -format end
+foreach object $touched {
+  $object setDoNotTouch 0
+}
+
+# Hold, with the start database's extraction of every net that it holds. A net that it
+# does not hold has no wire, which makes its data arrive early, so hold is judged on the
+# safe side there. Repair only what is short, in both modes, while the budget lasts.
+dict for {corner suffix} $corners {
+  set spef $spef_dir/$suffix.spef
+  if {![file exists $spef]} {
+    error "spread: no parasitics at $spef"
+  }
+  read_spef -corner $corner $spef
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+timing_report "before hold repair, start extraction"
+
+proc hold_round {percent} {
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $percent -verbose} message]} {
+    puts "spread: hold repair stopped: $message"
+  }
 }
 set remaining [report_budget "before hold repair"]
 set percent [expr {max(0.0, 100.0 * $remaining / [llength [$block getInsts]])}]
