@@ -42,8 +42,13 @@ module mask_spread_delta (
   assign identity_high = identity_high_next || identity_read;
   assign control_spread = control_spread_next || (control_read && prog_mask_spread);
 
-  // Restart the noise levels when the active mask_spread changes
-  assign restart = restart_next || (active_load && (staged_mask_spread != cfg_mask_spread));
+  // Restart the noise levels when the active mask_spread changes. restart_next, the frozen
+  // design's restart, arrives late (11.9 ns after the edge at ss in run r23), so it enters
+  // the last gate, a kit cell that synthesis keeps and the ECO places beside
+  // settings.cfg_restart, and the comparison of the two copies is formed apart. Left to
+  // synthesis, restart_next entered the first gate of three and crossed two long wires.
+  wire restart_change = active_load && (staged_mask_spread != cfg_mask_spread);
+  sky130_fd_sc_hd__or2_2 restart_gate (.A(restart_next), .B(restart_change), .X(restart));
 
   // Exclude the neighbours of masked bins. The look-ahead compare is the median rule's
   // {median_old, 8'd0} > scaled_mean, with scaled_mean = sum_scaled + last_scaled wrapped to

@@ -772,13 +772,16 @@ foreach name [dict values $outputs] {
   report_checks -to [get_pins "[$inst getName]/D"] -path_delay min -format end -corner fast
 }
 
-# Repair slew and capacitance, then setup into the new and changed registers
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  report_budget "design repair"
-}
-if {[endpoint_slack] < 0.1} {
-  repair_timing -setup -setup_margin 0.1 -verbose
+# Repair slew and capacitance, then setup into the new and changed registers. The
+# estimate reads the new long nets low: in run r23 a net repaired to 20% below the slew
+# limit routed 6% over it, and setup into settings.cfg_restart fell from +0.578 ns to
+# -0.057 ns. So the margins here are 40% and 0.5 ns.
+set new_logic_margin 40
+set new_logic_setup_margin 0.5
+repair_design -slew_margin $new_logic_margin -cap_margin $new_logic_margin
+report_budget "design repair"
+if {[endpoint_slack] < $new_logic_setup_margin} {
+  repair_timing -setup -setup_margin $new_logic_setup_margin -verbose
   report_budget "setup repair"
 }
 estimate_report "after design and setup repair"
