@@ -16,9 +16,9 @@ Views
 build/handoff/frozen, those of the kit-update ECO database into
 build/handoff/eco, and those of the mask-spread database (release 1.1) into
 build/handoff/spread. It runs scripts/handoff_views.sh on each database
-(build/final and build/eco) with sign-off's extraction of it
-(build/signoff/shaoxing_bft and build/signoff/shaoxing_bft-eco), so
-`make signoff` must have run first. The script can also be run on any other
+(build/final, build/eco and build/spread) with sign-off's extraction of it
+(build/signoff/shaoxing_bft, build/signoff/shaoxing_bft-eco and
+build/signoff/shaoxing_bft-spread), so `make signoff` must have run first. The script can also be run on any other
 database with its own sign-off folder:
 
 .. code-block:: sh

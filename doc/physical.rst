@@ -921,19 +921,36 @@ its nearest chain member, whose successor then takes its scan input from the
 new register. A splice over 100 um is driven by a buf_8 beside the chain
 member, so that the member's Q does not carry the long wire.
 
-Repair runs only where a path or pin fails. Slew, capacitance and setup are
-repaired when sta reports a miss, and hold at HOLD_SLACK_MARGIN in func mode
-and with scan_en free, within SPREAD_BUDGET_PERCENT (1%) of the standard cells
-beyond the new logic. Routing, antenna repair and fill are those of the
-kit-update ECO (flow/eco_route.tcl): only nets whose pins changed are routed
-again.
+The restart of the noise levels ends in an explicit or2_2 kit cell in
+eco/mask_spread_delta.v, beside settings.cfg_restart, so that the frozen
+design's restart, which arrives late, passes one gate only; the comparison of
+the two mask_spread copies is formed apart.
+
+Slew, capacitance and setup of the new logic are judged on the placement
+estimate with the kit update's layer RC. The start database's extraction
+cannot serve there: read_spef leaves every net that it does not hold without
+parasitics, so the new nets would read as wireless (run r22 read no slew miss
+where sign-off found 53). Every net that the ECO neither made nor changed is
+set dont_touch, and so is every net on a clock, reset or scan-enable pin, so
+the repair buffers only the new and changed data nets and resizes their
+drivers. The margins are 40% on slew and capacitance and 0.5 ns on setup into
+the new and changed registers, since the routed nets of run r23 read up to
+26% of the slew limit and 0.63 ns of setup worse than the estimate. Hold is
+then repaired on the start database's extraction, at HOLD_SLACK_MARGIN in
+func mode and with scan_en free; a net without extracted wire makes its data
+arrive early, which errs on the safe side for hold. All repair stays within
+SPREAD_BUDGET_PERCENT (1%) of the standard cells beyond the new logic.
+Routing, antenna repair and fill are those of the kit-update ECO
+(flow/eco_route.tcl): only nets whose pins changed are routed again.
 
 You check the result with ``signoff run signoff/shaoxing_bft-spread.toml``.
 It uses the locked limits, the modes and constraints of the frozen design and
 the update's extraction rules, with the patched copy's RTL, bench and
 synthesis. Its [frozen] table starts from build/eco/shaoxing_bft.odb and keeps
-the ports, pin shapes, pin order, outline, logic and placement, except the
-registers listed there with their reasons. scripts/spread_checks.sh runs the
+the ports, pin shapes, pin order, outline and logic, except the registers
+listed there with their reasons. Placement is not kept, since the repair
+resizes start cells that drive the new nets and legalization then shifts
+some of them (signoff/shaoxing_bft-spread.toml gives the figures). scripts/spread_checks.sh runs the
 own checks: the clock tree report with the update's extraction in both
 modes, the scan shift simulation, eco_report against the kit-update database
 with the 1% target and the new logic counted apart, the floorplan check and

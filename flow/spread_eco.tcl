@@ -407,7 +407,38 @@ foreach inst $delta_cells {
     }
   }
 }
-puts "spread: [dict size $fixed] cells drive changed registers and stand beside them"
+# A small cone behind such a gate stands beside the register too. In run r24 the restart's
+# two gates that take the active load enable, whose cone ends 11.6 ns after the edge at
+# ss, relaxed towards the new mask_spread registers, and the wires back to
+# settings.cfg_restart cost 1.6 ns and setup by 0.169 ns. The large mask compare still
+# relaxes.
+proc delta_cone {inst} {
+  global delta_cells
+  set cone [list $inst]
+  for {set i 0} {$i < [llength $cone]} {incr i} {
+    foreach iterm [signal_iterms [lindex $cone $i]] {
+      if {[$iterm isOutputSignal]} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {$cell in $delta_cells && $cell ni $cone} {
+        lappend cone $cell
+      }
+    }
+  }
+  return $cone
+}
+set small_cone 4
+dict for {inst location} $fixed {
+  set cone [delta_cone $inst]
+  if {[llength $cone] <= $small_cone} {
+    foreach cell $cone {
+      dict set fixed $cell $location
+    }
+    puts "spread: [llength $cone] cells of the cone of [$inst getName] stand beside its register"
+  }
+}
+puts "spread: [dict size $fixed] cells drive changed registers or their small cones and stand beside them"
 set position $fixed
 for {set round 0} {$round <= 20} {incr round} {
   set next $fixed

@@ -37,15 +37,18 @@ rc = "min"
 rcx = "$build/kit_update/rules.openrcx.sky130A.min.kit_update"
 
 # The ECO starts from the kit-update ECO database and adds the new logic in free sites
-# beside it, with every start cell locked, and repairs only new cells or adds buffers, so
-# placement is kept: no start cell may move or go (run r22 moved, resized and removed none).
+# beside it, with every start cell locked. Placement is not kept: the repair of the new
+# nets resizes the start cells that drive them (21 in run r24, registers of the median
+# compare among them), and legalization shifts 11 of them (compare_last by 13.8 um in x
+# and 5.4 um in y). Run r22, whose new nets went unrepaired, moved none and passed with
+# placement kept, but failed on slew.
 # The except list holds the five new registers, the five whose next state changes (the ID
 # bits 4 and 5 and CONTROL bit 12 read-back in the ring's delay line, the noise restart and
 # the mask), and the scan successors of the five spliced registers (doc/design_review.rst,
 # SR-4).
 [frozen]
 start = "$build/eco/shaoxing_bft.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
 except = ["ring.prog_mask_spread", "settings.staged_mask_spread", "settings.cfg_mask_spread", "interference.spread", "interference.previous_mask", "ring.delay_line[2][4]", "ring.delay_line[2][5]", "ring.delay_line[3][4]", "settings.cfg_restart", "interference.mask", "ring.held_counters[31]", "settings.core_reset_flag", "settings.cfg_phase_increment[81]", "interference.sum_scaled[2]", "interference.store[30][4]"]
 reason = "new registers of the mask_spread change; registers whose next state the change rewrites (ID map version, CONTROL bit 12 read-back, restart on a mask_spread change, neighbour exclusion), proved by equiv against the patched synthesis; and scan successors whose scan input moves to a spliced register, tested by the scan shift simulation"
 
