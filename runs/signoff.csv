@@ -31,16 +31,16 @@ shaoxing_bft-eco,timed_endpoints,39821
 shaoxing_bft-eco,wire_length_um,3.20662e+06
 shaoxing_bft-spread,bench_cycles_per_block,64
 shaoxing_bft-spread,bench_trigger_latency_cycles,75
-shaoxing_bft-spread,cell_area_um2,571893
+shaoxing_bft-spread,cell_area_um2,571965
 shaoxing_bft-spread,core_area_um2,4.36976e+06
 shaoxing_bft-spread,die_area_um2,4.46075e+06
 shaoxing_bft-spread,excepted_endpoints,22364
 shaoxing_bft-spread,exceptions,14
-shaoxing_bft-spread,hold_slack_ns,0.052516
+shaoxing_bft-spread,hold_slack_ns,0.052472
 shaoxing_bft-spread,max_delays_ns,93.121
 shaoxing_bft-spread,period_ns,12.121
-shaoxing_bft-spread,power_mw,125.32
-shaoxing_bft-spread,setup_slack_ns,-0.187313
+shaoxing_bft-spread,power_mw,125.321
+shaoxing_bft-spread,setup_slack_ns,0.299384
 shaoxing_bft-spread,synth_cells,60064
 shaoxing_bft-spread,timed_endpoints,39852
-shaoxing_bft-spread,wire_length_um,3.21868e+06
+shaoxing_bft-spread,wire_length_um,3.22039e+06
