@@ -101,6 +101,26 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r22 | 64625f1| 3     | mask-     | -4.431      | -4.431  | +0.052    | -        | n/a | 571,650   | r22_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r23 | ab63822| 3     | mask-     | -0.057      | -0.057  | +0.052    | -        | n/a | 571,717   | r22_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r24 | 40273b3| 3     | mask-     | -0.169      | -0.169  | +0.052    | -        | 0   | 571,940   | r22_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r25 | bdbf4b6| 3     | mask-     | +0.299      | 0       | +0.052    | -        | 0   | 571,965   | r22_spread.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -148,3 +168,8 @@ of 5f87c23, and ran the sign-off commands of each level as its stage finished
 rather than as one `make signoff` (r20_spread.rst). Its mask-spread row
 counts TNS over the two failing endpoints. r21 is the spread stage of a0c0eba
 on r20's kit-update database, in a second build folder.
+
+r22 to r25 are the spread stage alone, of the commits named, on r20's
+kit-update database in build folders of their own, each signed off with its own
+--out (r22_spread.rst). r22's and r23's sign-off folders were renamed before
+DRC ended, so those two runs have no DRC verdict.
