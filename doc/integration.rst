@@ -351,11 +351,19 @@ version 2 and ID 0x42465423, with CONTROL bit 12 (mask_spread). Read ID bits
 7:4 to tell which database a chip holds. With mask_spread = 0 both give the
 same trigger words, counters and noise levels.
 
-The mask-spread database is not yet signed off (README). In its run r20 the
-clock arrivals at ss were 2.793 ns mean on clk and 3.029 ns on ring_clk, as on
-the kit-update database, and the chains held 794, 794, 794, 795, 795, 795 and
-794 clk flops and 987 ring_clk flops. Take its views and latencies from the
-run that signs it off.
+The views of the mask-spread database are those that ``make handoff`` writes
+from run r26, whose database is byte-identical to that of run r25. The
+figures below were read from the views that scripts/handoff_views.sh wrote
+from r25's database and sign-off extraction. Its clocks arrive as on the
+kit-update database: mean arrival at the registers 2.793 ns (ss), 1.546 ns
+(tt) and 1.014 ns (ff) on clk, 3.030, 1.675 and 1.095 ns on ring_clk; clk
+insertion at most 2.958 ns and skew 0.393 ns at ss (clock tree report of
+r25). Its arcs at 10 fF are those of the kit-update database within 7 ps:
+clk to trig_data[5] 3.952, 2.127 and 1.381 ns at ss, tt and ff; ring_clk to
+ring_tx_data[0] 4.536, 2.474 and 1.602 ns; spec_data[5] setup -1.130,
+-0.680 and -0.461 ns, hold 1.340, 0.757 and 0.503 ns. The chains hold 794,
+794, 794, 795, 795, 795 and 794 clk flops and 987 ring_clk flops, so a full
+load takes 987 shifts. The trigger latency stays 75 cycles.
 
 The ring registers, with their addresses, fields, reset values and access,
 are listed in Shaoxing-BFT interface, Register map. The frame format and the

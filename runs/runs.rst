@@ -121,6 +121,19 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r26 | f12e113| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r26_release.rst               |
+|     | (clean,|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | 1.1)   |       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r26 | f12e113| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r26_release.rst               |
+| ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.1)   |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r26 | f12e113| 3     | mask-     | +0.299      | 0       | +0.052    | -        | 0   | 571,965   | r26_release.rst               |
+| spr.| (clean,|       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     | 1.1)   |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -173,3 +186,6 @@ r22 to r25 are the spread stage alone, of the commits named, on r20's
 kit-update database in build folders of their own, each signed off with its own
 --out (r22_spread.rst). r22's and r23's sign-off folders were renamed before
 DRC ended, so those two runs have no DRC verdict.
+r26 is `make signoff` from an empty build folder; its clone moved from
+6ea17a6 to f12e113 while the frozen stages ran, before any stage whose
+inputs those commits change (r26_release.rst). It is the run of release 1.1.

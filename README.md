@@ -16,7 +16,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | Release | Databases | Register map | Commit | Run | State |
 |---|---|---|---|---|---|
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
-| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | not yet released | r20 (5f87c23) and r21 (a0c0eba), not one clean run (runs/r20_spread.rst) | open: setup -0.187 ns at func ss in r21 |
+| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -30,9 +30,8 @@ locked limits compared, the goals check reading the latency, throughput and
 die-area goals, and the record check matching runs/signoff.csv. Every own
 check passed in the same run, `signoff run --release` passed on both levels,
 and `make handoff` wrote the views of both databases (runs/r19_closure.rst).
-Run r20 rebuilt both databases from an empty build folder, with the stage
-inputs of 1236bd6, which no later commit changes, and signed them off again
-with the same figures (SIGNOFF PASS, 30 and 31 checks).
+Runs r20 and r26 rebuilt both databases from empty build folders and signed
+them off again with the same figures.
 
 Release 1.1 adds CONTROL.mask_spread, which excludes the neighbours of masked
 bins from the beam power (doc/interface.rst, Bin mask), by a functional ECO on
@@ -41,26 +40,25 @@ specified, its patch (eco/mask_spread.patch) carries the RTL, model, bench and
 cases, and `make spread` builds the database. On the patched copy the bench
 passes (12 runs, latency 75, 64 cycles per block), the model self-test passes
 (112 tests), mutants leave only release 1.0's two survivors, coverage is 100%
-of lines and 99.5% of branches, and the four-state simulation passes. The
-mask-spread database of run r20 (ECO script of 5f87c23) passes equivalence
-with the patched synthesis, the frozen check, rtl, gate-level simulation,
-LVS and IR (0.74%), with 0 banned cells and 64 changed cells beyond the 145
-cells of the new logic (0.08% against the 1% target), and every own check of
-scripts/spread_checks.sh passes (clk insertion 2.957 ns and skew 0.395 ns at
-ss, scan shift of all eight chains, hold buffers 0.93%, chains within one
-flop, four-state). It is not signed off: setup at func ss
-missed by 0.081 ns into settings.cfg_restart, and one scan splice over 1,050
-um overloaded an sdfxtp_1 (269 fF, 3.9 ns slew at its antenna diodes). Run r21
-(a0c0eba) places each gate beside the register that it drives and buffers far
-splices. It clears both, and its one miss is setup at func ss, -0.187 ns from
-interference.last_scaled to interference.mask through the look-ahead compare,
-which flow/spread_delta.tcl maps as a ripple adder. Every other check and
-own check passes on r21's database (111 changed cells, 0.15%; clk skew 0.397
-ns at ss; hold +0.053 ns), and runs/signoff.csv holds its record. The miss
-stands in signoff/pending; the next attempt maps the logic difference for
-delay.
-Release 1.1 also needs one clean `make signoff` at one commit, which builds and
-signs off all three levels; it has not been run.
+of lines and 99.5% of branches, and the four-state simulation passes.
+Release 1.1 is signed off. The mask-spread database of run r26 (`make
+signoff` from an empty build folder; its spread stages ran the scripts of
+f12e113) is byte-identical to that of trial run r25 (runs/r22_spread.rst).
+r26 gave SIGNOFF PASS on shaoxing_bft-spread (31 checks passed, with the
+locked limits, the goals and the record of r25), and `signoff run
+--release` passed on it. The level passes
+equivalence with the patched synthesis, the frozen check (ports, pins, pin
+order, outline and logic kept), rtl, gate-level simulation, DRC, LVS and IR
+(0.738% on VDD, 0.689% on VSS at 125.3 mW), with setup +0.299 ns at func ss
+(the kit-update database's own SRAM read path; the new endpoints have
++0.693 ns and more) and hold +0.052 ns at ff. scripts/spread_checks.sh
+passes: 0 banned cells, 83 changed cells beyond the 210 cells of the new
+logic (0.11% against the 1% target), clk insertion 2.958 ns and skew
+0.393 ns at ss in both modes, scan shift of all eight chains (794, 794, 794,
+795, 795, 795, 794 clk flops and 987 ring_clk flops), hold buffers 0.91% by
+cell function, and the four-state simulation. Placement is not kept: the
+repair of the new nets resized 17 start cells that drive them, and
+legalization shifted some of them.
 
 `make signoff` builds the design from RTL to a routed GDS with eight scan
 chains, a scripted clock tree, two repair rounds after routing with
@@ -68,13 +66,13 @@ sign-off's own extraction, then the kit-update ECO and the mask-spread ECO,
 and signs off all three databases. Runs repeat exactly at 8 threads, given on
 the command line (`make signoff THREADS=8`), because the stage stamps include
 make's command-line variables. The frozen and kit-update figures below are
-r19's, at 501dfc7; r20 repeats them.
+r19's, at 501dfc7; r20 and r26 repeat them. The mask-spread figures are
+r26's.
 
-Open: the mask-spread database (above). The 0.4 ns clk skew target of
-doc/physical.rst is missed at ss on the frozen database (0.511 ns; the 0.6 ns
-limit is met, and the ECO database meets the target at 0.390 ns). The SRAM
-timing rests on typical-only views. Two mutant survivors stand as listed
-misses.
+Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
+frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
+meet the target). The SRAM timing rests on typical-only views. Two mutant
+survivors stand as listed misses.
 
 | Target | Limit | Measured (r19 at 501dfc7, frozen) | Source | State |
 |---|---|---|---|---|
@@ -100,7 +98,8 @@ misses.
 | Bench, coverage, mutants, gate-level | signoff function checks | pass; 100% lines, 99.5% branches; two mutant survivors | signoff | met |
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes, every target | 283 banned cells in the frozen database (281 dlygate4sd3_1, 2 xnor3_1), 0 left; 285 replacement cells shown apart; 392 changed cells (0.52%): 125 added, 1 removed, 230 resized, 36 moved; setup +0.294 ns func, +0.779 ns shift, hold +0.049 ns with the update; clk insertion 2.955 ns and skew 0.390 ns at ss; clock pin slew 135 ps; hold cells 0.90%; IR 0.74%; DRC 0, LVS clean; scan shift passes | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-eco | met |
-| Sign-off | SIGNOFF PASS and own checks, one clean run | r19: `make signoff` from an empty build folder at 501dfc7 gives SIGNOFF PASS on both levels, own checks and eco_report pass, exit 0; `--release` passes on both levels | signoff run, own_checks.sh, eco_report | met |
+| Mask-spread ECO | no banned cell, 1% changes beyond the new logic, every target | r26 (byte-identical to r25): 0 banned cells; 210 new-logic cells; 83 changed cells (0.11%): 66 added, 17 resized, 0 removed, 0 moved; setup +0.299 ns func, hold +0.052 ns; clk insertion 2.958 ns and skew 0.393 ns at ss; clock pin slew 135 ps; hold cells 0.91%; IR 0.74%; DRC 0, LVS clean; scan shift passes; latency 75 cycles | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-spread | met |
+| Sign-off | SIGNOFF PASS and own checks, one clean run | r19: `make signoff` from an empty build folder at 501dfc7 gives SIGNOFF PASS on both levels, own checks and eco_report pass, exit 0; `--release` passes on both levels. r26: `make signoff` from an empty build folder with the stage inputs of f12e113 gives SIGNOFF PASS on all three levels, every own check passes, exit 0; `--release` passes on shaoxing_bft-spread | signoff run, own_checks.sh, eco_report | met |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
 two mutant survivors are lost resets on pulse registers (noise_update in
@@ -146,7 +145,8 @@ signoff/shaoxing_bft-eco.toml` with the clock tree report, scan shift
 simulation and scripts/eco_report on the ECO database, and last `signoff run
 signoff/shaoxing_bft-spread.toml` with scripts/spread_checks.sh on the
 mask-spread database, each judged against `signoff/pending`. r19 took 3 hours
-19 minutes for the first two levels. `make handoff` writes the hand-off views
+19 minutes for the first two levels; r26 took 5 hours 25 minutes for all three, with
+trial runs sharing the machine. `make handoff` writes the hand-off views
 of all three databases after sign-off (doc/integration.rst).
 
 ## Tools
