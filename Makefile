@@ -37,7 +37,7 @@ publish = cmp -s $(1) $(2) || cp $(1) $(2)
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -154,6 +154,24 @@ spread: eco spread_synth
 	@$(call publish,$(BUILD)/spread/results/6_final.odb,$(BUILD)/spread/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/spread/results/6_final.gds,$(BUILD)/spread/shaoxing_bft.gds)
 
+# Release 1.2: spare-cell groups on the mask-spread database (flow/spares_eco.tcl), with
+# sign-off's extraction of that database with the update's rules
+SPARES_CONFIG = signoff/shaoxing_bft-spares.toml
+SPARES_HOOKS = flow/spares_eco.tcl flow/eco_route.tcl flow/route_setup.tcl flow/padding.tcl
+
+spares: spread
+	@$(STAGE) $(BUILD)/spares $(BUILD)/spread/stamp $(CONFIG) $(CONSTRAINTS) $(SPARES_HOOKS) $(SPARES_CONFIG) -- \
+	  sh -c 'mkdir -p $(BUILD)/spares/results && \
+	    cp $(BUILD)/spread/results/6_final.odb $(BUILD)/spares/results/6_start.odb && \
+	    cp $(BUILD)/spread/results/6_final.sdc $(BUILD)/spares/results/5_route.sdc && \
+	    { signoff run $(SPARES_CONFIG) --only parasitics -D build=$(BUILD) -D stage=spread --out $(BUILD)/spares/signoff; \
+	      echo "spares: sign-off extraction of the spread stage ended with status $$?"; } && \
+	    $(call orfs,spares) run RUN_SCRIPT=$(CURDIR)/flow/spares_eco.tcl RUN_LOG_NAME_STEM=6_spares \
+	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update SPARES_SPEF_DIR=$(BUILD_PATH)/spares/signoff/parasitics && \
+	    cp $(BUILD)/spares/results/6_spares.odb $(BUILD)/spares/results/5_route.odb && $(call orfs,spares) do-finish do-gds'
+	@$(call publish,$(BUILD)/spares/results/6_final.odb,$(BUILD)/spares/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/spares/results/6_final.gds,$(BUILD)/spares/shaoxing_bft.gds)
+
 # The patched copy's model self-test and bench, for CI. The level's corners name the kit
 # update's extraction rules, which must exist even where nothing is extracted.
 spread-function: spread_source
@@ -161,19 +179,19 @@ spread-function: spread_source
 	python3 scripts/kit_update.py --out $(BUILD)/kit_update
 	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
 
-# Full sign-off from a clean checkout: every stage to the GDS, the command and the own
-# checks on the frozen database while the kit-update ECO is built from it, then the command
-# and the ECO's own checks (clock tree, scan shift, eco_report) on the ECO database while the
-# mask-spread ECO is built from that, and last the command and scripts/spread_checks.sh on
-# the mask-spread database. The frozen database's ECO report is kept as a record only: it
-# fails on the banned cells that the frozen design still holds.
+# Full sign-off from a clean checkout: every stage to the GDS, and each level's sign-off
+# and own checks while the next ECO stage builds from its database. The frozen database is
+# signed off while the kit-update ECO builds, the kit-update ECO database while the
+# mask-spread ECO builds, the mask-spread database while the spare-cell ECO builds, and
+# last the spare-cell database. The frozen database's ECO report is kept as a record only:
+# it fails on the banned cells that the frozen design still holds.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	( signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff/frozen.log 2>&1; echo $$? > $(BUILD)/signoff/frozen.status; \
 	  scripts/own_checks.sh $(BUILD) > $(BUILD)/signoff/own_checks.log 2>&1; echo $$? > $(BUILD)/signoff/own_checks.status ) & \
 	  $(MAKE) --no-print-directory eco; eco=$$?; \
 	  [ $$eco = 0 ] || { wait; cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log; \
-	    echo "signoff: the eco stage failed, so neither ECO database is signed off"; exit 1; }; \
+	    echo "signoff: the eco stage failed, so no ECO database is signed off"; exit 1; }; \
 	  ( status=0; \
 	    signoff run $(ECO_CONFIG) || status=1; \
 	    scripts/clock_tree_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/signoff/shaoxing_bft-eco/parasitics || status=1; \
@@ -183,23 +201,31 @@ signoff: final
 	    scripts/eco_report $(BUILD)/eco/shaoxing_bft.odb $(BUILD)/final/shaoxing_bft.odb $(BUILD)/kit_update/dont_use.txt \
 	      $(BUILD)/cts/results/4_1_pre_repair.odb || status=1; \
 	    echo $$status > $(BUILD)/signoff/eco.status ) > $(BUILD)/signoff/eco.log 2>&1 & \
-	  $(MAKE) --no-print-directory spread; spread=$$?; wait; \
-	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log; \
+	  $(MAKE) --no-print-directory spread; spread=$$?; \
+	  [ $$spread = 0 ] || { wait; cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log; \
+	    echo "signoff: the spread stage failed, so neither the mask-spread nor the spare-cell database is signed off"; exit 1; }; \
+	  ( status=0; \
+	    signoff run $(SPREAD_CONFIG) || status=1; \
+	    scripts/spread_checks.sh $(BUILD) || status=1; \
+	    echo $$status > $(BUILD)/signoff/spread.status ) > $(BUILD)/signoff/spread.log 2>&1 & \
+	  $(MAKE) --no-print-directory spares; spares=$$?; wait; \
+	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/spread.log; \
 	  status=0; \
-	  for level in frozen own_checks eco; do \
+	  for level in frozen own_checks eco spread; do \
 	    [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
 	  done; \
-	  [ $$spread = 0 ] || { echo "signoff: the spread stage failed, so the mask-spread database is not signed off"; exit 1; }; \
-	  signoff run $(SPREAD_CONFIG) || status=1; \
-	  scripts/spread_checks.sh $(BUILD) || status=1; \
+	  [ $$spares = 0 ] || { echo "signoff: the spares stage failed, so the spare-cell database is not signed off"; exit 1; }; \
+	  signoff run $(SPARES_CONFIG) || status=1; \
+	  scripts/spares_checks.sh $(BUILD) || status=1; \
 	  exit $$status
 
-# Hand-off views of the three databases, each from sign-off's extraction of it.
+# Hand-off views of the four databases, each from sign-off's extraction of it.
 # Run after sign-off: the script stops when an input is missing or older than the database.
 handoff:
 	scripts/handoff_views.sh $(BUILD)/final $(BUILD)/signoff/shaoxing_bft $(BUILD)/handoff/frozen
 	scripts/handoff_views.sh $(BUILD)/eco $(BUILD)/signoff/shaoxing_bft-eco $(BUILD)/handoff/eco
 	scripts/handoff_views.sh $(BUILD)/spread $(BUILD)/signoff/shaoxing_bft-spread $(BUILD)/handoff/spread
+	scripts/handoff_views.sh $(BUILD)/spares $(BUILD)/signoff/shaoxing_bft-spares $(BUILD)/handoff/spares
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
@@ -234,6 +260,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares)
 
 -include model/cases.mk
