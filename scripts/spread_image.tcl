@@ -1,10 +1,15 @@
-# Mask-spread layout picture
+# ECO layout picture
 
 set odb $::env(IMAGE_ODB)
 set png $::env(IMAGE_PNG)
 read_db $odb
 
-# Draw cells and macros, and highlight the cells of the mask-spread change
+# Draw cells and macros, and highlight the cells of an ECO: the mask-spread change unless
+# IMAGE_HIGHLIGHT names other instance patterns
+set ::patterns {spread_* ring.prog_mask_spread* settings.staged_mask_spread* settings.cfg_mask_spread* interference.spread* interference.previous_mask*}
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  set ::patterns $::env(IMAGE_HIGHLIGHT)
+}
 set setup {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -12,7 +17,7 @@ set setup {
     catch {gui::set_display_controls $control visible true}
   }
   gui::set_display_controls "Instances/Physical/*" visible false
-  foreach pattern {spread_* ring.prog_mask_spread* settings.staged_mask_spread* settings.cfg_mask_spread* interference.spread* interference.previous_mask*} {
+  foreach pattern $::patterns {
     select -type Inst -name $pattern -highlight 0
   }
 }
