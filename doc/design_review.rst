@@ -9,8 +9,9 @@ named by their +test value (tb/README.rst). DR-17 and DR-18 were found later,
 in the RTL and in the clock tree, DR-19 to DR-24 in the closure of the
 frozen design from run r09 and the kit-update trial r10, and DR-25 to DR-27
 in the plan of the kit-update ECO. SR-1 to SR-4 come from the review of the
-release 1.1 change (CONTROL.mask_spread by functional ECO). They are kept in
-the same form.
+release 1.1 change (CONTROL.mask_spread by functional ECO), and SP-1 to SP-6
+from the review of the release 1.2 plan (spare-cell groups on the mask-spread
+database). They are kept in the same form.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -220,6 +221,47 @@ the same form.
 |       |          | reconnects two ring delay-line     | ID-carrying registers, with their  |                          |
 |       |          | registers. Neither is in a changed | reasons.                           |                          |
 |       |          | cone, so keep logic fails on them. |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-1  | Serious  | A hold fix made in metal needs     | One clkdlybuf4s50_1, the hold cell | scripts/spares_report    |
+|       |          | about 0.29 ns at ff. A group's     | of the kit-update ECO, in every    | (every group complete)   |
+|       |          | buffer and two inverters give      | group.                             |                          |
+|       |          | 0.049 + 2 x 0.013 = 0.075 ns, so a |                                    |                          |
+|       |          | fix would chain most of a group's  |                                    |                          |
+|       |          | gates or take cells from groups    |                                    |                          |
+|       |          | 200 um apart.                      |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-2  | Serious  | A spare flop clocked later from a  | Each group stands within about 30  | scripts/spares_report    |
+|       |          | leaf 200 um away adds about 50 fF. | um of a clock leaf of its area     | (leaf, distance and      |
+|       |          | That gives a clkbuf_4 leaf about   | whose clock pin slew at tt leaves  | headroom of each group), |
+|       |          | 144 ps of slew at tt against the   | at least 40 ps, one group for each | scripts/clock_tree_report|
+|       |          | 150 ps limit, and every flop of    | 40 ps of headroom, where such a    | on the spares database.  |
+|       |          | that leaf about 160 ps of delay at | leaf stands within the grid        | Not met where the tree   |
+|       |          | ss.                                | point's margin.                    | has no leaf near the     |
+|       |          |                                    |                                    | grid (run r28)           |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-3  | Minor    | A spare gate put into a path 200   | The cost against distance is       | doc/physical.rst,        |
+|       |          | um away adds two wires of about 35 | stated in doc/physical.rst, and    | Spare-cell groups        |
+|       |          | fF, about 0.65 ns at ss, twice the | the control units get denser       |                          |
+|       |          | setup margin.                      | groups.                            |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-4  | Minor    | On a square grid of pitch p the    | Staggered grid, worst case about   | scripts/spares_report    |
+|       |          | farthest point is p away (x plus   | 141 um (71 um over the control     | spread figures           |
+|       |          | y), so a 200 um grid meets the 200 | units).                            |                          |
+|       |          | um target with no margin, and any  |                                    |                          |
+|       |          | group moved to a free site fails   |                                    |                          |
+|       |          | it.                                |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-5  | Minor    | Measuring every release 1.1 target | A change target of release 1.2's   | scripts/spares_report and|
+|       |          | again includes its 1% change       | own. No start cell is added,       | the [frozen] check of    |
+|       |          | budget beyond new logic. About 100 | removed, resized or moved, and the | shaoxing_bft-spares      |
+|       |          | groups of 14 cells exceed 1%, with | spare cells are reported apart.    |                          |
+|       |          | no new logic to set them apart.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| SP-6  | Minor    | About 100 spare flops on no chain  | Unused spare_* flops are exempt by | scripts/check_floorplan, |
+|       |          | fail the floorplan check's scan    | name, and the rule still fails on  | seen to fail once on a   |
+|       |          | rule, and a used spare spliced     | a functional flop off a chain. A   | functional flop left off |
+|       |          | into the longest clk chain puts    | used spare goes into a shortest    | a chain                  |
+|       |          | the chains two flops apart.        | chain of its clock.                |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 
 The rows that name run r18 hold for run r19, the clean run of release 1.0 at

@@ -368,3 +368,53 @@ load takes 987 shifts. The trigger latency stays 75 cycles.
 The ring registers, with their addresses, fields, reset values and access,
 are listed in Shaoxing-BFT interface, Register map. The frame format and the
 answers to each access are in Shaoxing-BFT interface, Register ring.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 is the mask-spread database with groups of spare cells added,
+so that a later change can be made in the metal and via layers alone
+(Physical design, Spare-cell groups). It is the fourth database.
+``make handoff`` writes the views of all four into build/handoff/frozen, eco,
+spread and spares, those of the spares database from build/spares with
+build/signoff/shaoxing_bft-spares.
+
+Nothing changes at the ports. The function, the register map (version 2) and
+the ID 0x42465423 are those of release 1.1, so the ID does not tell a release
+1.2 chip from a release 1.1 chip. The spare cells appear in the views as
+follows.
+
++------------------------------------+--------------------------------------------------+
+| View                               | Spare cells                                      |
++====================================+==================================================+
+| shaoxing_bft.v, shaoxing_bft.pg.v  | Instances spare_gNNN_NAME, each group's inputs   |
+|                                    | on the net spare_gNNN_tie, every output          |
+|                                    | unconnected                                      |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft.lef                   | Pins and outline as in release 1.1. The          |
+|                                    | obstructions already cover li1 and met1 to met4  |
+|                                    | over the whole block, so the spare cells add     |
+|                                    | nothing to them                                  |
++------------------------------------+--------------------------------------------------+
+| shaoxing_bft.gds                   | The spare cells and their tie wires              |
++------------------------------------+--------------------------------------------------+
+| Timing models and SDCs             | No arc, pin or constraint of a spare cell        |
++------------------------------------+--------------------------------------------------+
+
+Keep the spare cells in every netlist that you use at the chip top, for LVS
+and gate-level simulation, because the layout holds them. Every input of a
+spare cell is tied low, so each spare flop is held in reset with its clock
+low. It reads 0 from the start of a simulation, is no timing endpoint and
+adds no clock sink. The clock latency and the arcs are expected to equal
+those of release 1.1 (see Register map), and the figures of the spares
+database's own views will be given here once its sign-off run has confirmed
+them.
+
+The scan chains are those of release 1.1, and no spare flop is on a chain. A
+later change that uses a clk spare flop splices it into a shortest clk
+chain, so the full load stays at 987 shifts unless it uses a ring_clk spare
+flop, which lengthens chain 7 to 988.
+
+A later metal-only change keeps the footprint, the pins, the base layers and
+the power feed. It needs new views but no change to the chip top's floorplan
+or feed.

@@ -956,6 +956,245 @@ modes, the scan shift simulation, eco_report against the kit-update database
 with the 1% target and the new logic counted apart, the floorplan check and
 the four-state simulation of the patched copy.
 
+Spare-cell groups
+-----------------
+
+The mask-spread database holds no spare cell, so any later change to it would
+need every mask layer again. Release 1.2 adds groups of spare cells to that
+database by a scripted ECO (flow/spares_eco.tcl), so that a later change can
+be made in the metal and via layers alone, on the same base layers. The
+function does not change. The register map stays at version 2, and the ports,
+trigger words and counters are those of release 1.1.
+
+A group holds 14 cells in 47.84 um of row, about 130 um2, and no cell that
+the kit update bans (dlygate4sd*, dlymetal6s*, xor3, xnor3 and mux4 cells).
+
++------------------+-------+------------------+------------------------------------------------+
+| Cell             | Count | Names            | Use                                            |
++==================+=======+==================+================================================+
+| sdfrtp_1         | 1     | sdfrtp           | A register. It is the design's own reset scan  |
+|                  |       |                  | flop, and with RESET_B tied high through a cut |
+|                  |       |                  | it also stands for a flop without reset        |
++------------------+-------+------------------+------------------------------------------------+
+| mux2_2           | 1     | mux2             | Select, or a load enable in front of the flop  |
++------------------+-------+------------------+------------------------------------------------+
+| nand2_2          | 2     | nand2_a, nand2_b | Two-input logic and gating                     |
++------------------+-------+------------------+------------------------------------------------+
+| nor2_2           | 2     | nor2_a, nor2_b   | Two-input logic and gating                     |
++------------------+-------+------------------+------------------------------------------------+
+| a21oi_2          | 1     | a21oi            | AND-OR of three inputs, inverted               |
++------------------+-------+------------------+------------------------------------------------+
+| o21ai_2          | 1     | o21ai            | OR-AND of three inputs, inverted               |
++------------------+-------+------------------+------------------------------------------------+
+| xnor2_2          | 1     | xnor2            | Equality and parity, and XOR with an inverter  |
++------------------+-------+------------------+------------------------------------------------+
+| inv_2            | 2     | inv_a, inv_b     | Polarity                                       |
++------------------+-------+------------------+------------------------------------------------+
+| buf_4            | 1     | buf              | A longer wire or a larger load                 |
++------------------+-------+------------------+------------------------------------------------+
+| clkdlybuf4s50_1  | 1     | clkdlybuf        | Hold fix, about 0.29 ns at ff                  |
++------------------+-------+------------------+------------------------------------------------+
+| conb_1           | 1     | conb             | Tie-offs. LO ties the group's inputs, and HI   |
+|                  |       |                  | gives a used input a high level                |
++------------------+-------+------------------+------------------------------------------------+
+
+A hold fix made in metal needs about 0.29 ns at ff, which one clkdlybuf4s50_1
+gives. It is the cell that the kit-update ECO uses for hold. The group's
+buffer and two inverters give only 0.049 + 2 x 0.013 = 0.075 ns, so without
+the delay cell a hold fix would chain most of a group's gates or take cells
+from groups 200 um apart.
+
+Tie-offs and names
+~~~~~~~~~~~~~~~~~~
+
+The conb_1's LO drives all 28 inputs of the other 13 cells on the net
+spare_gNNN_tie, the flop's D, SCD, SCE, CLK and RESET_B included. The flop is
+therefore held in reset with its clock low. It never toggles, and its Q is a
+known 0. The outputs are left unconnected, the conb_1's HI included. The spare
+cells and their tie nets are dont_touch in the database, so that no repair
+buffers, resizes or removes them.
+
+A spare flop with a held clock is not clocked and belongs to no clock domain,
+and sign-off's timing, crossings, structure and equivalence checks must read
+it so.
+
+Each cell is named spare_gNNN_NAME, with NAME from the table above (for
+example spare_g017_nand2_a). Groups are numbered from 001 by the place of
+their flop, west to east within each 70.7 um band of rows and the bands from
+south to north.
+
+Spread
+~~~~~~
+
+Every placed standard cell must lie within 200 um (x plus y) of a complete
+group, and every cell of the ring, settings, mask and trigger units within
+100 um. Late changes have landed in these four units (ring_node,
+config_registers, rfi_mask as instance interference, and trigger_output), so
+they get a denser grid. A unit's cells are its registers, found by instance
+name, and the combinational cells of their input cones.
+
+On a square grid of pitch p, the point farthest from the groups is the middle
+of a square, p away in x plus y. A 200 um square grid gives one group per
+40,000 um2 and meets the 200 um target with no margin, so any group moved off
+its grid point would break it. The groups therefore stand on a staggered grid
+of the same density. Rows are 141.4 um apart, groups 282.8 um apart within a
+row, and alternate rows are offset by half a pitch. Each grid point is then
+the centre of a diamond of 141.4 um radius in x plus y, of area
+2 x 141.4 x 141.4 = 40,000 um2, and these diamonds tile the core, so no point
+is farther than about 141 um from a grid point. Over the four control units
+the grid is halved, with rows 70.7 um apart and groups 141.4 um apart in a
+row. That is four times the density, with a worst case of about 71 um.
+
+The margins of about 59 um and 29 um to the two targets leave room to move a
+group off its grid point to free sites and to a clock leaf. The floorplan
+decides where such moves happen:
+
+* The SRAMs are 479.78 x 397.5 um, and the middle of a macro is 198.75 um from
+  both of its long edges. A grid point with no standard cell within 141 um is
+  dropped, which removes the points near the middle of each macro. Points
+  nearer a macro edge find no free site within their margin and are left to
+  the groups around the macro.
+* The central band is 699.6 um high and holds five rows of the 141.4 um grid.
+* The outer channels, 103.02 um (south) and 105.10 um (north) deep, are
+  shallower than one row pitch. The first row runs along the core's south
+  edge and the last about 6 um below its north edge.
+* The 233.68 um of core west and east of the SRAM columns take grid points in
+  place.
+* The gaps between the columns, about 60 um wide, are closed to groups by
+  their placement blockages, which leave only the mouths (100 um at the outer
+  end, 20 um at the inner one). The repeaters that repair put deep in a gap
+  are the cells farthest from any group.
+
+The four units are not compact. The ring and settings registers lie in the
+rows above the south SRAM row from x = 500 to 2550 um, and the mask unit's
+from the middle of the band to the north channel (x = 1400 to 2460 um), so
+the halved grid covers a large part of the band.
+
+Where a cell is still beyond its target after the grid, the stage adds a group
+within that target of the cell, beside a leaf where one leaves room, and
+otherwise reports the cell. A cell that no free site within its target can
+serve stays beyond it.
+
+Placement beside a clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop that a later change uses needs a clock, and its wire loads the
+leaf that drives it. Clock nets are routed from met3 up, and met3 has
+0.215 fF/um, or 0.236 fF/um with the kit update's 10%. A spare flop clocked
+from a leaf 200 um away adds about 200 x 0.236 + 2.34 = 50 fF (2.34 fF is its
+CLK pin at ss). That gives a clkbuf_4 leaf about 144 ps of clock pin slew at
+tt, against the 150 ps limit, and delays the flops of the leaf by about
+160 ps at ss. From 30 um the same flop adds about 9 fF.
+
+Each group is therefore laid out beside a clock leaf (a clkbuf that drives
+register clock pins) near its grid point, with its flop within 30 um (x plus
+y) of the leaf and its other cells as near the flop as free sites allow. A
+leaf qualifies when its clock pin slew at tt, on sign-off's extraction of the
+mask-spread database, leaves at least 40 ps below the 150 ps limit. A leaf
+serves one group for every 40 ps of its headroom, so that each spare flop has
+its own 40 ps. The group takes the nearest qualifying leaf that has room for
+it within the grid point's margin.
+
+Leaves stand where registers are. Most of them lie in the rows above the
+south SRAM row, where the read registers and the ring and settings units
+are, and the band above them, mostly multipliers and adders, has about one
+leaf per 10,000 um2. A grid point with no qualifying leaf within its margin
+gets its group on free sites near the point, with no leaf beside it, because
+the spread target comes first: every cell needs a group within reach, and
+only a used spare flop needs a clock. Such a flop is clocked from the
+nearest leaf, farther away, and the change that uses it must check that
+leaf's clock pin slew with the longer wire (see the figures above).
+
+The stage removes the fill and places the groups in free sites only, with
+every start cell LOCKED so that none moves. A group fits within a 20 um box.
+Spare cells may abut each other, but a free site is kept beside every start
+cell: in trial r27 spare cells that abutted start flops took the access
+points of their RESET_B pins, and the router's retry then moved the flops. A
+tie cell keeps a free site on each side (flow/padding.tcl). Groups stay out of
+every placement blockage: the gaps between the SRAM columns apart from their
+mouths, and the strips along the macro pin edges. The fill is then
+placed again, and the GDS is written from that database. Only the tie nets are
+new, so routing is incremental (flow/eco_route.tcl) and nothing else is
+repaired.
+
+Cost of a spare gate
+~~~~~~~~~~~~~~~~~~~~
+
+A spare gate put into a path adds its own delay and two wires, from the path
+to the group and back, each up to the distance of the group.
+
++----------------------------------+------------------------+---------------------+
+| Distance to the group (x plus y) | Each of the two wires  | Added delay at ss   |
++==================================+========================+=====================+
+| 100 um                           | about 18 fF            | about 0.3 ns        |
++----------------------------------+------------------------+---------------------+
+| 200 um                           | about 35 fF            | about 0.65 ns       |
++----------------------------------+------------------------+---------------------+
+
+At 200 um the cost is about twice the worst setup slack of the mask-spread
+database (+0.299 ns at func ss). Plan a change on paths with that much
+slack, or use a nearer group. The control units have the denser grid for this
+reason.
+
+Using a group
+~~~~~~~~~~~~~
+
+A later change uses the groups in metal and via layers only:
+
+#. Choose a complete group near the path, and check the path's slack against
+   the cost above. scripts/spares_report lists the groups with their leaves.
+#. Clear dont_touch on the spare cells that the change uses and on their tie
+   net (``setDoNotTouch 0``), since OpenROAD refuses to connect or disconnect
+   their pins otherwise (ODB-0369, ODB-0372).
+#. Cut each input that the change needs from the group's tie net and connect
+   it. Unused inputs stay tied. The outputs are unconnected and can be
+   connected directly. An input that must be high goes to the conb_1's HI.
+#. For the flop, connect CLK to a nearby leaf's net, such as the leaf that the
+   group stands beside, and RESET_B to the reset net of a neighbouring
+   register of the same domain (or to HI for a flop without reset). Connect
+   SCE to scan_en, and splice the flop into a shortest chain of its clock
+   between two neighbouring chain members, so that the clk chains stay within
+   one flop of each other. Note that a leaf behind a clock gate clocks the
+   flop only while the gate is enabled.
+#. For a hold fix, put the clkdlybuf4s50_1 in the path.
+#. Route the changed nets, and check the change with a [frozen] table that
+   starts from build/spares/shaoxing_bft.odb and keeps base_layers.
+
+base_layers asks for the same cells in the same places, fill included, so the
+change can only reconnect spare cells and reroute. The spares database is
+written with its fill final for this reason.
+
+Running and checking the stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spares`` runs after the spread stage, on a copy of the mask-spread
+database:
+
+#. ``signoff run signoff/shaoxing_bft-spares.toml --only parasitics -D
+   stage=spread`` extracts the mask-spread database with the update's rules,
+   for the leaves' slew.
+#. flow/spares_eco.tcl lays out, places and routes the groups.
+#. The stock finish and GDS steps write build/spares/shaoxing_bft.odb and
+   build/spares/shaoxing_bft.gds.
+
+You check the result with ``signoff run signoff/shaoxing_bft-spares.toml``. It
+uses the locked limits, the kit update's extraction corners, and the modes
+and crossing entries of shaoxing_bft-spread. equiv compares the database with
+release 1.1's patched synthesis. The [frozen] table starts from the
+mask-spread database and keeps the ports, pins, pin order, outline, logic,
+placement and clock tree, with spare_* as the only exception.
+
+This release has a change target of its own. No start cell may be added,
+removed, resized or moved, and the spare cells are reported apart. Release
+1.1's 1% budget beyond new logic does not apply, since there is no new logic.
+
+scripts/spares_report checks the groups. It reports whether each group is
+complete, the leaf of each group with its distance and slew headroom, and the
+spread figures against both targets. The scan chains are those of release 1.1,
+and no spare flop is on a chain. scripts/check_floorplan leaves unused spare
+flops (spare_*, with Q driving nothing) out of its scan chain rule, and still
+fails on a functional flop that is left off a chain.
+
 Sign-off
 --------
 

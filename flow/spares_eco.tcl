@@ -280,7 +280,9 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   take [$box yMin] [$box yMax] [$box xMin] [$box xMax]
 }
-# Turn the spans into free intervals of each row, sorted by their start
+# Turn the spans into free intervals of each row, sorted by their start. An interval keeps
+# a free site next to each start cell: spare cells that abutted start flops took the
+# access points of their RESET_B pins, and routing then moved the flops (trial r27).
 set free {}
 set free_sites 0
 dict for {row_y segments} $rows {
@@ -295,6 +297,12 @@ dict for {row_y segments} $rows {
       set end [expr {min($a, $x1)}]
       set low [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
       set high [expr {$x0 + (($end - $x0) / $site) * $site}]
+      if {$start > $x0} {
+        set low [expr {$low + $site}]
+      }
+      if {$end < $x1} {
+        set high [expr {$high - $site}]
+      }
       if {$high > $low} {
         lappend intervals [list $low $high $orient]
         incr free_sites [expr {($high - $low) / $site}]
@@ -724,7 +732,8 @@ proc report_budget {step} {
 report_budget "placement"
 
 # Legalize the spare cells alone, with every start cell LOCKED. The spare cells need no
-# padding of their own, since each was put on free sites that leave the tie cells theirs.
+# padding of their own, since each was put on free sites that leave a site free beside
+# start cells and tie cells.
 set padded {}
 proc legalize {} {
   global block project start_cells padded spare_cells
@@ -788,4 +797,77 @@ if {!$route} {
   exit
 }
 
+# Route with a guard for the start cells. Where detailed routing stops on a pin without an
+# access point (DRT-1231), flow/eco_route.tcl moves the pin's cell, which a start cell must
+# not do here, so the groups beside a start cell's pin are removed instead and routing
+# runs again. The kit-update and mask-spread stages met such pins on start flops' RESET_B.
+rename detailed_route route_detailed
+proc access_failures {} {
+  set log [open $::env(LOG_DIR)/$::eco_name.log]
+  set text [read $log]
+  close $log
+  regexp -all -inline {Pin (\S+) does not have access point} $text
+}
+proc remove_group {prefix} {
+  global block spare_cells spare_nets
+  set tie [$block findNet ${prefix}_tie]
+  $tie setDoNotTouch 0
+  if {[$tie getWire] ne "NULL"} {
+    odb::dbWire_destroy [$tie getWire]
+  }
+  foreach inst [lsearch -all -inline -glob [lmap inst $spare_cells {$inst getName}] ${prefix}_*] {
+    set cell [$block findInst $inst]
+    set spare_cells [lsearch -all -inline -not -exact $spare_cells $cell]
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+  }
+  set spare_nets [lsearch -all -inline -not -exact $spare_nets $tie]
+  odb::dbNet_destroy $tie
+}
+proc detailed_route {args} {
+  global block spare_cells
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set before [llength [access_failures]]
+    if {![catch {route_detailed {*}$args} message]} {
+      return
+    }
+    set failures [lrange [access_failures] $before end]
+    if {![llength $failures]} {
+      error $message
+    }
+    set pin [lindex $failures end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL" || [string match spare_* [$inst getName]]} {
+      error $message
+    }
+    set box [$inst getBBox]
+    set near 5000
+    set prefixes {}
+    foreach spare $spare_cells {
+      set other [$spare getBBox]
+      if {[$other xMax] > [$box xMin] - $near && [$other xMin] < [$box xMax] + $near
+          && [$other yMax] > [$box yMin] - $near && [$other yMin] < [$box yMax] + $near} {
+        dict set prefixes [join [lrange [split [$spare getName] _] 0 1] _] 1
+      }
+    }
+    if {![dict size $prefixes]} {
+      error "spares: $pin has no access point and no spare group stands beside it"
+    }
+    foreach prefix [dict keys $prefixes] {
+      remove_group $prefix
+      puts "spares: $prefix removed, since routing found no access point on $pin beside it"
+    }
+    pin_access
+  }
+  error "spares: detailed routing stops on start cells' pins after four rounds"
+}
+
 source $project/flow/eco_route.tcl
+rename detailed_route {}
+rename route_detailed detailed_route
+puts "spares: [llength $spare_nets] groups routed, [llength $spare_cells] spare cells"
+
+# Stop where routing moved or resized a start cell
+if {[report_budget "the ECO"] < 0} {
+  error "spares: start cells changed"
+}
