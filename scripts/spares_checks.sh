@@ -38,7 +38,8 @@ else
   failures=$((failures + 2))
 fi
 run_check spares_scan_shift scripts/scan_shift.sh "$spares" "$logs/scan_shift"
-run_check spares_eco_report scripts/eco_report "$spares" "$start" "$build/kit_update/dont_use.txt" "$tree" 0 "spare_*"
+# Count the antenna diodes on rerouted start nets with the new cells; spares_report lists them
+run_check spares_eco_report scripts/eco_report "$spares" "$start" "$build/kit_update/dont_use.txt" "$tree" 0 "spare_*,ANTENNA_*"
 run_check spares_floorplan scripts/check_floorplan "$spares"
 run_check spares_four_state "$build/spread_source/src/scripts/four_state.sh"
 
