@@ -263,6 +263,32 @@ plan, run r18's frozen database dropped 0.71% (12.8 mV) on VDD and 0.66%
 the chip top's grid share. The drop of your grid up to the strap ends adds to
 this figure.
 
+The workload power splits as below, from sign-off's power check of run r28:
+the bench's workload run (one block every 64 cycles, 170 us) at the typical
+corner on the extracted database, with each SRAM's Liberty power plus the
+5 mW per SRAM that the limits add. The mask-spread database is release 1.1's
+production database, and the spare-cell database is that of release 1.2 as
+built in r28 (not yet a release run). Its spare cells are held still and add
+0.01 mW, through the wires of the start nets that routing took up again.
+
++---------------------------+--------------------+--------------------+
+| Group                     | Mask-spread (mW)   | Spare cells (mW)   |
++===========================+====================+====================+
+| Clock network             | 14.870             | 14.874             |
++---------------------------+--------------------+--------------------+
+| Registers                 | 14.324             | 14.326             |
++---------------------------+--------------------+--------------------+
+| Combinational logic       | 30.696             | 30.704             |
++---------------------------+--------------------+--------------------+
+| SRAMs (25.431 from their  | 65.431             | 65.431             |
+| Liberty, 40 assumed)      |                    |                    |
++---------------------------+--------------------+--------------------+
+| Total                     | 125.321            | 125.334            |
++---------------------------+--------------------+--------------------+
+
+Of the total, 51.2 mW is internal power of the cells, 34.0 mW switching and
+0.08 mW leakage, besides the 40 mW assumed for the SRAMs.
+
 Resets
 ------
 
@@ -406,9 +432,10 @@ and gate-level simulation, because the layout holds them. Every input of a
 spare cell is tied low, so each spare flop is held in reset with its clock
 low. It reads 0 from the start of a simulation, is no timing endpoint and
 adds no clock sink. The clock latency and the arcs are expected to equal
-those of release 1.1 (see Register map), and the figures of the spares
-database's own views will be given here once its sign-off run has confirmed
-them.
+those of release 1.1: on the spare-cell database of run r28 the clk
+insertion at ss is 2.958 ns and the skew 0.395 ns (0.393 ns in release 1.1),
+setup +0.297 ns and hold +0.052 ns. Views of that database have not been
+written yet; ``make handoff`` writes them after the release run.
 
 The scan chains are those of release 1.1, and no spare flop is on a chain. A
 later change that uses a clk spare flop splices it into a shortest clk

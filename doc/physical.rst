@@ -1075,6 +1075,15 @@ within that target of the cell, beside a leaf where one leaves room, and
 otherwise reports the cell. A cell that no free site within its target can
 serve stays beyond it.
 
+On the mask-spread database (run r28) the grid has 226 points, 113 on each
+grid. 166 of them took a group, 60 had no room within their margin (most lie
+over the SRAMs), and 40 groups were added for the targets, 206 in all. Every
+standard cell then lies within 200 um of a group (worst 199.5 um). One cell
+of the control units, a repeater in the blocked part of the gap between banks
+2 and 3, is 178.5 um from the nearest group, since no free site within
+100 um of it is open to groups. The groups take 0.96% of the row sites and
+add about 26,800 um2 of cell area.
+
 Placement beside a clock leaf
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1095,7 +1104,8 @@ serves one group for every 40 ps of its headroom, so that each spare flop has
 its own 40 ps. The group takes the nearest qualifying leaf that has room for
 it within the grid point's margin.
 
-Leaves stand where registers are. Most of them lie in the rows above the
+In run r28, 120 of the 206 groups stand within 30 um of a qualifying leaf,
+of the 603 leaves out of 652 that have the headroom. Leaves stand where registers are. Most of them lie in the rows above the
 south SRAM row, where the read registers and the ring and settings units
 are, and the band above them, mostly multipliers and adders, has about one
 leaf per 10,000 um2. A grid point with no qualifying leaf within its margin
@@ -1115,7 +1125,12 @@ every placement blockage: the gaps between the SRAM columns apart from their
 mouths, and the strips along the macro pin edges. The fill is then
 placed again, and the GDS is written from that database. Only the tie nets are
 new, so routing is incremental (flow/eco_route.tcl) and nothing else is
-repaired.
+repaired. The router takes up some start nets around the new wires again (668
+in run r28), and antenna repair may add diodes on them (six in r28, one on a
+clock leaf net). The stage lists those diodes and stops on any other change
+to a start cell. Where detailed routing finds no access point on a start
+cell's pin (DRT-1231), the groups beside that cell are removed rather than
+the cell moved.
 
 Cost of a spare gate
 ~~~~~~~~~~~~~~~~~~~~

@@ -134,6 +134,19 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     | 1.1)   |       | ECO, full | update)     |         |           |          |     |           |                               |
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r27 | 2cf6764| 3     | trial,    | not timed   | -       | -         | -        | -   | -         | r27_spares_trial.rst          |
+|     |        |       | spares on |             |         |           |          |     |           |                               |
+|     |        |       | tree DB   |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r28 | 19a7fca| 3     | mask-     | +0.299      | 0       | +0.052    | -        | 0   | 571,965   | r28_spares.rst                |
+| spr.|        |       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r28 | 2cf6764| 3     | spare-cell| +0.297      | 0       | +0.052    | -        | 0   | 598,786   | r28_spares.rst                |
+| spa.|        |       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -189,3 +202,10 @@ DRC ended, so those two runs have no DRC verdict.
 r26 is `make signoff` from an empty build folder; its clone moved from
 6ea17a6 to f12e113 while the frozen stages ran, before any stage whose
 inputs those commits change (r26_release.rst). It is the run of release 1.1.
+
+r27 is the spare-cell stage on trial databases of r28's build (the clock
+tree stage's and the route stage's), with the sign-off groups that read spare
+cells (r27_spares_trial.rst). r28 is that build: `make spread` from an empty
+folder at 19a7fca, then the spare-cell stage of 2cf6764, finished by hand
+after its guard stopped on six antenna diodes, and the sign-off of both
+levels (r28_spares.rst).
