@@ -81,6 +81,10 @@ Verdicts
     SIGNOFF FAIL shaoxing_bft-spares (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
     own checks of the spare-cell database: 0 unlisted failures
 
+    signoff run signoff/shaoxing_bft-spares.toml --record --out build/signoff/record_spares
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS shaoxing_bft-spares: 30 passed; not applicable: rebuilt, levels, faults, record
+
     PASS  groups complete: 206 of 206, 0 spare cells outside a group
     PASS  tie nets: 206 groups, faults 0
     PASS  group boxes within 20 x 20 um: worst 19.78 x 13.60 um at g083, 0 over
@@ -94,8 +98,9 @@ Verdicts
     spares_report: sites: 2241490 in 1814 rows; standard cells 457145 (20.39%), spares 21424 (0.96%), fill 1737889 (77.53%), empty 25032 (1.12%)
 
 Every check of shaoxing_bft-spares passed but record, which has no row for
-a new level until one run gives it (``--record``, run afterwards with its own
---out; its outcome is in the section below). The timing groups read the 206
+a new level until one run gives it (``--record``, run afterwards on the same
+database with its own --out, which passed every check and wrote the level's
+row to runs/signoff.csv without comparing it). The timing groups read the 206
 tied flops as no endpoint and no clock sink: slack, clocks, constrained,
 electrical and crossings passed with the same endpoint count as the
 mask-spread level (39,852 timed endpoints). frozen passed 8 of 8 items with

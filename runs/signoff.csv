@@ -29,6 +29,21 @@ shaoxing_bft-eco,setup_slack_ns,0.294484
 shaoxing_bft-eco,synth_cells,60081
 shaoxing_bft-eco,timed_endpoints,39821
 shaoxing_bft-eco,wire_length_um,3.20662e+06
+shaoxing_bft-spares,bench_cycles_per_block,64
+shaoxing_bft-spares,bench_trigger_latency_cycles,75
+shaoxing_bft-spares,cell_area_um2,598786
+shaoxing_bft-spares,core_area_um2,4.36976e+06
+shaoxing_bft-spares,die_area_um2,4.46075e+06
+shaoxing_bft-spares,excepted_endpoints,22364
+shaoxing_bft-spares,exceptions,14
+shaoxing_bft-spares,hold_slack_ns,0.05246
+shaoxing_bft-spares,max_delays_ns,93.121
+shaoxing_bft-spares,period_ns,12.121
+shaoxing_bft-spares,power_mw,125.334
+shaoxing_bft-spares,setup_slack_ns,0.297112
+shaoxing_bft-spares,synth_cells,60064
+shaoxing_bft-spares,timed_endpoints,39852
+shaoxing_bft-spares,wire_length_um,3.23153e+06
 shaoxing_bft-spread,bench_cycles_per_block,64
 shaoxing_bft-spread,bench_trigger_latency_cycles,75
 shaoxing_bft-spread,cell_area_um2,571965

@@ -69,7 +69,9 @@ with spare_* as the only exception. In development run r28 (spare-cell stage
 of 2cf6764, finished by hand after its guard stopped on six antenna diodes,
 see the record) 30 sign-off checks of the level passed, DRC, LVS, equiv,
 frozen and timing among them, and only record failed, because
-runs/signoff.csv had no row for the new level yet.
+runs/signoff.csv had no row for the new level yet; the `--record` run that
+followed on the same database gave SIGNOFF PASS (30 checks, record not
+compared) and wrote that row.
 scripts/spares_checks.sh passed with three design-target misses: 86 of 206
 groups stand with no qualifying clock leaf within 30 um (SP-2), one
 control-unit repeater in a blocked SRAM gap is 178.5 um from a group against
