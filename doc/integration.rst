@@ -289,6 +289,19 @@ built in r28 (not yet a release run). Its spare cells are held still and add
 Of the total, 51.2 mW is internal power of the cells, 34.0 mW switching and
 0.08 mW leakage, besides the 40 mW assumed for the SRAMs.
 
+The groups are sums over sign-off's table of instance power
+(build/signoff/NAME/power/instances.tsv). The clock network holds the cells
+reached from the clk and ring_clk ports through buffers, inverters and clock
+gates, the registers are the flops and latches, and the rest of the standard
+cells are combinational logic. scripts/power_groups.tcl gives the table for
+any database:
+
+.. code-block:: sh
+
+   POWER_ODB=build/signoff/shaoxing_bft-spares/layout/final.odb \
+   POWER_TABLE=build/signoff/shaoxing_bft-spares/power/instances.tsv \
+   openroad -no_init -no_splash -exit scripts/power_groups.tcl
+
 Resets
 ------
 

@@ -147,6 +147,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | spa.|        |       | ECO, full | (func ss,   |         |           |          |     |           |                               |
 |     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r30 | 616744f| 3     | trials,   | not timed   | -       | -         | -        | -   | -         | r30_spares_targets.rst        |
+|     |        |       | spare-cell|             |         |           |          |     |           |                               |
+|     |        |       | stage on  |             |         |           |          |     |           |                               |
+|     |        |       | r28's DB  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -209,3 +214,7 @@ cells (r27_spares_trial.rst). r28 is that build: `make spread` from an empty
 folder at 19a7fca, then the spare-cell stage of 2cf6764, finished by hand
 after its guard stopped on six antenna diodes, and the sign-off of both
 levels (r28_spares.rst).
+
+r30 is three changed forms of the spare-cell stage of 616744f, each in a
+scratch clone and a build folder of its own, on r28's mask-spread database,
+at 4 threads. None was signed off (r30_spares_targets.rst).
