@@ -237,7 +237,7 @@ database). They are kept in the same form.
 |       |          | 150 ps limit, and every flop of    | 40 ps of headroom, where such a    | on the spares database.  |
 |       |          | that leaf about 160 ps of delay at | leaf stands within the grid        | Not met where the tree   |
 |       |          | ss.                                | point's margin.                    | has no leaf near the     |
-|       |          |                                    |                                    | grid (run r28)           |
+|       |          |                                    |                                    | grid (runs r28, r29)     |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | SP-3  | Minor    | A spare gate put into a path 200   | The cost against distance is       | doc/physical.rst,        |
 |       |          | um away adds two wires of about 35 | stated in doc/physical.rst, and    | Spare-cell groups        |

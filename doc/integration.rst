@@ -14,11 +14,13 @@ Views
 
 ``make handoff`` builds the views of the frozen database into
 build/handoff/frozen, those of the kit-update ECO database into
-build/handoff/eco, and those of the mask-spread database (release 1.1) into
-build/handoff/spread. It runs scripts/handoff_views.sh on each database
-(build/final, build/eco and build/spread) with sign-off's extraction of it
-(build/signoff/shaoxing_bft, build/signoff/shaoxing_bft-eco and
-build/signoff/shaoxing_bft-spread), so `make signoff` must have run first. The script can also be run on any other
+build/handoff/eco, those of the mask-spread database (release 1.1) into
+build/handoff/spread, and those of the spare-cell database (release 1.2) into
+build/handoff/spares. It runs scripts/handoff_views.sh on each database
+(build/final, build/eco, build/spread and build/spares) with sign-off's
+extraction of it (build/signoff/shaoxing_bft, shaoxing_bft-eco,
+shaoxing_bft-spread and shaoxing_bft-spares), so `make signoff` must have
+run first. The script can also be run on any other
 database with its own sign-off folder:
 
 .. code-block:: sh
@@ -263,12 +265,13 @@ plan, run r18's frozen database dropped 0.71% (12.8 mV) on VDD and 0.66%
 the chip top's grid share. The drop of your grid up to the strap ends adds to
 this figure.
 
-The workload power splits as below, from sign-off's power check of run r28:
+The workload power splits as below, from sign-off's power check of run r29:
 the bench's workload run (one block every 64 cycles, 170 us) at the typical
 corner on the extracted database, with each SRAM's Liberty power plus the
 5 mW per SRAM that the limits add. The mask-spread database is release 1.1's
-production database, and the spare-cell database is that of release 1.2 as
-built in r28 (not yet a release run). Its spare cells are held still and add
+production database, and the spare-cell database is that of release 1.2.
+r29's databases are byte-identical to r28's, and the table is the same for
+both runs. The spare cells are held still and add
 0.01 mW, through the wires of the start nets that routing took up again.
 
 +---------------------------+--------------------+--------------------+
@@ -444,11 +447,15 @@ Keep the spare cells in every netlist that you use at the chip top, for LVS
 and gate-level simulation, because the layout holds them. Every input of a
 spare cell is tied low, so each spare flop is held in reset with its clock
 low. It reads 0 from the start of a simulation, is no timing endpoint and
-adds no clock sink. The clock latency and the arcs are expected to equal
-those of release 1.1: on the spare-cell database of run r28 the clk
-insertion at ss is 2.958 ns and the skew 0.395 ns (0.393 ns in release 1.1),
-setup +0.297 ns and hold +0.052 ns. Views of that database have not been
-written yet; ``make handoff`` writes them after the release run.
+adds no clock sink. The clock latency and the arcs are those of release 1.1
+within 2 ps. On the spare-cell database of run r29 the clk insertion at ss is
+2.958 ns and the skew 0.395 ns (0.393 ns in release 1.1), setup +0.297 ns
+and hold +0.052 ns. The views that ``make handoff`` wrote from r29 give a
+mean clock arrival at the registers of 2.795 ns (ss), 1.546 ns (tt) and
+1.014 ns (ff) on clk and 3.031, 1.676 and 1.096 ns on ring_clk. Their arcs
+at 10 fF are clk to trig_data[5] 3.952, 2.127 and 1.381 ns, ring_clk to
+ring_tx_data[0] 4.535, 2.473 and 1.601 ns, and spec_data[5] setup -1.131,
+-0.681 and -0.462 ns and hold 1.341, 0.758 and 0.503 ns.
 
 The scan chains are those of release 1.1, and no spare flop is on a chain. A
 later change that uses a clk spare flop splices it into a shortest clk

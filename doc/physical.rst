@@ -1075,7 +1075,7 @@ within that target of the cell, beside a leaf where one leaves room, and
 otherwise reports the cell. A cell that no free site within its target can
 serve stays beyond it.
 
-On the mask-spread database (run r28) the grid has 226 points, 113 on each
+On the mask-spread database (runs r28 and r29) the grid has 226 points, 113 on each
 grid. 166 of them took a group, 60 had no room within their margin (most lie
 over the SRAMs), and 40 groups were added for the targets, 206 in all. Every
 standard cell then lies within 200 um of a group (worst 199.5 um). One cell
@@ -1104,7 +1104,7 @@ serves one group for every 40 ps of its headroom, so that each spare flop has
 its own 40 ps. The group takes the nearest qualifying leaf that has room for
 it within the grid point's margin.
 
-In run r28, 120 of the 206 groups stand within 30 um of a qualifying leaf,
+In runs r28 and r29, 120 of the 206 groups stand within 30 um of a qualifying leaf,
 of the 603 leaves out of 652 that have the headroom. Leaves stand where registers are. Most of them lie in the rows above the
 south SRAM row, where the read registers and the ring and settings units
 are, and the band above them, mostly multipliers and adders, has about one
@@ -1126,11 +1126,14 @@ mouths, and the strips along the macro pin edges. The fill is then
 placed again, and the GDS is written from that database. Only the tie nets are
 new, so routing is incremental (flow/eco_route.tcl) and nothing else is
 repaired. The router takes up some start nets around the new wires again (668
-in run r28), and antenna repair may add diodes on them (six in r28, one on a
+in runs r28 and r29), and antenna repair may add diodes on them (six, one on a
 clock leaf net). The stage lists those diodes and stops on any other change
 to a start cell. Where detailed routing finds no access point on a start
 cell's pin (DRT-1231), the groups beside that cell are removed rather than
-the cell moved.
+the cell moved. Run r30 shows why the router takes those nets up (the flop
+and the xnor2 have met1 shapes, and routed met1 crosses most free sites) and
+tries three ways to keep diodes out. None of them keeps the spread target, so
+the diodes stand as a missed target in signoff/pending.
 
 Cost of a spare gate
 ~~~~~~~~~~~~~~~~~~~~

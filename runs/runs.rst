@@ -147,6 +147,23 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 | spa.|        |       | ECO, full | (func ss,   |         |           |          |     |           |                               |
 |     |        |       | sign-off  | update)     |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r29 | 616744f| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r29_release.rst               |
+|     | (clean,|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | 1.2)   |       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r29 | 616744f| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r29_release.rst               |
+| ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2)   |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r29 | 616744f| 3     | mask-     | +0.299      | 0       | +0.052    | -        | 0   | 571,965   | r29_release.rst               |
+| spr.| (clean,|       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2)   |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r29 | 616744f| 3     | spare-cell| +0.297      | 0       | +0.052    | -        | 0   | 598,786   | r29_release.rst               |
+| spa.| (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2)   |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 | r30 | 616744f| 3     | trials,   | not timed   | -       | -         | -        | -   | -         | r30_spares_targets.rst        |
 |     |        |       | spare-cell|             |         |           |          |     |           |                               |
 |     |        |       | stage on  |             |         |           |          |     |           |                               |
@@ -214,6 +231,10 @@ cells (r27_spares_trial.rst). r28 is that build: `make spread` from an empty
 folder at 19a7fca, then the spare-cell stage of 2cf6764, finished by hand
 after its guard stopped on six antenna diodes, and the sign-off of both
 levels (r28_spares.rst).
+
+r29 is `make signoff` from an empty build folder in a clone that stayed at
+616744f from start to end; it is the run of release 1.2. Its stage output
+databases are byte-identical to r28's (r29_release.rst).
 
 r30 is three changed forms of the spare-cell stage of 616744f, each in a
 scratch clone and a build folder of its own, on r28's mask-spread database,

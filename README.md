@@ -17,7 +17,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 |---|---|---|---|---|---|
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
 | 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
-| 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | not yet | r28 is a development run (runs/r28_spares.rst); the release run, one `make signoff` of four levels at one commit, has not been run | not released; see Status |
+| 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending) |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -64,21 +64,22 @@ legalization shifted some of them.
 Release 1.2 adds 206 groups of 14 tied spare cells to the mask-spread
 database by a scripted ECO stage (`make spares`, flow/spares_eco.tcl;
 doc/physical.rst, Spare-cell groups), so that later changes can be made in
-metal alone. Its level, shaoxing_bft-spares, keeps placement and clock tree
-with spare_* as the only exception. In development run r28 (spare-cell stage
-of 2cf6764, finished by hand after its guard stopped on six antenna diodes,
-see the record) 30 sign-off checks of the level passed, DRC, LVS, equiv,
-frozen and timing among them, and only record failed, because
-runs/signoff.csv had no row for the new level yet; the `--record` run that
-followed on the same database gave SIGNOFF PASS (30 checks, record not
-compared) and wrote that row.
-scripts/spares_checks.sh passed with three design-target misses: 86 of 206
-groups stand with no qualifying clock leaf within 30 um (SP-2), one
+metal alone. Its level, shaoxing_bft-spares, keeps the ports, pins, pin
+order, outline, logic, placement and clock tree of the mask-spread database,
+with spare_* as the only exception. Release 1.2 is signed off. Run r29, one
+`make signoff THREADS=8` from an empty build folder at 616744f, gave SIGNOFF
+PASS on all four levels (30, 31, 31 and 31 checks passed, lock and record
+compared), every own check passed, and `signoff run --release` passed on
+shaoxing_bft-spares (runs/r29_release.rst). Its databases are byte-identical
+to r28's. scripts/spares_report passes and reports three misses of the
+stage's own design targets, which stand in signoff/pending after three
+attempts at the diode target (runs/r30_spares_targets.rst): antenna repair
+added six diodes on start nets that routing took up again, 86 of 206 groups
+have no clock leaf with 40 ps of headroom within 30 um (SP-2), and one
 control-unit repeater in a blocked SRAM gap is 178.5 um from a group against
-100 um, and antenna repair added six diodes on rerouted start nets. Every
-standard cell is within 200 um of a group, no start cell moved or changed,
-clk skew at ss is 0.395 ns. Release 1.2 is not signed off: its release run,
-one `make signoff` of all four levels at one commit, is still to be run.
+100 um. Every standard cell is within 200 um of a group, no start cell was
+added, removed, resized or moved, setup is +0.297 ns, hold +0.052 ns and clk
+skew 0.395 ns at ss.
 
 `make signoff` builds the design from RTL to a routed GDS with eight scan
 chains, a scripted clock tree, two repair rounds after routing with
@@ -86,13 +87,11 @@ sign-off's own extraction, then the kit-update ECO, the mask-spread ECO and
 the spare-cell ECO, and signs off all four databases. Runs repeat exactly at 8 threads, given on
 the command line (`make signoff THREADS=8`), because the stage stamps include
 make's command-line variables. The frozen and kit-update figures below are
-r19's, at 501dfc7; r20 and r26 repeat them. The mask-spread figures are
-r26's.
+r19's, at 501dfc7; r20, r26 and r29 repeat them. The mask-spread figures are
+r26's, and r29 repeats them. The spare-cell figures are r29's, at 616744f.
 
-Open for release 1.2: its release run (one `make signoff THREADS=8` of four
-levels at one commit, with `--record` for the new level and `--release`);
-the three design-target misses above; hand-off views of the spare-cell
-database.
+Open for release 1.2: the three missed design targets of the spare-cell
+stage above (signoff/pending).
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
@@ -124,8 +123,8 @@ survivors stand as listed misses.
 | RTL against netlist | equivalence | equiv and rtl pass | signoff equiv, rtl | met |
 | Kit-update ECO | no banned cell, 5% changes, every target | 283 banned cells in the frozen database (281 dlygate4sd3_1, 2 xnor3_1), 0 left; 285 replacement cells shown apart; 392 changed cells (0.52%): 125 added, 1 removed, 230 resized, 36 moved; setup +0.294 ns func, +0.779 ns shift, hold +0.049 ns with the update; clk insertion 2.955 ns and skew 0.390 ns at ss; clock pin slew 135 ps; hold cells 0.90%; IR 0.74%; DRC 0, LVS clean; scan shift passes | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-eco | met |
 | Mask-spread ECO | no banned cell, 1% changes beyond the new logic, every target | r26 (byte-identical to r25): 0 banned cells; 210 new-logic cells; 83 changed cells (0.11%): 66 added, 17 resized, 0 removed, 0 moved; setup +0.299 ns func, hold +0.052 ns; clk insertion 2.958 ns and skew 0.393 ns at ss; clock pin slew 135 ps; hold cells 0.91%; IR 0.74%; DRC 0, LVS clean; scan shift passes; latency 75 cycles | eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-spread | met |
-| Spare-cell ECO (release 1.2, not released) | groups complete and tied, spread 200 um (100 um over the control units), leaf within 30 um, no start cell changed, every target | r28 at 2cf6764: 206 groups of 14 cells, all complete, tied and inside 20 um boxes; every standard cell within 200 um (worst 199.5 um); 12,594 of 12,595 control-unit cells within 100 um (one repeater in a blocked SRAM gap at 178.5 um); 120 of 206 groups within 30 um of a leaf with 40 ps headroom; 0 start cells added, removed, resized or moved, 6 antenna diodes added on rerouted nets; setup +0.297 ns, hold +0.052 ns; clk skew 0.395 ns at ss; IR 0.738%; DRC 0, LVS clean; scan shift passes | spares_report, eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-spares | all limits met; three design targets missed (SP-2 leaf, one cell's spread, diodes) |
-| Sign-off | SIGNOFF PASS and own checks, one clean run | r19: `make signoff` from an empty build folder at 501dfc7 gives SIGNOFF PASS on both levels, own checks and eco_report pass, exit 0; `--release` passes on both levels. r26: `make signoff` from an empty build folder with the stage inputs of f12e113 gives SIGNOFF PASS on all three levels, every own check passes, exit 0; `--release` passes on shaoxing_bft-spread | signoff run, own_checks.sh, eco_report | met |
+| Spare-cell ECO (release 1.2) | groups complete and tied, spread 200 um (100 um over the control units), leaf within 30 um, no start cell changed, every target | r29 at 616744f (byte-identical to r28): 206 groups of 14 cells, all complete, tied and inside 20 um boxes; every standard cell within 200 um (worst 199.5 um); 12,594 of 12,595 control-unit cells within 100 um (one repeater in a blocked SRAM gap at 178.5 um); 120 of 206 groups within 30 um of a leaf with 40 ps headroom; 0 start cells added, removed, resized or moved, 6 antenna diodes added on rerouted nets; setup +0.297 ns, hold +0.052 ns; clk skew 0.395 ns at ss; IR 0.738%; DRC 0, LVS clean; scan shift passes | spares_report, eco_report, clock_tree_report, scan_shift, signoff shaoxing_bft-spares | all limits met; three design targets of the stage missed (SP-2 leaf, one cell's spread, diodes), listed in signoff/pending |
+| Sign-off | SIGNOFF PASS and own checks, one clean run | r19: `make signoff` from an empty build folder at 501dfc7 gives SIGNOFF PASS on both levels, own checks and eco_report pass, exit 0; `--release` passes on both levels. r26: `make signoff` from an empty build folder with the stage inputs of f12e113 gives SIGNOFF PASS on all three levels, every own check passes, exit 0; `--release` passes on shaoxing_bft-spread. r29: `make signoff` from an empty build folder at 616744f gives SIGNOFF PASS on all four levels, every own check passes, exit 0; `--release` passes on shaoxing_bft-spares | signoff run, own_checks.sh, spread_checks.sh, spares_checks.sh | met |
 
 SRAM timing rests on the macros' typical-only views and is an estimate. The
 two mutant survivors are lost resets on pulse registers (noise_update in
@@ -163,23 +162,22 @@ spread-function`), synthesis, floorplan and placement with scan stitching,
 the floorplan check, the scan shift simulation, and `signoff run --early` on
 the placed database in both modes. It takes about 22 minutes at 8 threads.
 
-`make signoff THREADS=8` builds every stage to the GDS, the kit-update ECO and
-the mask-spread ECO, runs `signoff run signoff/shaoxing_bft.toml` and the
-project's own checks (scripts/own_checks.sh: scan shift, four-state, clock
-tree, hold buffers, floorplan), then `signoff run
-signoff/shaoxing_bft-eco.toml` with the clock tree report, scan shift
-simulation and scripts/eco_report on the ECO database, and last `signoff run
-signoff/shaoxing_bft-spread.toml` with scripts/spread_checks.sh on the
-mask-spread database, and last `signoff run signoff/shaoxing_bft-spares.toml`
-with scripts/spares_checks.sh (clock tree, scripts/spares_report, scan shift,
-eco_report, floorplan, four-state) on the spare-cell database, each judged
-against `signoff/pending`. r19 took 3 hours 19 minutes for the first two
-levels; r26 took 5 hours 25 minutes for all three, with trial runs sharing the
-machine. In r28 the stages up to the mask-spread database took 3 hours 39
-minutes, the spare-cell stage about 22 minutes and the sign-off of a level
-about 21 minutes, so four levels are expected to take about 4 hours 30
-minutes; that has not been measured. `make handoff` writes the hand-off views
-of all four databases after sign-off (doc/integration.rst).
+`make signoff THREADS=8` builds every stage to the GDS and the three ECO
+stages (kit update, mask spread, spare cells). It runs `signoff run
+signoff/shaoxing_bft.toml` and the project's own checks
+(scripts/own_checks.sh: scan shift, four-state, clock tree, hold buffers,
+floorplan), then `signoff run signoff/shaoxing_bft-eco.toml` with the clock
+tree report, scan shift simulation and scripts/eco_report on the ECO
+database, then `signoff run signoff/shaoxing_bft-spread.toml` with
+scripts/spread_checks.sh on the mask-spread database, and last `signoff run
+signoff/shaoxing_bft-spares.toml` with scripts/spares_checks.sh (clock tree,
+scripts/spares_report, scan shift, eco_report, floorplan, four-state) on the
+spare-cell database, each judged against `signoff/pending`. Each level is
+signed off while the next ECO stage builds. r29 took 5 hours 4 minutes for all
+four levels at 8 threads, with trial runs and a CI run sharing the machine
+during its frozen stages. `make handoff` writes the hand-off views of all
+four databases after sign-off (doc/integration.rst); it took 17 minutes in
+r29 at 4 threads.
 
 ## Tools
 
