@@ -37,7 +37,7 @@ publish = cmp -s $(1) $(2) || cp $(1) $(2)
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares veto_source veto_synth signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -125,14 +125,14 @@ eco: final
 # reference, and the mask-spread ECO on the kit-update ECO database (flow/spread_eco.tcl,
 # with the logic difference eco/mask_spread_delta.v synthesized by flow/spread_delta.tcl)
 SPREAD_CONFIG = signoff/shaoxing_bft-spread.toml
-SPREAD_SOURCES = eco/mask_spread.patch scripts/spread_source.sh design.json scripts/four_state.sh \
+SPREAD_SOURCES = eco/mask_spread.patch scripts/patched_source.sh design.json scripts/four_state.sh \
   $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
 SPREAD_HOOKS = flow/spread_eco.tcl flow/spread_delta.tcl eco/mask_spread_delta.v flow/eco_route.tcl \
   flow/route_setup.tcl flow/padding.tcl
 
 spread_source:
 	@$(STAGE) $(BUILD)/spread_source $(SPREAD_SOURCES) -- \
-	  scripts/spread_source.sh $(BUILD)/spread_source
+	  scripts/patched_source.sh $(BUILD)/spread_source eco/mask_spread.patch
 
 spread_synth: views spread_source
 	@$(STAGE) $(BUILD)/spread_synth $(BUILD)/views/stamp $(BUILD)/spread_source/rtl.sha256 $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
@@ -172,12 +172,33 @@ spares: spread
 	@$(call publish,$(BUILD)/spares/results/6_final.odb,$(BUILD)/spares/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/spares/results/6_final.gds,$(BUILD)/spares/shaoxing_bft.gds)
 
+# Release 1.3: the patched copy (eco/mask_spread.patch, then eco/all_beam_veto.patch) and
+# its synthesis as the equivalence reference for the all-beam veto ECO
+VETO_CONFIG = signoff/shaoxing_bft-veto.toml
+VETO_SOURCES = eco/mask_spread.patch eco/all_beam_veto.patch scripts/patched_source.sh design.json scripts/four_state.sh \
+  $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+
+veto_source:
+	@$(STAGE) $(BUILD)/veto_source $(VETO_SOURCES) -- \
+	  scripts/patched_source.sh $(BUILD)/veto_source eco/mask_spread.patch eco/all_beam_veto.patch
+
+veto_synth: views veto_source
+	@$(STAGE) $(BUILD)/veto_synth $(BUILD)/views/stamp $(BUILD)/veto_source/rtl.sha256 $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
+	  sh -c '$(call orfs,veto_synth) VERILOG_FILES="$$(ls $(BUILD_PATH)/veto_source/src/rtl/*.sv | sort | tr "\n" " ")" \
+	    do-yosys-canonicalize do-yosys do-1_synth'
+	@$(call publish,$(BUILD)/veto_synth/results/1_2_yosys.v,$(BUILD)/veto_synth/shaoxing_bft.v)
+
 # The patched copy's model self-test and bench, for CI. The level's corners name the kit
 # update's extraction rules, which must exist even where nothing is extracted.
 spread-function: spread_source
 	cd $(BUILD)/spread_source/src && python3 -m pytest model -q --cases tests/cases
 	python3 scripts/kit_update.py --out $(BUILD)/kit_update
 	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
+
+veto-function: veto_source
+	cd $(BUILD)/veto_source/src && python3 -m pytest model -q --cases tests/cases
+	python3 scripts/kit_update.py --out $(BUILD)/kit_update
+	signoff run $(VETO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/veto_function
 
 # Full sign-off from a clean checkout: every stage to the GDS, and each level's sign-off
 # and own checks while the next ECO stage builds from its database. The frozen database is
@@ -260,6 +281,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares veto_source veto_synth)
 
 -include model/cases.mk

@@ -11,7 +11,8 @@ frozen design from run r09 and the kit-update trial r10, and DR-25 to DR-27
 in the plan of the kit-update ECO. SR-1 to SR-4 come from the review of the
 release 1.1 change (CONTROL.mask_spread by functional ECO), and SP-1 to SP-6
 from the review of the release 1.2 plan (spare-cell groups on the mask-spread
-database). They are kept in the same form.
+database). They are kept in the same form. The review of the release 1.3 plan
+has its own section below.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -273,3 +274,67 @@ mapping, back-to-back reads, the accumulator hand-over between blocks, the
 arithmetic widths (block power under 2^29), the trigger word at five beams,
 the half-cycle SRAM read, the write rotator to the far banks, the 32-bit
 accumulate, routing in the outer channels, and IR drop.
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3 (CONTROL.all_beam_veto by a metal-only ECO on the
+spare-cell database) was reviewed by reading alone, and nothing was run for
+it. The last column names the bench runs, trial run and sign-off checks that
+are to show each fix. The bench runs veto, veto_commit and veto_ring belong to
+the patched copy.
+
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| ID    | Severity | Failing case                       | Fix                                | Covered by               |
++=======+==========+====================================+====================================+==========================+
+| VT-1  | Serious  | Blocks A and B arrive 64 cycles    | The veto gates the D input of      | veto_commit              |
+|       |          | apart, and a commit kept between   | block_power.trigger_valid, in the  |                          |
+|       |          | their read starts turns the veto   | cycle whose context is still A's.  |                          |
+|       |          | from 0 to 1. Enable is 111 and all | Carrying the block's veto term in  |                          |
+|       |          | of A's beams cross. The context    | a spare flop sampled at the same   |                          |
+|       |          | takes B's fields at edge 73, the   | edge as trigger_valid would serve  |                          |
+|       |          | edge at which trigger_valid rises  | as well.                           |                          |
+|       |          | for A, so a gate on the FIFO entry |                                    |                          |
+|       |          | after trigger_valid reads B's veto |                                    |                          |
+|       |          | and drops A's word uncounted. The  |                                    |                          |
+|       |          | reverse commit lets a vetoed block |                                    |                          |
+|       |          | through.                           |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| VT-2  | Serious  | With enable 011 and the veto at 1, | Veto only with three or more beams | veto (two of three       |
+|       |          | a shower on beams 0 and 1 makes    | enabled and every enabled beam     | enabled, both crossing,  |
+|       |          | every enabled beam cross, so its   | crossing.                          | word formed; three       |
+|       |          | word would be dropped.             |                                    | enabled, all crossing,   |
+|       |          |                                    |                                    | no word)                 |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| VT-3  | Serious  | The veto follows the 37-bit        | A slack rule from the mapped chain | Run r31: routed timing   |
+|       |          | compare through three or more gate | (levels, real wire lengths, tapped | at the insertion point;  |
+|       |          | levels from a spare group up to    | loads), judged on the routed trial | shaoxing_bft-veto timing |
+|       |          | 200 um away, about 1.0 to 1.3 ns   | with sign-off's extraction. The    |                          |
+|       |          | at ss, and it loads the crossing   | 0.3 ns that the releases hold at   |                          |
+|       |          | nets. A metal-only change cannot   | ss is kept.                        |                          |
+|       |          | resize its way out of a miss.      |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| VT-4  | Serious  | A start net that detailed routing  | New nets stay off met1 except for  | Antenna and frozen       |
+|       |          | takes up again can come out over   | pin stubs. New nets and every      | base_layers checks of    |
+|       |          | the antenna ratio (six did in      | start net taken up again go back   | shaoxing_bft-veto; the   |
+|       |          | release 1.2). Jumper-only repair   | to global routing, with jumpers    | stage's log of nets      |
+|       |          | on a detailed route inserts        | decided there and untouched start  | returned to global       |
+|       |          | nothing, and rerouting alone left  | wires fixed. This repeats until no | routing                  |
+|       |          | two nets over. Without diodes      | net is over sign-off's ratio.      |                          |
+|       |          | either antenna or base_layers then |                                    |                          |
+|       |          | fails.                             |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| VT-5  | Minor    | ID bit 4 set from the bare address | ID bit 4 and CONTROL bit 13 join   | veto_ring on the patched |
+|       |          | decode is also true on idle bytes  | the read data under the            | copy; equiv of           |
+|       |          | in the ring's delay line, so a     | read-served condition of their     | shaoxing_bft-veto on the |
+|       |          | frame after five idle cycles gets  | register.                          | ECO netlist              |
+|       |          | 0x10 added to its hop count and is |                                    |                          |
+|       |          | forwarded instead of executed.     |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+
+Cases worked through that needed no change: a vetoed block with the FIFO full,
+the noise level and warm-up updates on a vetoed block, each reset alone, the
+latency of 75 cycles, CONTROL bit 13 free at BEAMS = 5, the group cells for the
+gates that the veto needs, the three new clk flops going into the clk chains
+that are one flop short (the chains stay within one flop of each other), and
+the run time, about 40 to 60 minutes more for a five-level run.

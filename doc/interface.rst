@@ -185,7 +185,9 @@ Words wait in a FIFO of four. A block's word enters the FIFO at edge 74
 after the block's last beat (see Latency). A word that would enter while the
 FIFO holds four words, and no word leaves at the same edge, is lost. It is counted in
 TRIGGERS_LOST, and the next word that enters the FIFO has its lost bit set.
-Every word that enters the FIFO is counted in TRIGGERS_SENT.
+Every word that enters the FIFO is counted in TRIGGERS_SENT. A block
+suppressed by the all-beam veto forms no word, so it neither enters the FIFO
+nor is counted (see All-beam veto).
 
 Trigger word
 ~~~~~~~~~~~~
@@ -217,7 +219,7 @@ Latency
 
 Count latency in clk cycles from the edge that takes a block's last beat to
 the edge that transfers its trigger word. With the FIFO empty and trig_ready
-high it is 75 cycles for every block in both map versions (trig_valid rises
+high it is 75 cycles for every block in every map version (trig_valid rises
 after edge 74). The specification's limit is 80 cycles.
 
 Processing
@@ -292,7 +294,7 @@ bin whose median is above 0 is masked.
 
 A strong narrowband line also leaks into the bins next to it through the
 channelizer's window, and those bins can stay under the mask multiple while
-they carry much of the line's power. In map version 2, CONTROL.mask_spread
+they carry much of the line's power. In map versions 2 and 3, CONTROL.mask_spread
 lets you exclude them. The bins excluded from E[b] and counted in the trigger
 word's masked field are:
 
@@ -319,11 +321,43 @@ count W. With k = CONTROL.noise_shift and h[b] = THRESHOLD[b] (units of 1/16):
 A block restarts the noise levels when it is the first block after a core
 reset, or the first block after an active setting took effect that changed
 REQUANT, any PHASE, any THRESHOLD, CONTROL.noise_shift,
-CONTROL.mask_multiple or, in map version 2, CONTROL.mask_spread. Changes of
-CONTROL.enable or CONTROL.median_step alone do not restart it.
+CONTROL.mask_multiple or, from map version 2 on, CONTROL.mask_spread. Changes
+of CONTROL.enable, CONTROL.median_step or, in map version 3,
+CONTROL.all_beam_veto alone do not restart it.
 
-A block with any crossing beam forms a trigger word. With h = 0 every enabled
-beam whose E is above 0 crosses once warm-up has ended.
+A block with any crossing beam forms a trigger word, unless the all-beam veto
+below applies. With h = 0 every enabled beam whose E is above 0 crosses once
+warm-up has ended.
+
+All-beam veto
+~~~~~~~~~~~~~
+
+A burst from a local source, such as a switching supply or a spark on a power
+line, is broadband and arrives in every beam at once, while a shower pulse
+stands out in one beam or in two neighbouring beams. Without a veto every such
+burst forms a word, takes a FIFO entry and starts a readout of the station's
+raw-trace buffer. In map version 3, CONTROL.all_beam_veto lets you suppress
+these blocks.
+
+A block that would form a trigger word forms none when all of the following
+hold for the setting that the block uses:
+
+* all_beam_veto = 1
+* three or more beams are enabled
+* every enabled beam crosses
+
+At BEAMS = 3 this means enable = 111 and all three beams crossing. With only
+two beams enabled, a shower on two neighbouring beams would look like a burst,
+so the veto never applies with fewer than three beams enabled. A block takes
+all_beam_veto together with CONTROL.enable, so its veto and its enables always
+come from the same setting.
+
+A vetoed block is processed as any other block up to the decision. Its noise
+levels and the warm-up count update exactly as above, and it is counted in
+BLOCKS_COMPLETE. It takes no FIFO entry, is counted in neither TRIGGERS_SENT
+nor TRIGGERS_LOST, and does not set the lost bit of a later word, even when
+the FIFO is full. No counter records the veto. In map versions 1 and 2 every
+block is processed as with all_beam_veto = 0.
 
 Register ring
 -------------
@@ -409,9 +443,11 @@ The addresses of beams at and above BEAMS are unmapped.
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | Address           | Name               | Type   | Reset        | Fields                                               |
 +===================+====================+========+==============+======================================================+
-| 0x0000            | ID                 | RO     | 0x42465413,  | 31:8 0x424654, 7:4 map version (1 or 2), 3:0 BEAMS   |
-|                   |                    |        | 0x42465423   |                                                      |
-|                   |                    |        | in version 2 |                                                      |
+| 0x0000            | ID                 | RO     | 0x42465413,  | 31:8 0x424654, 7:4 map version (1, 2 or 3), 3:0      |
+|                   |                    |        | 0x42465423   | BEAMS                                                |
+|                   |                    |        | in version 2,|                                                      |
+|                   |                    |        | 0x42465433   |                                                      |
+|                   |                    |        | in version 3 |                                                      |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0001            | COMMIT             | WO     | None         | Any write starts a commit                            |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
@@ -422,8 +458,9 @@ The addresses of beams at and above BEAMS are unmapped.
 |                   |                    |        | below        | (runs, wraps)                                        |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0010            | CONTROL            | RW     | 0x00000000   | BEAMS-1:0 enable (trigger enable of each beam), 11:8 |
-|                   |                    |        |              | noise_shift, 12 mask_spread (version 2 only), 23:16  |
-|                   |                    |        |              | median_step, 31:24 mask_multiple                     |
+|                   |                    |        |              | noise_shift, 12 mask_spread (versions 2 and 3), 13   |
+|                   |                    |        |              | all_beam_veto (version 3 only), 15:14 reserved,      |
+|                   |                    |        |              | 23:16 median_step, 31:24 mask_multiple               |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
 | 0x0011            | REQUANT            | RW     | 0x00000000   | 4a+3:4a shift of antenna a                           |
 +-------------------+--------------------+--------+--------------+------------------------------------------------------+
@@ -462,7 +499,12 @@ ID bits 7:4 tell you which map a database carries.
 |         | kit-update ECO database                    |             | ignores writes                     |
 +---------+--------------------------------------------+-------------+------------------------------------+
 | 2       | Release 1.1: the mask-spread ECO database, | 0x42465423  | CONTROL bit 12 is mask_spread      |
-|         | built from the kit-update ECO database     |             | (RW, reset 0)                      |
+|         | built from the kit-update ECO database.    |             | (RW, reset 0)                      |
+|         | Release 1.2: its spare-cell database       |             |                                    |
++---------+--------------------------------------------+-------------+------------------------------------+
+| 3       | Release 1.3: the all-beam veto ECO         | 0x42465433  | As version 2, and CONTROL bit 13   |
+|         | database, built from the spare-cell        |             | is all_beam_veto (RW, reset 0)     |
+|         | database                                   |             |                                    |
 +---------+--------------------------------------------+-------------+------------------------------------+
 
 With mask_spread = 0 a version 2 database gives the same trigger words, status
@@ -472,6 +514,15 @@ fields: the programmed copy is written over the ring, a commit copies it into
 the staging copy, and the active copy applies from the first block of the new
 setting (see Commit). A block takes it together with CONTROL.mask_multiple, so
 one block never mixes two values.
+
+In the same way, with all_beam_veto = 0 a version 3 database gives the same
+trigger words, status counters and noise levels as version 2, bit for bit, and
+on the ring only ID bits 7:4 and CONTROL bit 13 differ. all_beam_veto is taken
+like the other CONTROL fields, and a change of it alone does not restart the
+noise levels. ID bit 4 and CONTROL bit 13 appear only in bytes 4-7 of the
+response to a served read of ID or CONTROL. Every forwarded frame, every other
+response and every idle cycle on ring_tx is the same as in version 2. The
+latency stays 75 cycles.
 
 H marks a holding register (read-only). The counters are 16 bits (bits 15:0),
 wrap at 2^16 and are cleared by a core reset. A holding register returns the
@@ -543,6 +594,9 @@ Collisions
 +-----------------------------------------------+------------------------------------------+
 | New trigger word with the FIFO full           | Lost, counted, next word's lost bit set; |
 |                                               | a transfer at the same edge makes room   |
++-----------------------------------------------+------------------------------------------+
+| Block vetoed by the all-beam veto with the    | No word, nothing lost or counted, no     |
+| FIFO full                                     | lost bit set                             |
 +-----------------------------------------------+------------------------------------------+
 | Beat, ring byte or trig_ready in the first    | Taken as in any other cycle (edge R+2    |
 | cycle after a reset ends                      | of the Resets section)                   |

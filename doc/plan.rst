@@ -231,6 +231,63 @@ fewer than 1% of the standard cells beyond the new logic are added, removed,
 resized or moved. Sign-off level shaoxing_bft-spread holds the result to the
 same limits as release 1.0.
 
+All-beam veto (map version 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds spare-cell groups to the mask-spread database without
+changing its function, so it keeps map version 2 (Physical design, Spare-cell
+groups). Release 1.3 adds CONTROL.all_beam_veto (interface page, All-beam veto
+and Map versions) to the spare-cell database in the metal and via layers alone
+and carries map version 3. The change lives in eco/all_beam_veto.patch, which
+``make veto_source`` applies on top of eco/mask_spread.patch to a copy, so the
+tree's rtl/ still builds release 1.0. The physical side of the ECO is in the
+physical design page, and the sign-off level is shaoxing_bft-veto.
+
+Every new register is the sdfrtp_1 of a spare group, so every one has a
+reset.
+
++--------------------------------+----------+--------------+------------+-----------------------------------------------+
+| Register                       | Clock    | Clock gate   | Reset      | Function                                      |
++================================+==========+==============+============+===============================================+
+| ring.prog_all_beam_veto        | ring_clk | control_gate | ring_rst_n | Programmed copy, CONTROL bit 13, beside the   |
+|                                |          |              |            | CONTROL programmed copy                       |
++--------------------------------+----------+--------------+------------+-----------------------------------------------+
+| settings.staged_all_beam_veto  | clk      | staging_gate | rst_n      | Staging copy, crosses with the other fields   |
++--------------------------------+----------+--------------+------------+-----------------------------------------------+
+| settings.cfg_all_beam_veto     | clk      | active_gate  | rst_n      | Active copy, not in the restart comparison    |
++--------------------------------+----------+--------------+------------+-----------------------------------------------+
+| block_power.all_beam_veto      | clk      | context_gate | rst_n      | Block context, taken at bin 0. Unlike the     |
+|                                |          |              |            | other context fields it has a reset, because  |
+|                                |          |              |            | the spare flop that holds it has one          |
++--------------------------------+----------+--------------+------------+-----------------------------------------------+
+
+The field takes the path of every other CONTROL field. The pair
+ring.prog_all_beam_veto to settings.staged_all_beam_veto joins the qualified
+crossing of the programmed setting (see Configuration crossing), and the
+crossing list of shaoxing_bft-veto names it. The active copy loads with the
+rest of the setting but stays out of the restart comparison, so a change of
+the veto alone leaves cfg_restart clear. block_power takes the active copy
+into its block context at bin 0, beside the enables. A commit of the veto
+therefore applies from the first block whose read starts after the edge that
+keeps the staging copy, and blocks already in flight finish with the old
+value.
+
+The veto gates the D input of block_power.trigger_valid, whose other terms are
+block_decided and any crossing, in the cycle whose context still belongs to
+the deciding block. A beam crosses only when it is enabled, so at BEAMS = 3
+the veto term is the context's veto bit and the three crossing bits::
+
+    trigger_valid <= block_decided && crossing != 3'b000
+                     && !(all_beam_veto && crossing == 3'b111);
+
+The veto must not gate anything after trigger_valid. With blocks 64 cycles
+apart, the context takes the next block's fields at edge 73, the same edge at
+which trigger_valid rises for the deciding block, so a gate on trigger_valid
+or on the FIFO push would read the next block's veto. With trigger_valid low,
+trigger_output neither pushes a word nor counts one as sent or lost, while
+block_decided still starts the noise and warm-up update. The change adds no
+stage, and the latency stays 75 cycles.
+
 Clocks, resets and modes
 ------------------------
 

@@ -1,29 +1,34 @@
 #!/usr/bin/env bash
-# Patched copy for release 1.1
+# Patched copy of the release 1.0 sources for a later release: the patches are applied in
+# the order given (release 1.1: eco/mask_spread.patch; release 1.3: then eco/all_beam_veto.patch)
 
 set -euo pipefail
 
-if [[ $# -ne 1 ]]; then
-  echo "usage: scripts/spread_source.sh FOLDER" >&2
+if [[ $# -lt 2 ]]; then
+  echo "usage: scripts/patched_source.sh FOLDER PATCH..." >&2
   exit 2
 fi
 folder=$1
-patch_file=$PWD/eco/mask_spread.patch
+shift
+root=$PWD
+name=$(basename "$folder")
 
-# Copy the sources that the patch touches or that the bench and the four-state check read
-echo "spread_source: copying the release 1.0 sources to $folder/src"
+# Copy the sources that the patches touch or that the bench and the four-state check read
+echo "$name: copying the release 1.0 sources to $folder/src"
 rm -rf "$folder/src"
 mkdir -p "$folder/src/scripts"
 cp -r rtl tb model tests design.json "$folder/src/"
 cp scripts/four_state.sh "$folder/src/scripts/"
 find "$folder/src" -name __pycache__ -prune -exec rm -rf {} +
 
-# Apply the change, failing on any hunk that does not apply exactly
-echo "spread_source: applying eco/mask_spread.patch"
-(cd "$folder/src" && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --quiet < "$patch_file")
+# Apply the changes in release order, failing on any hunk that does not apply exactly
+for patch_file in "$@"; do
+  echo "$name: applying $patch_file"
+  (cd "$folder/src" && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --quiet < "$root/$patch_file")
+done
 
 # Point the design description at the copy, since sign-off runs from the project root
-echo "spread_source: writing $folder/design.json"
+echo "$name: writing $folder/design.json"
 python3 - "$folder" <<'PYTHON'
 import json
 import sys
@@ -44,6 +49,7 @@ with open(f"{folder}/design.json", "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PYTHON
+
 # Record the patched RTL alone, so that a bench change does not start synthesis again
 (cd "$folder/src" && sha256sum rtl/*.sv) > "$folder/rtl.sha256"
-echo "spread_source: done"
+echo "$name: done"
