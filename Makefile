@@ -37,7 +37,7 @@ publish = cmp -s $(1) $(2) || cp $(1) $(2)
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares veto_source veto_synth signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares veto veto_source veto_synth signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -172,6 +172,30 @@ spares: spread
 	@$(call publish,$(BUILD)/spares/results/6_final.odb,$(BUILD)/spares/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/spares/results/6_final.gds,$(BUILD)/spares/shaoxing_bft.gds)
 
+# Release 1.3: the all-beam veto in metal alone on the spare-cell database. flow/veto_eco.tcl
+# wires spare cells in and writes the patched DEF, flow/veto_route.py routes the changed nets
+# from it with every other wire held, flow/veto_splice.py puts their routes into the patched
+# DEF, and flow/veto_final.tcl reads that back and checks that no instance changed.
+VETO_HOOKS = flow/veto_eco.tcl flow/veto_route.py flow/veto_splice.py flow/veto_final.tcl flow/route_setup.tcl flow/padding.tcl
+
+veto: spares veto_source
+	@$(STAGE) $(BUILD)/veto $(BUILD)/spares/stamp $(CONFIG) $(CONSTRAINTS) $(VETO_HOOKS) $(VETO_CONFIG) -- \
+	  sh -c 'mkdir -p $(BUILD)/veto/results && \
+	    cp $(BUILD)/spares/results/6_final.odb $(BUILD)/veto/results/6_start.odb && \
+	    cp $(BUILD)/spares/results/6_final.sdc $(BUILD)/veto/results/5_route.sdc && \
+	    { signoff run $(VETO_CONFIG) --only parasitics -D build=$(BUILD) -D stage=spares --out $(BUILD)/veto/signoff; \
+	      echo "veto: sign-off extraction of the spares stage ended with status $$?"; } && \
+	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_eco.tcl RUN_LOG_NAME_STEM=6_veto_eco \
+	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update VETO_SPEF_DIR=$(BUILD_PATH)/veto/signoff/parasitics && \
+	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route && \
+	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/6_veto_routes_start.def $(BUILD)/veto/results/6_veto_routes_new.def \
+	      $(BUILD)/veto/results/veto_routed.txt $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/6_veto_routed.def && \
+	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_final.tcl RUN_LOG_NAME_STEM=6_veto_final && \
+	    cp $(BUILD)/veto/results/6_veto.odb $(BUILD)/veto/results/5_route.odb && $(call orfs,veto) do-finish do-gds'
+	@$(call publish,$(BUILD)/veto/results/6_final.odb,$(BUILD)/veto/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/veto/results/6_final.gds,$(BUILD)/veto/shaoxing_bft.gds)
+	@$(call publish,$(BUILD)/veto/results/veto_changes.tsv,$(BUILD)/veto/veto_changes.tsv)
+
 # Release 1.3: the patched copy (eco/mask_spread.patch, then eco/all_beam_veto.patch) and
 # its synthesis as the equivalence reference for the all-beam veto ECO
 VETO_CONFIG = signoff/shaoxing_bft-veto.toml
@@ -203,8 +227,9 @@ veto-function: veto_source
 # Full sign-off from a clean checkout: every stage to the GDS, and each level's sign-off
 # and own checks while the next ECO stage builds from its database. The frozen database is
 # signed off while the kit-update ECO builds, the kit-update ECO database while the
-# mask-spread ECO builds, the mask-spread database while the spare-cell ECO builds, and
-# last the spare-cell database. The frozen database's ECO report is kept as a record only:
+# mask-spread ECO builds, the mask-spread database while the spare-cell ECO builds, the
+# spare-cell database while the veto ECO builds, and last the veto database. The frozen
+# database's ECO report is kept as a record only:
 # it fails on the banned cells that the frozen design still holds.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
@@ -229,24 +254,33 @@ signoff: final
 	    signoff run $(SPREAD_CONFIG) || status=1; \
 	    scripts/spread_checks.sh $(BUILD) || status=1; \
 	    echo $$status > $(BUILD)/signoff/spread.status ) > $(BUILD)/signoff/spread.log 2>&1 & \
-	  $(MAKE) --no-print-directory spares; spares=$$?; wait; \
-	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/spread.log; \
+	  $(MAKE) --no-print-directory spares; spares=$$?; \
+	  [ $$spares = 0 ] || { wait; cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log \
+	    $(BUILD)/signoff/spread.log; echo "signoff: the spares stage failed, so neither the spare-cell nor the veto database is signed off"; exit 1; }; \
+	  ( status=0; \
+	    signoff run $(SPARES_CONFIG) || status=1; \
+	    scripts/spares_checks.sh $(BUILD) || status=1; \
+	    echo $$status > $(BUILD)/signoff/spares.status ) > $(BUILD)/signoff/spares.log 2>&1 & \
+	  $(MAKE) --no-print-directory veto veto_synth; veto=$$?; wait; \
+	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/spread.log \
+	    $(BUILD)/signoff/spares.log; \
 	  status=0; \
-	  for level in frozen own_checks eco spread; do \
+	  for level in frozen own_checks eco spread spares; do \
 	    [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
 	  done; \
-	  [ $$spares = 0 ] || { echo "signoff: the spares stage failed, so the spare-cell database is not signed off"; exit 1; }; \
-	  signoff run $(SPARES_CONFIG) || status=1; \
-	  scripts/spares_checks.sh $(BUILD) || status=1; \
+	  [ $$veto = 0 ] || { echo "signoff: the veto stage failed, so the veto database is not signed off"; exit 1; }; \
+	  signoff run $(VETO_CONFIG) || status=1; \
+	  scripts/veto_checks.sh $(BUILD) || status=1; \
 	  exit $$status
 
-# Hand-off views of the four databases, each from sign-off's extraction of it.
+# Hand-off views of the five databases, each from sign-off's extraction of it.
 # Run after sign-off: the script stops when an input is missing or older than the database.
 handoff:
 	scripts/handoff_views.sh $(BUILD)/final $(BUILD)/signoff/shaoxing_bft $(BUILD)/handoff/frozen
 	scripts/handoff_views.sh $(BUILD)/eco $(BUILD)/signoff/shaoxing_bft-eco $(BUILD)/handoff/eco
 	scripts/handoff_views.sh $(BUILD)/spread $(BUILD)/signoff/shaoxing_bft-spread $(BUILD)/handoff/spread
 	scripts/handoff_views.sh $(BUILD)/spares $(BUILD)/signoff/shaoxing_bft-spares $(BUILD)/handoff/spares
+	scripts/handoff_views.sh $(BUILD)/veto $(BUILD)/signoff/shaoxing_bft-veto $(BUILD)/handoff/veto
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
@@ -269,7 +303,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) four-state
-	$(MAKE) spread-function
+	$(MAKE) veto-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
@@ -281,6 +315,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares veto_source veto_synth)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares veto veto_source veto_synth)
 
 -include model/cases.mk

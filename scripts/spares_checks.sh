@@ -28,10 +28,37 @@ run_check() {
   grep -E "^(PASS|FAIL|MISS) |SCAN SHIFT|FOUR-STATE|^eco_report: [0-9]|^spares_report: [0-9]" "$logs/$key.log" | sed 's/^/    /'
 }
 
+# Judge each missed design target in a log on its own key. A MISS line without a key
+# counts as a failure, since nothing can excuse it.
+judge_targets() {
+  local log=$1 line target
+  while IFS= read -r line; do
+    if [[ $line =~ \(key\ ([A-Za-z0-9_]+)\)$ ]]; then
+      target=${BASH_REMATCH[1]}
+      if grep -q "^$target[[:space:]]" signoff/pending 2>/dev/null; then
+        echo "own check $target: missed, listed in signoff/pending"
+      else
+        echo "own check $target: MISS, not listed in signoff/pending"
+        failures=$((failures + 1))
+      fi
+    else
+      echo "own check ${log##*/}: FAIL, a MISS line without a key: $line"
+      failures=$((failures + 1))
+    fi
+  done < <(grep "^MISS " "$log")
+}
+
+# Never excuse a failure of spares_report itself, since its missed targets have keys of their own
+if grep -q "^spares_report[[:space:]]" signoff/pending 2>/dev/null; then
+  echo "own check spares_report: FAIL, signoff/pending lists the whole check; list its missed targets by their keys"
+  failures=$((failures + 1))
+fi
+
 # Judge the tree and the leaves beside the groups on sign-off's extraction only
 if ls "$parasitics"/*.spef >/dev/null 2>&1; then
   run_check spares_clock_tree scripts/clock_tree_report "$spares" "$parasitics"
   run_check spares_report scripts/spares_report "$spares" "$start" "$build/kit_update/dont_use.txt" "$parasitics"
+  judge_targets "$logs/spares_report.log"
 else
   echo "own check spares_clock_tree: FAIL, no sign-off parasitics in $parasitics"
   echo "own check spares_report: FAIL, no sign-off parasitics in $parasitics"

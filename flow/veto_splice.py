@@ -1,0 +1,105 @@
+# Splice the routed veto nets into the patched DEF
+
+import re
+import sys
+
+if len(sys.argv) != 7:
+    sys.exit("usage: veto_splice.py PATCHED.def START_ROUTES.def NEW_ROUTES.def NETS.txt BRANCHES.tsv OUT.def")
+patched_file, start_file, routes_file, nets_file, branches_file, out_file = sys.argv[1:]
+
+
+def say(text):
+    print(f"veto_splice: {text}", flush=True)
+
+
+def sections(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        sys.exit(f"veto_splice: no {name} section")
+    return match
+
+
+def entries(body):
+    parts = re.split(r"^(?=    - )", body, flags=re.MULTILINE)
+    found = {}
+    for part in parts:
+        if not part.strip():
+            continue
+        if not part.startswith("    - "):
+            sys.exit(f"veto_splice: unparsed text: {part[:80]!r}")
+        found[part.split()[1]] = part
+    return found
+
+
+with open(patched_file) as handle:
+    patched = handle.read()
+with open(routes_file) as handle:
+    routes = handle.read()
+with open(start_file) as handle:
+    start_routes = handle.read()
+with open(nets_file) as handle:
+    wanted = handle.read().split()
+with open(branches_file) as handle:
+    branches = [line.split("\t") for line in handle.read().splitlines() if line]
+
+# Take each routed net's entry from the routing session; its connections must not differ
+patched_nets = sections(patched, "NETS")
+routed = entries(sections(routes, "NETS").group(2))
+for name, entry in entries(sections(start_routes, "NETS").group(2)).items():
+    if "+ ROUTED" in entry and "+ ROUTED" not in routed.get(name, ""):
+        routed[name] = entry
+kept = entries(patched_nets.group(2))
+replaced = []
+for name in wanted:
+    pins = len(re.findall(r"\( \S+ \S+ \)", kept.get(name, "").split("+")[0]))
+    if pins < 2 and name in kept:
+        say(f"{name} has {pins} pin and needs no route")
+        continue
+    if name not in routed or "+ ROUTED" not in routed[name]:
+        sys.exit(f"veto_splice: {name} has no route")
+    if name not in kept:
+        sys.exit(f"veto_splice: {name} is not in the patched DEF")
+    if kept[name].split("+")[0].split() != routed[name].split("+")[0].split():
+        sys.exit(f"veto_splice: the connections of {name} differ between the two DEF files")
+    if "+ ROUTED" in kept[name]:
+        replaced.append(name)
+    kept[name] = routed[name]
+say(f"{len(wanted)} routed nets taken, {len(replaced)} of them start nets routed again beside the new wires")
+
+# Add each branch's wires to the net whose wires were kept
+for number, (name, pin, anchor) in enumerate(branches):
+    branch = routed.get(f"veto_branch_{number}", "")
+    start = branch.find("+ ROUTED ")
+    end = branch.rstrip().rfind(";")
+    if start < 0 or end < start or "+" in branch[start + 1:end]:
+        sys.exit(f"veto_splice: unparsed route of branch {number} ({pin} to {anchor})")
+    if name not in kept or "+ ROUTED" not in kept[name]:
+        sys.exit(f"veto_splice: {name} has no kept wires to join")
+    target = kept[name].rstrip()
+    if not target.endswith(";"):
+        sys.exit(f"veto_splice: unparsed entry of {name}")
+    segments = "NEW " + branch[start + len("+ ROUTED "):end].strip()
+    kept[name] = target[:-1].rstrip() + "\n      " + segments + "\n      ;\n"
+say(f"{len(branches)} branches joined to their nets")
+
+# Add the vias that the router made
+patched_vias = sections(patched, "VIAS")
+vias = entries(patched_vias.group(2))
+added = 0
+for name, entry in entries(sections(routes, "VIAS").group(2)).items():
+    if name in vias:
+        if vias[name] != entry:
+            sys.exit(f"veto_splice: via {name} differs between the two DEF files")
+        continue
+    vias[name] = entry
+    added += 1
+say(f"{added} vias added")
+
+# Write the patched DEF with both sections replaced
+net_section = f"NETS {len(kept)} ;\n{''.join(kept.values())}END NETS\n"
+via_section = f"VIAS {len(vias)} ;\n{''.join(vias.values())}END VIAS\n"
+result = (patched[:patched_vias.start()] + via_section + patched[patched_vias.end():patched_nets.start()]
+          + net_section + patched[patched_nets.end():])
+with open(out_file, "w") as handle:
+    handle.write(result)
+say(f"wrote {out_file}")
