@@ -187,9 +187,12 @@ veto: spares veto_source
 	      echo "veto: sign-off extraction of the spares stage ended with status $$?"; } && \
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_eco.tcl RUN_LOG_NAME_STEM=6_veto_eco \
 	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update VETO_SPEF_DIR=$(BUILD_PATH)/veto/signoff/parasitics && \
-	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route && \
-	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/6_veto_routes_start.def $(BUILD)/veto/results/6_veto_routes_new.def \
-	      $(BUILD)/veto/results/veto_routed.txt $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/6_veto_routed.def && \
+	    VETO_ROUTE_PHASE=start $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_start && \
+	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/veto_routed_start.tsv \
+	      /dev/null $(BUILD)/veto/results/6_veto_start.def && \
+	    VETO_ROUTE_PHASE=new $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_new && \
+	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_start.def $(BUILD)/veto/results/veto_routed_new.tsv \
+	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/6_veto_routed.def && \
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_final.tcl RUN_LOG_NAME_STEM=6_veto_final && \
 	    cp $(BUILD)/veto/results/6_veto.odb $(BUILD)/veto/results/5_route.odb && $(call orfs,veto) do-finish do-gds'
 	@$(call publish,$(BUILD)/veto/results/6_final.odb,$(BUILD)/veto/shaoxing_bft.odb)

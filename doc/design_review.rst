@@ -338,3 +338,11 @@ latency of 75 cycles, CONTROL bit 13 free at BEAMS = 5, the group cells for the
 gates that the veto needs, the three new clk flops going into the clk chains
 that are one flop short (the chains stay within one flop of each other), and
 the run time, about 40 to 60 minutes more for a five-level run.
+
+Where the fixes stand: the bench runs veto, veto_commit, veto_fifo, veto_reset
+and veto_ring pass on the patched copy, with every release run (tb/README.rst),
+so VT-1, VT-2 and VT-5 hold in the RTL. Trial r31 gave the insertion point's
+slack on the placement estimate only (+2.56 ns at ss), since its routing did
+not finish. The routed figure of VT-3, the antenna and base_layers checks of
+VT-4 and the equivalence check of VT-5 on the ECO netlist wait for a routed
+veto database.

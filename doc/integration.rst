@@ -465,3 +465,46 @@ flop, which lengthens chain 7 to 988.
 A later metal-only change keeps the footprint, the pins, the base layers and
 the power feed. It needs new views but no change to the chip top's floorplan
 or feed.
+
+All-beam veto (release 1.3)
+---------------------------
+
+Release 1.3 is the spare-cell database with CONTROL.all_beam_veto added in
+the metal and via layers alone (Physical design, All-beam veto ECO). It is the
+fifth database, built by ``make veto`` into build/veto, and ``make handoff``
+writes its views into build/handoff/veto from build/signoff/shaoxing_bft-veto.
+
+Register map
+~~~~~~~~~~~~
+
++----------------+--------------------------+--------------------------------------------+
+| Register       | Release 1.2 (version 2)  | Release 1.3 (version 3)                    |
++================+==========================+============================================+
+| ID             | 0x42465423               | 0x42465433                                 |
++----------------+--------------------------+--------------------------------------------+
+| CONTROL bit 13 | reserved, reads 0        | all_beam_veto, RW, reset 0                 |
++----------------+--------------------------+--------------------------------------------+
+
+Read ID bits 7:4 to tell a release 1.3 chip from the others. With
+all_beam_veto at 0, a release 1.3 chip gives the trigger words, counters and
+noise levels of release 1.2 bit for bit, and its ring traffic differs only in
+ID bits 7:4 and CONTROL bit 13. The rule and what a vetoed block does are in
+Shaoxing-BFT interface, All-beam veto. The ports, pins, footprint, power feed
+and trigger latency (75 cycles) do not change.
+
+Masks
+~~~~~
+
+The base layers are those of release 1.2, so a release 1.3 wafer needs only
+the masks of the layers that differ. scripts/mask_diff compares the two GDS
+files layer by layer (KLayout XOR), and the record of each sign-off run gives
+the list it printed. The stage routes only on li1's contacts and met1 to met4,
+so the list can hold no layer below mcon.
+
+Scan
+~~~~
+
+The four new registers are on the chains: the programmed copy on the ring_clk
+chain 7, which grows to 988 flops, and the three clk copies one each on three
+of the four clk chains that had 794 flops, so that six clk chains hold 795
+flops and one 794. A full load takes 988 shifts.

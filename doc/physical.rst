@@ -1213,6 +1213,137 @@ and no spare flop is on a chain. scripts/check_floorplan leaves unused spare
 flops (spare_*, with Q driving nothing) out of its scan chain rule, and still
 fails on a functional flop that is left off a chain.
 
+All-beam veto ECO
+-----------------
+
+Release 1.3 adds CONTROL.all_beam_veto (Shaoxing-BFT interface, All-beam
+veto) to the spare-cell database in the metal and via layers alone. Every cell
+of release 1.2 keeps its master, place and orientation, fill included, and no
+cell or antenna diode is added. Spare cells are taken off their tie nets and
+wired in, start nets are cut and joined where the new logic enters, and the
+changed nets are routed again. ``make veto`` runs the stage on a copy of the
+spare-cell database, and its result is build/veto/shaoxing_bft.odb and .gds
+with the change list build/veto/veto_changes.tsv (instance, pin, old net, new
+net).
+
+New logic
+~~~~~~~~~
+
+flow/veto_eco.tcl finds every cell and net by query. A group is taken only
+while it is complete and unused (every input of its 14 cells still on its tie
+net), and each new register takes the nearest such group to the clock leaf
+net of its neighbouring copy.
+
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| Register or gate               | Spare cells                   | Clock leaf                   | Reset           |
++================================+===============================+==============================+=================+
+| ring.prog_all_beam_veto        | sdfrtp of the group nearest   | leaf of ring.prog_mask_spread| RESET_B net of  |
+|                                | the control_gate leaf         | (control_gate, ring_clk)     | prog_mask_spread|
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| settings.staged_all_beam_veto  | sdfrtp                        | leaf of staged_mask_spread   | RESET_B net of  |
+|                                |                               | (staging_gate)               | the same flop   |
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| settings.cfg_all_beam_veto     | sdfrtp                        | leaf of cfg_mask_spread      | RESET_B net of  |
+|                                |                               | (active_gate)                | the same flop   |
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| block_power.all_beam_veto      | sdfrtp and buf (drives the    | leaf of block_power.restart  | RESET_B net of  |
+|                                | bit to the veto gates)        | (context_gate)               | cfg_mask_spread |
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| Veto gates                     | nand2_a, nand2_b, o21ai,      |                              |                 |
+|                                | inv_a of the group nearest    |                              |                 |
+|                                | block_power.trigger_valid     |                              |                 |
++--------------------------------+-------------------------------+------------------------------+-----------------+
+| CONTROL bit 13 read-back       | nand2_a and mux2 of the       |                              |                 |
+|                                | programmed copy's group       |                              |                 |
++--------------------------------+-------------------------------+------------------------------+-----------------+
+
+The block context fields have no reset in the RTL, and the new context bit
+takes the core reset net of the active copy that feeds it. Every new register
+is clocked from the gated leaf of its copy, so the gate's enable is its load
+condition and no hold mux is needed.
+
+The veto gates compute D = old_D & !(veto & crossing[0] & crossing[1] &
+crossing[2]) on the D input of block_power.trigger_valid, where old_D is the
+net that drove it (block_decided and any crossing) and crossing[b] are the D
+nets of block_power.trigger_crossing[b]. nand2_a takes crossing[0] and
+crossing[1], nand2_b crossing[2] and the context bit, the o21ai ORs the two
+and ANDs old_D, and the inverter restores the polarity.
+
+Read-back follows release 1.1's mask_spread read-back. The a31o that drives
+CONTROL bit 12 into ring.delay_line[3][4] gives the served-read decode (its
+A3) and address bit 4 (its A1). A nand2 of the two drives the select of a
+mux2, which passes the programmed copy into ring.delay_line[3][5] (CONTROL bit
+13) in a served read of CONTROL and the old next state otherwise. The decode
+is true only in a served read, never on idle bytes (VT-5). ID bit 4 returns to
+the release 1.0 next state: ring.delay_line[2][4] takes the B_N net of the
+nor2b with which release 1.1 cleared the bit, and that nor2b is left driving
+nothing.
+
+Each new flop is spliced into a chain of its clock ahead of the nearest flop
+of that chain: the new flop takes that flop's SCD and SCE nets, and the flop
+takes the new flop's Q. The programmed copy joins the ring_clk chain, and the
+three clk flops go to three of the four clk chains that were one flop short,
+one each, so the clk chains stay within one flop of each other. The clk chains
+that were short do not pass the settings unit, so two of the splices reach
+about 300 um.
+
+Routing
+~~~~~~~
+
+The change is routed in sessions of its own that read the design as DEF
+(flow/veto_route.py). In each, every start net that is not being routed is
+turned into special wiring of exactly its shapes, so that the detailed router
+can neither move nor take up any start wire. Global routing does not count
+special wiring of signal nets, so the met2 to met4 shapes of the held wires are
+also given to it as blockages, except near the pins of the nets being routed,
+whose guides would otherwise miss them.
+
+* A start net that only gains pins (clock leaves, reset and scan-enable
+  nets, the tapped crossing nets) keeps its wires. Each new pin is joined by a
+  branch, routed as a net of its own from the new pin to the nearest start pin
+  of the net and added to the net's wires afterwards.
+* Start nets that lose pins (the used groups' tie nets, the cut nets and the
+  scan nets of the splices) are routed in the first session, on met1 to met4
+  as before.
+* The new nets and the branches are routed in the second session, which reads
+  the first one's result, on met2 to met4, so that met1 carries only their pin
+  stubs.
+
+Each round runs global routing, jumper-only antenna repair on the global
+routes, and detailed routing, and then checks antennas. Clean nets are
+written out and held. A net over the antenna ratio goes back to global
+routing with its wires dropped, as does every routed net beside a violation
+that detailed routing leaves, with a new router seed. A held start net is
+never taken up. The stage stops when a violation or an antenna remains after
+the last round. flow/veto_splice.py puts each session's routes and the
+branches into the DEF, and flow/veto_final.tcl reads it back, stops on any
+instance that differs from the spare-cell database and on any unrouted net,
+and sets the dont_touch marks that the DEF does not carry. The stock finish
+and GDS steps follow, with fill unchanged.
+
+In trial r31 the stage does not finish yet. In the first session the tie net
+of the ring flop's group keeps two met1 spacing violations beside a held start
+net, and the second session still has met1 and met2 shorts after several
+router iterations (runs/r31_veto_trial.rst).
+
+Timing at the insertion point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On sign-off's extraction of the spare-cell database (r29's, read in trial r31) at ss,
+block_power.trigger_valid/D has +3.060 ns of setup slack and the crossing D
+inputs +3.936, +4.092 and +4.293 ns. The veto chain adds two gate levels
+(o21ai and the inverter) on the old_D path and the wire to a group 34 um away
+and back, about 0.5 ns from the table in Cost of a spare gate. The crossing
+nets take one extra load each over about 115 um, and the context bit travels
+about 700 um through the group's buf_4 but changes only at bin 0. The
+placement estimate of the patched design in trial r31 gives +2.56 ns at the insertion
+point, against the 0.3 ns that releases 1.0 to 1.2 keep, so the plan's
+fallback (a fifth flop sampled with trigger_valid) is not needed.
+scripts/veto_timing judges the routed result on sign-off's extraction: setup
+at the insertion point and on every other load of the tapped nets, and setup
+and hold of the new flops and their scan splices. No routed result exists yet,
+so the routed figure is still to be measured.
+
 Sign-off
 --------
 

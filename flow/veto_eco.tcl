@@ -353,10 +353,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 puts "veto: chain lengths before the change: [join $lengths { }]"
 
-# Splice each new flop between two neighbours of a chain of its clock, where the longer of
-# the two new scan wires is shortest, since each of them ends on one small SCD gate and
-# carries the antenna risk. The clk flops go to the shortest clk chains, one each, in the
-# assignment with the least total.
+# Splice each new flop ahead of a flop of a chain of its clock. The wire from the new flop
+# to the next one ends on a single small SCD gate, which is the antenna risk, so the next
+# flop is the nearest one. The wire into the new flop counts as well where it has no other
+# load. The clk flops go to the shortest clk chains, one each, in the assignment with the
+# least total.
 proc previous_on_chain {flop} {
   set net [[$flop findITerm SCD] getNet]
   set driver [$net getFirstOutput]
@@ -379,7 +380,10 @@ proc nearest_on_chain {flop chain} {
   dict for {other other_chain} $chain_of {
     if {$other_chain != $chain} continue
     set there [place_of [previous_on_chain $other]]
-    set cost [expr {max([distance $there $here], [distance $here [centre $other]])}]
+    set cost [distance $here [centre $other]]
+    if {[llength [[[$other findITerm SCD] getNet] getITerms]] <= 2} {
+      set cost [expr {$cost + [distance $there $here]}]
+    }
     if {$cost < $best_cost} {
       set best $other
       set best_cost $cost
@@ -397,7 +401,7 @@ proc splice {flop chain} {
   connect $next SCD [pin_net $flop Q]
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
   dict set chain_of $flop $chain
-  puts [format "veto: %s spliced into chain %d between %s and %s, longer scan wire %.1f um" [$flop getName] $chain \
+  puts [format "veto: %s spliced into chain %d between %s and %s, %.1f um" [$flop getName] $chain \
     [$previous getName] [$next getName] $cost]
 }
 splice $prog_flop 7

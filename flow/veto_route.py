@@ -23,11 +23,23 @@ tech = Tech()
 for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ.get("ADDITIONAL_LEFS", "").split():
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(f"{results}/6_veto_patched.def")
+# The start nets that lost pins are routed in a session of their own, on met1 to met4, and
+# the new nets and branches in a second one on met2 to met4 that reads the first one's
+# result. Global routing a second time in one session with other layers gave guides that
+# miss every pin (DRT-0218).
+phase = os.environ["VETO_ROUTE_PHASE"]
+source = {"start": "6_veto_patched.def", "new": "6_veto_start.def"}[phase]
+design.readDef(f"{results}/{source}")
 block = design.getBlock()
 with open(f"{results}/veto_nets.txt") as handle:
     to_route = set(handle.read().split())
-say(f"read {block.getName()}, {len(to_route)} nets to route")
+with open(f"{results}/veto_new_nets.txt") as handle:
+    new_nets = set(handle.read().split())
+start_nets = sorted(name for name in to_route if name not in new_nets and block.findNet(name) is not None
+                    and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1)
+if phase == "new":
+    to_route -= set(start_nets)
+say(f"{phase} phase: read {block.getName()} from {source}, {len(to_route)} nets to route")
 
 # Hold every other routed net as special wiring of the same shapes, so that the router
 # can neither move nor take up again any start wire. Global routing does not count
@@ -92,6 +104,8 @@ def find_iterm(pin):
 # net. The anchor's held wires stay in place, and the branch is added to them afterwards.
 with open(f"{results}/veto_branches.tsv") as handle:
     branches = [line.split("\t") for line in handle.read().splitlines() if line]
+if phase == "start":
+    branches = []
 for number, (name, pin, anchor) in enumerate(branches):
     held_net = block.findNet(name)
     if held_net is None or not held_net.isSpecial():
@@ -127,84 +141,113 @@ def violations(report):
 
 
 # Route a set of nets while the others wait as special nets without wires. Antenna repair
-# decides jumpers on the global routes before any detailed wire exists. A net still over the
-# ratio after detailed routing goes back to global routing with its wires dropped, and so
-# does a held start net beside which detailed routing leaves a violation.
-released = []
+# decides jumpers on the global routes before any detailed wire exists. After each round the
+# clean nets are written out and held like the start wires, so that every round starts from
+# global routing alone. A net over the ratio goes back to global routing with its wires
+# dropped, and so does every routed net beside a violation that detailed routing leaves,
+# with a new seed for the router. A held start net is never taken up: in trial r31 a start
+# net given back to global routing in the same session lost its guides (DRT-0218).
+written = {}
+
+
+# Global routing drops a pin that a blockage covers, and detailed routing then stops on
+# the guide that misses it (DRT-0218), so held metal over or beside the pins of the nets
+# being routed is left out of the blockages
+def blockage_boxes(names):
+    margin = 2000
+    grid = 10000
+    pins = {}
+    for name in names:
+        for iterm in block.findNet(name).getITerms():
+            box = iterm.getBBox()
+            area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+            for x in range(area[0] // grid, area[2] // grid + 1):
+                for y in range(area[1] // grid, area[3] // grid + 1):
+                    pins.setdefault((x, y), []).append(area)
+    boxes = []
+    for held_boxes in metal.values():
+        for box in held_boxes:
+            if box[0].getName() == "met1":
+                continue
+            near = [area for x in range(box[1] // grid, box[3] // grid + 1) for y in range(box[2] // grid, box[4] // grid + 1)
+                    for area in pins.get((x, y), [])]
+            if any(box[1] < area[2] and box[3] > area[0] and box[2] < area[3] and box[4] > area[1] for area in near):
+                continue
+            boxes.append(box)
+    return boxes
 
 
 def route(names, layers, tag):
-    names = list(names)
-    waiting = [block.findNet(name) for name in to_route if name not in names]
-    waiting = [net for net in waiting if not net.isSpecial()]
+    todo = list(names)
+    waiting = [block.findNet(name) for name in to_route if name not in todo and not block.findNet(name).isSpecial()]
     for net in waiting:
         net.setSpecial()
     tcl(f"set_routing_layers -signal {layers} -clock met3-met4")
     for attempt in range(1, rounds + 1):
-        blockages = [odb.dbObstruction.create(block, *box) for boxes in metal.values() for box in boxes
-                     if box[0].getName() != "met1"]
-        say(f"{tag}: {len(names)} nets, {len(blockages)} blockages for global routing")
+        blockages = [odb.dbObstruction.create(block, *box) for box in blockage_boxes(todo)]
+        say(f"{tag}: round {attempt}: {len(todo)} nets, {len(blockages)} blockages for global routing")
         tcl(f"global_route -congestion_report_file {reports}/6_veto_{tag}_congestion_{attempt}.rpt -verbose")
         tcl("repair_antennas -jumper_only -ratio_margin 30 -iterations 5")
         for blockage in blockages:
             odb.dbObstruction.destroy(blockage)
         drc = f"{reports}/6_veto_{tag}_drc_{attempt}.rpt"
-        tcl(f"detailed_route -output_drc {drc} -verbose 1 {route_args}")
+        tcl(f"detailed_route -output_drc {drc} -verbose 1 -or_seed {attempt} {route_args}")
         left = violations(drc)
         over = antenna_nets(f"{reports}/6_veto_{tag}_antennas_{attempt}.log")
         say(f"{tag}: round {attempt}: {len(left)} violations, {len(over)} nets over the antenna ratio{': ' + ' '.join(over) if over else ''}")
-        if not left and not over:
-            break
-        if attempt == rounds:
-            sys.exit(f"veto_route: {tag}: {len(left)} violations and {len(over)} nets over the antenna ratio after {rounds} rounds")
+
+        # Nets to route again, and held start nets to take up
+        again = set(over)
+        for sources in left:
+            if not sources:
+                sys.exit(f"veto_route: {tag}: a violation without nets in {drc}")
+            for name in sources:
+                if name in todo:
+                    again.add(name)
+            if not any(name in todo for name in sources):
+                sys.exit(f"veto_route: {tag}: a violation between held nets {' and '.join(sources)} in {drc}")
         for name in over:
-            if name not in names:
+            if name not in todo:
                 sys.exit(f"veto_route: {tag}: net {name}, which this round does not route, is over the antenna ratio")
+
+        # A trial can keep what the last round left, to time and check the rest of the change.
+        # The stage never sets this.
+        if attempt == rounds and again and os.environ.get("VETO_TRIAL_KEEP_LAST") == "1":
+            say(f"{tag}: TRIAL: {len(left)} violations and {len(over)} nets over the antenna ratio kept as routed: {' '.join(sorted(again))}")
+            again = set()
+
+        # Write and hold the clean nets
+        clean = [name for name in todo if name not in again]
+        unrouted = [name for name in clean if block.findNet(name).getWire() is None
+                    and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
+        if unrouted:
+            sys.exit(f"veto_route: {tag}: unrouted nets: {' '.join(unrouted)}")
+        if clean:
+            output = f"{results}/6_veto_{tag}_{attempt}.def"
+            design.evalTclString(f"write_def {output}")
+            for name in clean:
+                written[name] = output
+                if block.findNet(name).getWire() is not None:
+                    hold(block.findNet(name))
+        for name in again:
             net = block.findNet(name)
             if net.getWire() is not None:
                 odb.dbWire.destroy(net.getWire())
-        for sources in left:
-            start = [name for name in sources if name in metal or name in released]
-            if not start:
-                sys.exit(f"veto_route: {tag}: a violation between {' and '.join(sources) or 'no nets'} in {drc} has no held start net to route again")
-            for name in start:
-                if name in released:
-                    continue
-                net = block.findNet(name)
-                net.destroySWires()
-                net.clearSpecial()
-                del metal[name]
-                names.append(name)
-                to_route.add(name)
-                released.append(name)
-                say(f"{tag}: held start net {name} is routed again")
-    unrouted = [name for name in names if block.findNet(name).getWire() is None
-                and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
-    if unrouted:
-        sys.exit(f"veto_route: {tag}: unrouted nets: {' '.join(unrouted)}")
+        todo = sorted(again)
+        if not todo:
+            break
+        if attempt == rounds:
+            sys.exit(f"veto_route: {tag}: {len(left)} violations and {len(over)} nets over the antenna ratio after {rounds} rounds")
     for net in waiting:
         net.clearSpecial()
-    return names
 
 
-# Start nets that lost pins (tie nets, cut nets) are routed first and may use met1 as they
-# did before. New nets and branches then stay off met1 apart from the pins' own guides,
-# with the first round's wires held.
-with open(f"{results}/veto_new_nets.txt") as handle:
-    new_nets = set(handle.read().split())
-start_nets = sorted(name for name in to_route if name not in new_nets and not name.startswith("veto_branch_")
-                    and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1)
-later_nets = sorted(name for name in to_route if name not in start_nets)
 tcl(f"source {project}/flow/route_setup.tcl")
 route_args = os.environ.get("VETO_ROUTE_ARGS", "-droute_end_iter 20")
-start_nets = route(start_nets, "met1-met4", "start")
-design.evalTclString(f"write_def {results}/6_veto_routes_start.def")
-for name in start_nets:
-    hold(block.findNet(name))
-later_nets = route(later_nets, "met2-met4", "new")
-with open(f"{results}/veto_routed.txt", "w") as handle:
-    handle.write("".join(f"{name}\n" for name in sorted(set(start_nets + later_nets))))
-say(f"{len(released)} held start nets routed again: {' '.join(released)}")
-
-design.evalTclString(f"write_def {results}/6_veto_routes_new.def")
-say(f"wrote {results}/6_veto_routes_start.def and 6_veto_routes_new.def")
+if phase == "start":
+    route(start_nets, "met1-met4", "start")
+else:
+    route(sorted(to_route), "met2-met4", "new")
+with open(f"{results}/veto_routed_{phase}.tsv", "w") as handle:
+    handle.write("".join(f"{name}\t{written[name]}\n" for name in sorted(written)))
+say(f"{len(written)} nets routed")

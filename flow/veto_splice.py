@@ -3,9 +3,9 @@
 import re
 import sys
 
-if len(sys.argv) != 7:
-    sys.exit("usage: veto_splice.py PATCHED.def START_ROUTES.def NEW_ROUTES.def NETS.txt BRANCHES.tsv OUT.def")
-patched_file, start_file, routes_file, nets_file, branches_file, out_file = sys.argv[1:]
+if len(sys.argv) != 5:
+    sys.exit("usage: veto_splice.py PATCHED.def ROUTED.tsv BRANCHES.tsv OUT.def")
+patched_file, routed_file, branches_file, out_file = sys.argv[1:]
 
 
 def say(text):
@@ -33,38 +33,46 @@ def entries(body):
 
 with open(patched_file) as handle:
     patched = handle.read()
-with open(routes_file) as handle:
-    routes = handle.read()
-with open(start_file) as handle:
-    start_routes = handle.read()
-with open(nets_file) as handle:
-    wanted = handle.read().split()
+with open(routed_file) as handle:
+    rows = [line.split("\t") for line in handle.read().splitlines() if line]
 with open(branches_file) as handle:
     branches = [line.split("\t") for line in handle.read().splitlines() if line]
+if any(len(row) != 2 for row in rows) or any(len(row) != 3 for row in branches):
+    sys.exit("veto_splice: unparsed line in the routed nets or the branches")
 
-# Take each routed net's entry from the routing session; its connections must not differ
+# Read each round's DEF once
+rounds = {}
+for name, source in rows:
+    if source not in rounds:
+        with open(source) as handle:
+            text = handle.read()
+        rounds[source] = (entries(sections(text, "NETS").group(2)), entries(sections(text, "VIAS").group(2)))
+        say(f"read {source}")
+
+# Take each routed net's entry from the round that wrote it; its connections must not differ
 patched_nets = sections(patched, "NETS")
-routed = entries(sections(routes, "NETS").group(2))
-for name, entry in entries(sections(start_routes, "NETS").group(2)).items():
-    if "+ ROUTED" in entry and "+ ROUTED" not in routed.get(name, ""):
-        routed[name] = entry
 kept = entries(patched_nets.group(2))
+routed = {name: rounds[source][0].get(name, "") for name, source in rows}
 replaced = []
-for name in wanted:
-    pins = len(re.findall(r"\( \S+ \S+ \)", kept.get(name, "").split("+")[0]))
-    if pins < 2 and name in kept:
-        say(f"{name} has {pins} pin and needs no route")
+taken = 0
+for name, entry in routed.items():
+    if name.startswith("veto_branch_"):
         continue
-    if name not in routed or "+ ROUTED" not in routed[name]:
-        sys.exit(f"veto_splice: {name} has no route")
     if name not in kept:
         sys.exit(f"veto_splice: {name} is not in the patched DEF")
-    if kept[name].split("+")[0].split() != routed[name].split("+")[0].split():
+    pins = len(re.findall(r"\( \S+ \S+ \)", kept[name].split("+")[0]))
+    if pins < 2:
+        say(f"{name} has {pins} pin and needs no route")
+        continue
+    if "+ ROUTED" not in entry:
+        sys.exit(f"veto_splice: {name} has no route")
+    if kept[name].split("+")[0].split() != entry.split("+")[0].split():
         sys.exit(f"veto_splice: the connections of {name} differ between the two DEF files")
     if "+ ROUTED" in kept[name]:
         replaced.append(name)
-    kept[name] = routed[name]
-say(f"{len(wanted)} routed nets taken, {len(replaced)} of them start nets routed again beside the new wires")
+    kept[name] = entry
+    taken += 1
+say(f"{taken} routed nets taken, {len(replaced)} of them start nets routed again beside the new wires: {' '.join(replaced) or 'none'}")
 
 # Add each branch's wires to the net whose wires were kept
 for number, (name, pin, anchor) in enumerate(branches):
@@ -86,13 +94,14 @@ say(f"{len(branches)} branches joined to their nets")
 patched_vias = sections(patched, "VIAS")
 vias = entries(patched_vias.group(2))
 added = 0
-for name, entry in entries(sections(routes, "VIAS").group(2)).items():
-    if name in vias:
-        if vias[name] != entry:
-            sys.exit(f"veto_splice: via {name} differs between the two DEF files")
-        continue
-    vias[name] = entry
-    added += 1
+for _, round_vias in rounds.values():
+    for name, entry in round_vias.items():
+        if name in vias:
+            if vias[name] != entry:
+                sys.exit(f"veto_splice: via {name} differs between the DEF files")
+            continue
+        vias[name] = entry
+        added += 1
 say(f"{added} vias added")
 
 # Write the patched DEF with both sections replaced

@@ -169,6 +169,13 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | stage on  |             |         |           |          |     |           |                               |
 |     |        |       | r28's DB  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r31 | this   | 3     | trial,    | +2.560 at   | -       | not read  | -        | -   | -         | r31_veto_trial.rst            |
+|     | record | (veto | veto stage| the inser-  |         |           |          |     |           |                               |
+|     |        | copy) | on r29's  | tion point, |         |           |          |     |           |                               |
+|     |        |       | spare DB; | placement   |         |           |          |     |           |                               |
+|     |        |       | routing   | estimate    |         |           |          |     |           |                               |
+|     |        |       | unfinished|             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -239,3 +246,8 @@ databases are byte-identical to r28's (r29_release.rst).
 r30 is three changed forms of the spare-cell stage of 616744f, each in a
 scratch clone and a build folder of its own, on r28's mask-spread database,
 at 4 threads. None was signed off (r30_spares_targets.rst).
+
+r31 is the all-beam veto stage, as its commit (the one that adds the record)
+has it, on a scratch copy of r29's spare-cell database with r29's sign-off
+extraction, at 4 threads, in a build folder of its own. Its routing did not
+finish and nothing was signed off (r31_veto_trial.rst).

@@ -39,11 +39,14 @@ rc = "min"
 rcx = "$build/kit_update/rules.openrcx.sky130A.min.kit_update"
 
 # A metal-only change: the same cells in the same places, fill included. Only spare cells
-# are reconnected and nets rerouted (flow/veto_eco.tcl).
+# are reconnected and nets rerouted (flow/veto_eco.tcl). The clock tree is kept but for its
+# new sinks, the four spare flops that become the veto registers; the stage picks their
+# groups by query, so they are named by pattern.
 [frozen]
 start = "$build/$start/shaoxing_bft.odb"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "the all-beam veto is made from spare cells by metal and via layers alone"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_g*_sdfrtp"]
+reason = "the all-beam veto is made from spare cells by metal and via layers alone; the spare flops that it takes are the only new clock sinks"
 
 [[mode]]
 name = "func"

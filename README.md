@@ -18,6 +18,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
 | 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
 | 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending) |
+| 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none yet | trial r31 (runs/r31_veto_trial.rst) | open: specified, patch and bench pass; the ECO stage's routing does not finish, nothing signed off |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -91,7 +92,32 @@ r19's, at 501dfc7; r20, r26 and r29 repeat them. The mask-spread figures are
 r26's, and r29 repeats them. The spare-cell figures are r29's, at 616744f.
 
 Open for release 1.2: the three missed design targets of the spare-cell
-stage above (signoff/pending).
+stage above (signoff/pending). Each now has a key of its own
+(spares_target_diodes, spares_target_leaf, spares_target_unit_spread), so a
+failure of scripts/spares_report itself is never excused by them;
+scripts/spares_checks.sh counted a failing limit item of spares_report as an
+unlisted failure on a bad scratch database with the three rows present.
+
+Release 1.3 adds CONTROL.all_beam_veto (doc/interface.rst, All-beam veto; map
+version 3, ID 0x42465433) to the spare-cell database in the metal and via
+layers alone (doc/physical.rst, All-beam veto ECO). Closed: the
+specification, eco/all_beam_veto.patch on top of the mask-spread patch, and
+its tests on the patched copy: model self-test (125 tests), every bench run
+including the five veto cases (latency 75, 64 cycles per block), mutants
+(29 of 30 and 18 of 20 caught; the survivors are release 1.0's two and a lost
+reset on settings.staged_all_beam_veto, a listed miss in the patched copy's
+tb/README.rst),
+coverage 100% of lines and 99.48% of branches, and the four-state
+simulation. These figures come from the runs on the patch of the commit that
+adds runs/r31_veto_trial.rst. Open: the ECO stage (`make veto`) wires the spare
+cells in and keeps every instance, but its routing with every start wire
+held does not finish in trial r31 (a met1 spacing conflict of one tie net and
+shorts among the new nets), so there is no veto database, no sign-off of
+shaoxing_bft-veto and no release. The trial questions that need a routed
+database (equiv matching of the spare flops, base_layers on reconnected
+spares, routed slack at the insertion point, the new sinks' clock slew) are
+open. The own checks of the level (scripts/veto_checks.sh and the scripts it
+runs) were seen to pass and fail on scratch databases only.
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
@@ -157,13 +183,15 @@ message, the report, review row or failing test that calls for it.
 
 This is the command that `.ci/run` calls. It runs the model's self-test, the
 sign-off groups `lock,design,bench,mutants,coverage`, the four-state
-simulation, the patched copy's model self-test and bench (`make
-spread-function`), synthesis, floorplan and placement with scan stitching,
-the floorplan check, the scan shift simulation, and `signoff run --early` on
-the placed database in both modes. It takes about 22 minutes at 8 threads.
+simulation, the release 1.3 patched copy's model self-test and bench (`make
+veto-function`, whose bench runs include those of release 1.1), synthesis,
+floorplan and placement with scan stitching, the floorplan check, the scan
+shift simulation, and `signoff run --early` on the placed database in both
+modes. It took about 22 minutes at 8 threads with release 1.1's copy in its
+place; the veto copy's bench took 89 s against about 80 s.
 
-`make signoff THREADS=8` builds every stage to the GDS and the three ECO
-stages (kit update, mask spread, spare cells). It runs `signoff run
+`make signoff THREADS=8` builds every stage to the GDS and the four ECO
+stages (kit update, mask spread, spare cells, all-beam veto). It runs `signoff run
 signoff/shaoxing_bft.toml` and the project's own checks
 (scripts/own_checks.sh: scan shift, four-state, clock tree, hold buffers,
 floorplan), then `signoff run signoff/shaoxing_bft-eco.toml` with the clock
@@ -172,11 +200,16 @@ database, then `signoff run signoff/shaoxing_bft-spread.toml` with
 scripts/spread_checks.sh on the mask-spread database, and last `signoff run
 signoff/shaoxing_bft-spares.toml` with scripts/spares_checks.sh (clock tree,
 scripts/spares_report, scan shift, eco_report, floorplan, four-state) on the
-spare-cell database, each judged against `signoff/pending`. Each level is
-signed off while the next ECO stage builds. r29 took 5 hours 4 minutes for all
+spare-cell database, and last `signoff run signoff/shaoxing_bft-veto.toml`
+with scripts/veto_checks.sh (change list, mask XOR, clock tree with the new
+sinks, timing at the insertion point, spares left, scan shift, hold buffers,
+floorplan, four-state) on the veto database, each judged against
+`signoff/pending`. Each level is signed off while the next ECO stage builds.
+The veto stage does not yet finish (Status), so `make signoff` at this
+commit signs off four levels and then stops on it. r29 took 5 hours 4 minutes for all
 four levels at 8 threads, with trial runs and a CI run sharing the machine
 during its frozen stages. `make handoff` writes the hand-off views of all
-four databases after sign-off (doc/integration.rst); it took 17 minutes in
+five databases after sign-off (doc/integration.rst); it took 17 minutes in
 r29 at 4 threads.
 
 ## Tools
