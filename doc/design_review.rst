@@ -341,8 +341,8 @@ the run time, about 40 to 60 minutes more for a five-level run.
 
 Where the fixes stand: the bench runs veto, veto_commit, veto_fifo, veto_reset
 and veto_ring pass on the patched copy, with every release run (tb/README.rst),
-so VT-1, VT-2 and VT-5 hold in the RTL. Trial r31 gave the insertion point's
-slack on the placement estimate only (+2.56 ns at ss), since its routing did
-not finish. The routed figure of VT-3, the antenna and base_layers checks of
-VT-4 and the equivalence check of VT-5 on the ECO netlist wait for a routed
-veto database.
+so VT-1, VT-2 and VT-5 hold in the RTL. On the trial database of r31, whose
+routing kept known violations, the insertion point has +2.297 ns at ss on
+sign-off's extraction (VT-3), equiv passes on the ECO netlist (VT-5), and
+base_layers passes while one new branch breaks the antenna rule (VT-4). VT-3
+and VT-4 are judged again on the first clean veto database.

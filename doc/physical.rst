@@ -1341,8 +1341,9 @@ point, against the 0.3 ns that releases 1.0 to 1.2 keep, so the plan's
 fallback (a fifth flop sampled with trigger_valid) is not needed.
 scripts/veto_timing judges the routed result on sign-off's extraction: setup
 at the insertion point and on every other load of the tapped nets, and setup
-and hold of the new flops and their scan splices. No routed result exists yet,
-so the routed figure is still to be measured.
+and hold of the new flops and their scan splices. On the trial database of
+r31, whose routing kept known violations, it gave +2.297 ns at the insertion
+point and +0.752 ns as the worst setup on the tapped nets' other loads.
 
 Sign-off
 --------

@@ -19,9 +19,18 @@ foreach line [split [string trim [read $file]] \n] {
   dict set start_cells $name [list $master $x $y $orient $status]
 }
 close $file
+# DEF has no LOCKED status and reads it back as FIRM, so the start status is restored first
 set faults {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    set status [lindex [dict get $start_cells $name] 4]
+    if {[$inst getPlacementStatus] ne $status && [$inst getPlacementStatus] in {FIRM LOCKED FIXED} && $status in {FIRM LOCKED FIXED}} {
+      $inst setPlacementStatus $status
+      incr restored
+    }
+  }
   lassign [$inst getLocation] x y
   set now [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
   if {![dict exists $start_cells $name]} {
@@ -38,7 +47,7 @@ if {[llength $faults]} {
   puts [join [lrange $faults 0 19] \n]
   error "veto_final: [llength $faults] instances differ from the spare-cell database"
 }
-puts "veto_final: every instance as in the spare-cell database, fill included"
+puts "veto_final: every instance as in the spare-cell database, fill included; $restored fixed statuses restored"
 
 # Antennas and completeness on the whole block
 check_antennas -report_file $::env(REPORTS_DIR)/6_veto_antennas.log

@@ -4,12 +4,13 @@ r31: trial of the all-beam veto ECO
 The all-beam veto ECO (doc/physical.rst, All-beam veto ECO) was run on a
 scratch copy of the spare-cell database of r29 (616744f), with the extraction
 that sign-off wrote for that database in r29, at 4 threads, in a build folder
-of its own. flow/veto_eco.tcl, flow/veto_route.py and flow/veto_splice.py are
-those of the commit that adds this record. The trial does not reach a routed
-database: detailed routing leaves violations, so the sign-off groups that read
-the result (frozen with base_layers, equiv, timing with sign-off's extraction,
-antenna, structure, crossings) were not run, and the questions that they answer
-stay open (see Open).
+of its own. flow/veto_eco.tcl, flow/veto_route.py, flow/veto_splice.py and
+flow/veto_final.tcl are those of the commit that last changes this record. Detailed
+routing does not finish clean, so the stage stops. For the trial, the last
+round's routes were kept as they were (VETO_TRIAL_KEEP_LAST=1, which the stage
+never sets), and the result was finished to a database and GDS and read by the
+sign-off groups that judge a metal-only change. That database holds routing
+violations, so it is no candidate for release, and its figures are a trial's.
 
 The change
 ----------
@@ -102,9 +103,9 @@ design. Violation counts are the detailed router's.
 |   |                                               | its pins), and so does the second global route of the  |
 |   |                                               | session, with met2 to met4, on all 31 nets             |
 +---+-----------------------------------------------+--------------------------------------------------------+
-| 5 | As 4, with the two parts in sessions of their | First session as in 4. Second session, on 31 nets: 31  |
-|   | own and held metal near the routed pins left  | met2 and 16 met1 shorts still after several            |
-|   | out of the blockages                          | iterations                                             |
+| 5 | As 4, with the two parts in sessions of their | First session as in 4. Second session, on 31 nets: 95  |
+|   | own and held metal near the routed pins left  | violations after the first round and one branch over   |
+|   | out of the blockages                          | the antenna ratio, 192 after the second                |
 +---+-----------------------------------------------+--------------------------------------------------------+
 
 Antennas: with the scan splices of row 4's first form (each flop ahead of the
@@ -120,17 +121,77 @@ With the splice choice of the commit (the next flop nearest, the wire into the
 new flop counted where it has no other load), the first session has no net
 over the ratio.
 
+Sign-off groups on the trial database
+-------------------------------------
+
+``signoff run signoff/shaoxing_bft-veto.toml --only
+frozen,equiv,structure,crossings,parasitics,slack,clocks,antenna`` with the
+trial's build folder and its own --out::
+
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  crossings    9 of 9 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 65 s
+    FAIL  antenna      0 of 1 items passed, 92 s
+            fail nets: 1 nets break an antenna rule: ring.delay_line[2][5] on met3 at spare_g070_sdfrtp/D (ratio 490.72, at most 400.00)
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  slack        45 of 45 items passed, 106 s
+    PASS  frozen       7 of 7 items passed, 108 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  clocks       16 of 16 items passed, 235 s
+    figures: period_ns=12.121 setup_slack_ns=0.29402 hold_slack_ns=0.052583
+
+What the trial asked:
+
+* equiv matches the four spare flops (spare_g070_sdfrtp and so on) with the
+  patched synthesis's registers ring.prog_all_beam_veto,
+  settings.staged_all_beam_veto, settings.cfg_all_beam_veto and
+  block_power.all_beam_veto without any setting, and proves the design equal
+  (compared with scan_en = 0, as for every level).
+* [frozen] base_layers passes with reconnected spares: it reads only masters,
+  places and fill, and the stage changes none of them. clock_tree passes with
+  the four spare flops as its only exception (spare_g*_sdfrtp).
+* structure and crossings pass. The release 1.1 nor2b that no longer drives
+  anything is not reported, and the new staging copy's crossing is taken by
+  the entry that names settings.staged_all_beam_veto.
+* Antenna: the branch that joins write data bit 13 (ring.delay_line[2][5]) to
+  the new programmed flop, 84 um from its anchor, breaks the met3 rule at
+  490.72 against 400. The other branches and nets pass.
+
+scripts/veto_timing on the sign-off extraction of the trial database::
+
+    PASS  insertion point block_power.trigger_valid$_DFF_PN0_/D setup at ss: 2.2971971641794524 ns (margin 0.3 ns)
+    PASS  insertion point block_power.trigger_valid$_DFF_PN0_/D hold at ff: 0.6093102861388985 ns
+    PASS  loads of the 29 start nets that the change taps or joins: worst setup at ss 0.752 ns at _055583_/A
+    PASS  scan splice of spare_g070_sdfrtp in shift mode: worst hold 0.23300395605781554 ns at ff
+    PASS  scan splice of spare_g055_sdfrtp in shift mode: worst hold 0.5442126903158241 ns at ff
+
+The routed insertion point keeps +2.297 ns at ss, against +3.060 ns before the
+change and the 0.3 ns margin, so VT-3 holds and the fallback flop is not
+needed. Its first run failed spare_g071_sdfrtp/D for having no hold path; that
+input comes from the ring_clk programmed copy, and the script now reports
+such an input as a crossing with no hold check.
+
+scripts/clock_tree_report with the four new sinks (--sinks) on the same
+extraction: clk insertion 2.956 ns and skew 0.393 ns at ss (2.958 and 0.395 ns
+on the spare-cell database in r29), worst clock pin slew 0.144 ns at tt, and at
+the new sinks' CLK pins 0.093 ns (spare_g070), 0.083 ns (spare_g071), 0.144 ns
+(spare_g055, the active_gate leaf, 78 um away) and 0.124 ns (spare_g056), all
+under the 0.15 ns limit.
+
+The picture (runs/img/r31_veto.png, written by scripts/spread_image.tcl with
+IMAGE_HIGHLIGHT naming the five used groups, reduced with convert) marks the
+used groups in green: four around the settings and ring registers above the
+south SRAM row and one beside trigger_valid near the east edge.
+
 Open
 ----
 
-* The stage does not finish: the met1 spacing conflict of spare_g070_tie and
-  the violations of the second session remain. ``make veto`` stops at the
-  first session (VETO_TRIAL_KEEP_LAST, which keeps a last round's result for a
-  trial, is not set by the stage).
-* Not measured, since no routed database exists: how equiv matches the spare
-  flops with the RTL's registers, how [frozen] base_layers reads reconnected
-  spares, the routed setup slack at the insertion point and on the tapped
-  nets' other loads, and the new sinks' clock slew and arrival.
+* The stage does not finish: the met1 spacing conflict of spare_g070_tie (4
+  violations after two rounds) and the shorts of the second session (192 after
+  two rounds of 20 iterations, on the new nets and branches) remain, and one
+  branch breaks the antenna rule. ``make veto`` stops at the first session.
+* The routing, drc and lvs groups were not run on the trial database, since
+  its routing holds known violations.
 * Causes still to be tried: a group for the ring flop whose tie net keeps its
   start wires except for the vias on the used pins, instead of routing the tie
   net again; more router iterations in the second session; and, for long scan

@@ -169,11 +169,11 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | stage on  |             |         |           |          |     |           |                               |
 |     |        |       | r28's DB  |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r31 | this   | 3     | trial,    | +2.560 at   | -       | not read  | -        | -   | -         | r31_veto_trial.rst            |
-|     | record | (veto | veto stage| the inser-  |         |           |          |     |           |                               |
-|     |        | copy) | on r29's  | tion point, |         |           |          |     |           |                               |
-|     |        |       | spare DB; | placement   |         |           |          |     |           |                               |
-|     |        |       | routing   | estimate    |         |           |          |     |           |                               |
+| r31 | this   | 3     | trial,    | +0.294      | 0       | +0.053    | -        | not | -         | r31_veto_trial.rst            |
+|     | record | (veto | veto stage| (func ss);  |         |           |          | run |           |                               |
+|     |        | copy) | on r29's  | insertion   |         |           |          |     |           |                               |
+|     |        |       | spare DB; | point       |         |           |          |     |           |                               |
+|     |        |       | routing   | +2.297      |         |           |          |     |           |                               |
 |     |        |       | unfinished|             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
@@ -247,7 +247,9 @@ r30 is three changed forms of the spare-cell stage of 616744f, each in a
 scratch clone and a build folder of its own, on r28's mask-spread database,
 at 4 threads. None was signed off (r30_spares_targets.rst).
 
-r31 is the all-beam veto stage, as its commit (the one that adds the record)
+r31 is the all-beam veto stage, as the commit that last changes its record
 has it, on a scratch copy of r29's spare-cell database with r29's sign-off
 extraction, at 4 threads, in a build folder of its own. Its routing did not
-finish and nothing was signed off (r31_veto_trial.rst).
+finish; the last round's routes were kept for a trial database, read by the
+sign-off groups of a metal-only change, with routing violations left in it,
+and nothing was signed off (r31_veto_trial.rst).

@@ -108,16 +108,24 @@ including the five veto cases (latency 75, 64 cycles per block), mutants
 reset on settings.staged_all_beam_veto, a listed miss in the patched copy's
 tb/README.rst),
 coverage 100% of lines and 99.48% of branches, and the four-state
-simulation. These figures come from the runs on the patch of the commit that
-adds runs/r31_veto_trial.rst. Open: the ECO stage (`make veto`) wires the spare
-cells in and keeps every instance, but its routing with every start wire
-held does not finish in trial r31 (a met1 spacing conflict of one tie net and
-shorts among the new nets), so there is no veto database, no sign-off of
-shaoxing_bft-veto and no release. The trial questions that need a routed
-database (equiv matching of the spare flops, base_layers on reconnected
-spares, routed slack at the insertion point, the new sinks' clock slew) are
-open. The own checks of the level (scripts/veto_checks.sh and the scripts it
-runs) were seen to pass and fail on scratch databases only.
+simulation. These figures come from runs on eco/all_beam_veto.patch as
+committed in d796b6c and unchanged since; `make veto-function` (model
+self-test and bench) passed again at 6eacd03 in CI. Open: the ECO stage (`make veto`) wires five
+spare groups in (52 connection changes) and keeps every instance, fill
+included, but its routing with every start wire held does not finish in trial
+r31 (a met1 spacing conflict of one tie net, shorts among the new nets and
+branches, one branch over the antenna ratio), so `make veto` stops, and there
+is no veto database, no sign-off of shaoxing_bft-veto and no release. On a
+trial database that kept the last round's routes with those violations in
+them, the sign-off groups of a metal-only change gave PASS on frozen (ports,
+pins, pin order, outline, base_layers, and clock_tree with the four spare
+flops as its only exception), equiv, structure, crossings, parasitics, slack
+(setup +0.294 ns, hold +0.053 ns), clocks, and FAIL on antenna (one branch,
+490.72 against 400 on met3). The insertion point keeps +2.297 ns at ss and
+the new sinks' clock pin slews are 0.083 to 0.144 ns at tt
+(runs/r31_veto_trial.rst). The own checks of the level (scripts/veto_checks.sh
+and the scripts it runs) were seen to pass and fail on scratch databases,
+and veto_timing and the clock tree report ran on the trial database.
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
