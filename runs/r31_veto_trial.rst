@@ -178,6 +178,33 @@ the new sinks' CLK pins 0.093 ns (spare_g070), 0.083 ns (spare_g071), 0.144 ns
 (spare_g055, the active_gate leaf, 78 um away) and 0.124 ns (spare_g056), all
 under the 0.15 ns limit.
 
+scripts/veto_checks.sh on the trial database (11 minutes) gave 3 unlisted
+failures:
+
+* veto_report passes: 415,110 start instances kept with fill, tap and decap,
+  0 added (0 antenna diodes), the change list matches both databases and is
+  complete (52 rows), 5 groups and 11 spare cells used, the 59 unused cells of
+  the used groups still tied, and 29 start signal nets rerouted, all of them
+  named by the change list (the held wiring kept every other start wire).
+* mask_diff failed on its first run, because it counted li1 as a base layer:
+  12 li1 shapes (0.090 um2) differ, the pads of new mcon contacts on cell pins.
+  li1 is the kit's local interconnect and a routing layer in its technology
+  LEF, so the script now counts it with the metals. Its second run passes, with
+  the masks to make again: li1, mcon, met1, via, met2, via2, met3, via3, met4.
+* clock_tree_report, veto_timing, scan shift (chains of 795 794 795 795 795
+  795 795 988 flops, 256 bits each, 0 wrong), hold buffer area, the floorplan
+  check and the four-state simulation pass.
+* spares_report on the 201 groups left passes its limit items (every group
+  complete and tied, every standard cell within 200 um, start cells
+  unchanged, 0 diodes) and misses two targets, which have no rows in
+  signoff/pending yet (keys veto_spares_target_leaf and
+  veto_spares_target_unit_spread): 115 of 201 groups beside a leaf, and 12,057 of 12,594
+  control-unit cells within 100 um of a complete group (537 beyond, since
+  four of the five used groups stood over the control units).
+
+veto_timing was also seen to fail (exit 1) on a bad input: the spare-cell
+database with the trial's change list, where the new nets do not exist.
+
 The picture (runs/img/r31_veto.png, written by scripts/spread_image.tcl with
 IMAGE_HIGHLIGHT naming the five used groups, reduced with convert) marks the
 used groups in green: four around the settings and ring registers above the

@@ -123,9 +123,14 @@ flops as its only exception), equiv, structure, crossings, parasitics, slack
 (setup +0.294 ns, hold +0.053 ns), clocks, and FAIL on antenna (one branch,
 490.72 against 400 on met3). The insertion point keeps +2.297 ns at ss and
 the new sinks' clock pin slews are 0.083 to 0.144 ns at tt
-(runs/r31_veto_trial.rst). The own checks of the level (scripts/veto_checks.sh
-and the scripts it runs) were seen to pass and fail on scratch databases,
-and veto_timing and the clock tree report ran on the trial database.
+(runs/r31_veto_trial.rst). The level's own checks (scripts/veto_checks.sh) on
+the trial database: the change list, 0 start cells changed and 0 diodes, the
+clock tree with the new sinks, timing, scan shift (795 794 795 795 795 795
+795 988), hold buffers, floorplan and four-state pass; the masks to make again
+are li1, mcon, met1, via, met2, via2, met3, via3 and met4 (mask_diff, after li1
+was counted with the metals); the spares left miss two targets that have no
+rows yet. The base layers are unchanged by sign-off's frozen check and by the
+XOR.
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
