@@ -173,10 +173,11 @@ spares: spread
 	@$(call publish,$(BUILD)/spares/results/6_final.gds,$(BUILD)/spares/shaoxing_bft.gds)
 
 # Release 1.3: the all-beam veto in metal alone on the spare-cell database. flow/veto_eco.tcl
-# wires spare cells in and writes the patched DEF, flow/veto_route.py routes the changed nets
-# from it with every other wire held, flow/veto_splice.py puts their routes into the patched
-# DEF, and flow/veto_final.tcl reads that back and checks that no instance changed.
-VETO_HOOKS = flow/veto_eco.tcl flow/veto_route.py flow/veto_splice.py flow/veto_final.tcl flow/route_setup.tcl flow/padding.tcl
+# wires spare cells in and writes the patched DEF, flow/veto_trim.py cuts the start nets'
+# wires off the pins that they lose, flow/veto_route.py routes the new nets and the branches
+# to start nets with every other wire held, flow/veto_splice.py puts their routes into the
+# cut DEF, and flow/veto_final.tcl reads that back and checks that no instance changed.
+VETO_HOOKS = flow/veto_eco.tcl flow/veto_trim.py flow/veto_route.py flow/veto_splice.py flow/veto_final.tcl flow/route_setup.tcl flow/padding.tcl
 
 veto: spares veto_source
 	@$(STAGE) $(BUILD)/veto $(BUILD)/spares/stamp $(CONFIG) $(CONSTRAINTS) $(VETO_HOOKS) $(VETO_CONFIG) -- \
@@ -187,12 +188,15 @@ veto: spares veto_source
 	      echo "veto: sign-off extraction of the spares stage ended with status $$?"; } && \
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_eco.tcl RUN_LOG_NAME_STEM=6_veto_eco \
 	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update VETO_SPEF_DIR=$(BUILD_PATH)/veto/signoff/parasitics && \
-	    VETO_ROUTE_PHASE=start $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_start && \
-	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/veto_routed_start.tsv \
-	      /dev/null $(BUILD)/veto/results/6_veto_start.def && \
-	    VETO_ROUTE_PHASE=new $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_new && \
-	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_start.def $(BUILD)/veto/results/veto_routed_new.tsv \
-	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/6_veto_routed.def && \
+	    python3 flow/veto_trim.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/veto_trims.tsv \
+	      $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_whole.txt && \
+	    for session in 1 2 3; do \
+	      $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_$$session \
+	        VETO_SESSION=$$session VETO_SESSIONS=3 || exit 1; \
+	      test -f $(BUILD)/veto/results/veto_routed.tsv && break; \
+	    done && \
+	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_routed.tsv \
+	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/veto_anchors.tsv $(BUILD)/veto/results/6_veto_routed.def && \
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_final.tcl RUN_LOG_NAME_STEM=6_veto_final && \
 	    cp $(BUILD)/veto/results/6_veto.odb $(BUILD)/veto/results/5_route.odb && $(call orfs,veto) do-finish do-gds'
 	@$(call publish,$(BUILD)/veto/results/6_final.odb,$(BUILD)/veto/shaoxing_bft.odb)

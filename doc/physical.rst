@@ -1280,8 +1280,9 @@ nor2b with which release 1.1 cleared the bit, and that nor2b is left driving
 nothing.
 
 Each new flop is spliced into a chain of its clock ahead of the nearest flop
-of that chain: the new flop takes that flop's SCD and SCE nets, and the flop
-takes the new flop's Q. The programmed copy joins the ring_clk chain, and the
+of that chain: the new flop takes that flop's SCD net, and the flop takes the
+new flop's Q. Its SCE pin joins the SCE net of its neighbouring copy, which is
+near; every SCE net carries scan_en. The programmed copy joins the ring_clk chain, and the
 three clk flops go to three of the four clk chains that were one flop short,
 one each, so the clk chains stay within one flop of each other. The clk chains
 that were short do not pass the settings unit, so two of the splices reach
@@ -1290,41 +1291,58 @@ about 300 um.
 Routing
 ~~~~~~~
 
-The change is routed in sessions of its own that read the design as DEF
-(flow/veto_route.py). In each, every start net that is not being routed is
-turned into special wiring of exactly its shapes, so that the detailed router
-can neither move nor take up any start wire. Global routing does not count
-special wiring of signal nets, so the met2 to met4 shapes of the held wires are
-also given to it as blockages, except near the pins of the nets being routed,
-whose guides would otherwise miss them.
+Start wires stay where they are wherever the change allows it.
 
-* A start net that only gains pins (clock leaves, reset and scan-enable
-  nets, the tapped crossing nets) keeps its wires. Each new pin is joined by a
-  branch, routed as a net of its own from the new pin to the nearest start pin
-  of the net and added to the net's wires afterwards.
-* Start nets that lose pins (the used groups' tie nets, the cut nets and the
-  scan nets of the splices) are routed in the first session, on met1 to met4
-  as before.
-* The new nets and the branches are routed in the second session, which reads
-  the first one's result, on met2 to met4, so that met1 carries only their pin
-  stubs.
+* A start net that loses pins keeps its wires, and flow/veto_trim.py cuts
+  them off the lost pins in the DEF: it removes the contacts on each lost pin,
+  then every wire, via and patch that led only to them, back to a junction or
+  a kept pin. It stops on any DEF element that it does not parse and on a lost
+  pin without a contact. Where the kept pins are no longer joined by what is
+  left (the router had run a wire through the lost pin's li1) or fewer than
+  two pins are kept, the net is routed whole instead, with the pins that it
+  gains.
+* A start net that gains pins (clock leaves, reset and scan-enable nets, the
+  tapped crossing nets, the scan nets of the splices) keeps its wires, and
+  each new pin is joined by a branch: a net of its own from the new pin to an
+  anchor. The anchor is a via (M1M2_PR or M2M3_PR) from a met1 or met2 wire of
+  the start net up to a pad on the layer above, at least 0.6 um from the
+  wire's ends, with the via's enclosure on the wire's layer 0.15 um and the pad
+  0.2 um clear of every other start shape, nearest to the new pin (a met1 wire
+  counts as 10 um further). The pad stands as a port of the branch net, so
+  that the router ends the branch on it, and the splice adds the via and the
+  branch's wires to the start net. A short between a branch and its own start
+  net is where the two meet and is not a violation. A start net with no room
+  for an anchor is routed whole.
+* The new nets are routed whole.
+
+flow/veto_route.py routes them in a session that reads the cut design as DEF.
+Every other net is turned into special wiring of exactly its shapes, so that
+the detailed router can neither move nor take up a start wire. Global routing
+does not count special wiring of signal nets, so the met2 to met4 shapes of
+the held wires are also given to it as blockages, except near the pins of the
+nets being routed, whose guides would otherwise miss them. Global routing uses
+met1 to met4: with met1 left out of the guides, the router could not reach
+li1 pins under held met2 and left about 80 shorts (trial r31); met1 keeps the
+global route's reservation of 20% there, so the new nets use it mainly for pin
+stubs (the metal per layer of each new net is in the stage log).
 
 Each round runs global routing, jumper-only antenna repair on the global
-routes, and detailed routing, and then checks antennas. Clean nets are
-written out and held. A net over the antenna ratio goes back to global
-routing with its wires dropped, as does every routed net beside a violation
-that detailed routing leaves, with a new router seed. A held start net is
-never taken up. The stage stops when a violation or an antenna remains after
-the last round. flow/veto_splice.py puts each session's routes and the
-branches into the DEF, and flow/veto_final.tcl reads it back, stops on any
-instance that differs from the spare-cell database and on any unrouted net,
-and sets the dont_touch marks that the DEF does not carry. The stock finish
-and GDS steps follow, with fill unchanged.
-
-In trial r31 the stage does not finish yet. In the first session the tie net
-of the ring flop's group keeps two met1 spacing violations beside a held start
-net, and the second session still has met1 and met2 shorts after several
-router iterations (runs/r31_veto_trial.rst).
+routes, and detailed routing (six iterations), and then checks antennas.
+Clean nets are written out and held. A net over the antenna ratio goes back
+to global routing with its wires dropped, as does every routed net beside a
+violation that detailed routing leaves, with a new router seed, for up to four
+rounds. A held start net that is still in the way of a routed net after the
+last round is not taken up in the same session (that gave guides that miss its
+pins, DRT-0218, trial r31): the session ends, and the next one, from the cut
+DEF again, routes those start nets whole as well, with new guides and jumpers.
+A supply net, or the start net that a branch joins, is never taken up.
+``make veto`` runs at most three sessions and stops when a violation or an
+antenna remains after the last round of the last one. flow/veto_splice.py puts the routes and the branches
+into the cut DEF, and flow/veto_final.tcl reads it back, stops on any instance
+that differs from the spare-cell database, on any net over the antenna ratio
+(a branch is judged there with the start net that it joins) and on any
+unrouted net, and sets the dont_touch marks that the DEF does not carry. The
+stock finish and GDS steps follow, with fill unchanged.
 
 Timing at the insertion point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -219,6 +219,9 @@ proc wire_flop {prefix neighbour d_net q_name reset_from} {
   set q [new_net $q_name]
   connect $flop CLK [pin_net $neighbour CLK]
   connect $flop RESET_B [pin_net $reset_from RESET_B]
+  # Every scan enable net carries scan_en, so the flop takes its neighbour's, which is near,
+  # rather than that of the chain position that the splice finds, which can be far away
+  connect $flop SCE [pin_net $neighbour SCE]
   connect $flop D $d_net
   connect $flop Q $q
   puts "veto: [$flop getName] is $q_name, clocked by [[pin_net $neighbour CLK] getName] like [$neighbour getName], reset by [[pin_net $reset_from RESET_B] getName]"
@@ -397,7 +400,6 @@ proc splice {flop chain} {
   lassign [nearest_on_chain $flop $chain] next cost
   set previous [previous_on_chain $next]
   connect $flop SCD [pin_net $next SCD]
-  connect $flop SCE [pin_net $next SCE]
   connect $next SCD [pin_net $flop Q]
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
   dict set chain_of $flop $chain
@@ -502,54 +504,71 @@ foreach flop [list $prog_flop $staged_flop $active_flop $context_flop] {
   }
 }
 
-# A routed start net that only gains pins keeps its wires, and each new pin is joined to it
-# by a branch routed to the nearest start pin of the net. Every other changed net loses its
-# wires and is routed again.
+# A routed start net keeps its wires. A pin that it loses is cut off: veto_trim.py removes
+# the wires that lead only to that pin, from the geometry of the net's pins written here.
+# A pin that it gains is joined by a branch, which veto_route.py routes to the nearest
+# nearest wire of the net. New nets, and start nets without wires, are routed whole.
 set start_net_pins {}
 dict for {pin name} $start_pins {
   dict lappend start_net_pins $name $pin
 }
+proc pin_geometry {file name state pin} {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "veto: no pin $pin"
+  }
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer rect
+    puts $file [join [list $name $pin $state [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] \t]
+  }
+}
 set routes [open $::env(RESULTS_DIR)/veto_nets.txt w]
 set branches [open $::env(RESULTS_DIR)/veto_branches.tsv w]
+set trims [open $::env(RESULTS_DIR)/veto_trims.tsv w]
 set kept 0
+set trimmed 0
+set branched 0
 foreach name [lsort [dict keys $touched_nets]] {
   set net [$block findNet $name]
   set now [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
   set before [expr {[dict exists $start_net_pins $name] ? [dict get $start_net_pins $name] : {}}]
   set gained [lmap pin $now {expr {$pin in $before ? [continue] : $pin}}]
   set lost [lmap pin $before {expr {$pin in $now ? [continue] : $pin}}]
-  if {[llength $before] && ![llength $lost] && [$net getWire] ne "NULL"} {
-    set anchors $before
-    foreach pin $gained {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set best ""
-      set best_distance 1e9
-      foreach anchor $anchors {
-        set other [$block findInst [string range $anchor 0 [expr {[string last / $anchor] - 1}]]]
-        set d [distance [centre $inst] [centre $other]]
-        if {$d < $best_distance} {
-          set best $anchor
-          set best_distance $d
+  if {[llength $before] && [$net getWire] ne "NULL"} {
+    if {[llength $lost]} {
+      foreach pin $before {
+        pin_geometry $trims $name [expr {$pin in $lost ? "lost" : "kept"}] $pin
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            puts $trims [join [list $name [$bterm getName] kept [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+          }
         }
       }
-      set anchors [lsearch -all -inline -not -exact $anchors $best]
-      puts $branches "$name\t$pin\t$best"
-      puts [format "veto: %s keeps its wires; %s joins it by a branch to %s, %.1f um" $name $pin $best $best_distance]
+      puts "veto: $name keeps its wires and loses [join $lost {, }]"
+      incr trimmed
+    }
+    foreach pin $gained {
+      puts $branches "$name\t$pin"
+      puts "veto: $name keeps its wires and gains $pin by a branch"
+      incr branched
     }
     incr kept
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    error "veto: $name is routed but not a start net"
   }
   puts $routes $name
 }
 close $routes
 close $branches
+close $trims
 set file [open $::env(RESULTS_DIR)/veto_new_nets.txt w]
 puts $file [join $created_nets \n]
 close $file
-puts "veto: $kept nets keep their wires and gain branches, [expr {[dict size $touched_nets] - $kept}] nets are routed again or new"
+puts "veto: $kept start nets keep their wires, $trimmed of them cut at lost pins, $branched branches; [expr {[dict size $touched_nets] - $kept}] nets routed whole"
 
 # Keep the start instances and the dont_touch marks, which the DEF does not carry
 set file [open $::env(RESULTS_DIR)/veto_cells.tsv w]

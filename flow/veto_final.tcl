@@ -50,7 +50,15 @@ if {[llength $faults]} {
 puts "veto_final: every instance as in the spare-cell database, fill included; $restored fixed statuses restored"
 
 # Antennas and completeness on the whole block
+# A branch is routed as a net of its own, so the start net that it joins is judged here first
 check_antennas -report_file $::env(REPORTS_DIR)/6_veto_antennas.log
+set file [open $::env(REPORTS_DIR)/6_veto_antennas.log]
+set over [regexp -all -line {^Net: } [read $file]]
+close $file
+if {$over && !([info exists ::env(VETO_TRIAL_KEEP_LAST)] && $::env(VETO_TRIAL_KEEP_LAST) eq "1")} {
+  error "veto_final: $over nets over the antenna ratio, see $::env(REPORTS_DIR)/6_veto_antennas.log"
+}
+puts "veto_final: $over nets over the antenna ratio"
 if {![design_is_routed]} {
   error "veto_final: the design has unrouted nets"
 }

@@ -3,9 +3,9 @@
 import re
 import sys
 
-if len(sys.argv) != 5:
-    sys.exit("usage: veto_splice.py PATCHED.def ROUTED.tsv BRANCHES.tsv OUT.def")
-patched_file, routed_file, branches_file, out_file = sys.argv[1:]
+if len(sys.argv) != 6:
+    sys.exit("usage: veto_splice.py PATCHED.def ROUTED.tsv BRANCHES.tsv ANCHORS.tsv OUT.def")
+patched_file, routed_file, branches_file, anchors_file, out_file = sys.argv[1:]
 
 
 def say(text):
@@ -37,7 +37,10 @@ with open(routed_file) as handle:
     rows = [line.split("\t") for line in handle.read().splitlines() if line]
 with open(branches_file) as handle:
     branches = [line.split("\t") for line in handle.read().splitlines() if line]
-if any(len(row) != 2 for row in rows) or any(len(row) != 3 for row in branches):
+with open(anchors_file) as handle:
+    anchor_rows = [line.split("\t") for line in handle.read().splitlines() if line]
+if any(len(row) != 2 for row in rows) or any(len(row) != 2 for row in branches) or any(
+        len(row) != 7 or not row[4].isdigit() or not row[5].isdigit() for row in anchor_rows):
     sys.exit("veto_splice: unparsed line in the routed nets or the branches")
 
 # Read each round's DEF once
@@ -74,21 +77,32 @@ for name, entry in routed.items():
     taken += 1
 say(f"{taken} routed nets taken, {len(replaced)} of them start nets routed again beside the new wires: {' '.join(replaced) or 'none'}")
 
-# Add each branch's wires to the net whose wires were kept
-for number, (name, pin, anchor) in enumerate(branches):
-    branch = routed.get(f"veto_branch_{number}", "")
+# Add each branch's wires to the start net whose wires were kept, with the via from that
+# net's wire up to the pad on which the branch ends
+anchors = {row[0]: row for row in anchor_rows}
+joined = 0
+for number, (name, pin) in enumerate(branches):
+    if f"veto_branch_{number}" not in routed:
+        if name not in routed:
+            sys.exit(f"veto_splice: branch {number} ({pin}) has no route, nor is {name} routed whole")
+        continue
+    branch = routed[f"veto_branch_{number}"]
     start = branch.find("+ ROUTED ")
     end = branch.rstrip().rfind(";")
     if start < 0 or end < start or "+" in branch[start + 1:end]:
-        sys.exit(f"veto_splice: unparsed route of branch {number} ({pin} to {anchor})")
+        sys.exit(f"veto_splice: unparsed route of branch {number} ({pin} to {name})")
     if name not in kept or "+ ROUTED" not in kept[name]:
         sys.exit(f"veto_splice: {name} has no kept wires to join")
     target = kept[name].rstrip()
     if not target.endswith(";"):
         sys.exit(f"veto_splice: unparsed entry of {name}")
-    segments = "NEW " + branch[start + len("+ ROUTED "):end].strip()
+    if f"veto_branch_{number}" not in anchors or anchors[f"veto_branch_{number}"][1] != name:
+        sys.exit(f"veto_splice: branch {number} has no anchor on {name}")
+    _, _, _, layer, x, y, via = anchors[f"veto_branch_{number}"]
+    segments = "NEW " + branch[start + len("+ ROUTED "):end].strip() + f"\n      NEW {layer} ( {x} {y} ) {via}"
     kept[name] = target[:-1].rstrip() + "\n      " + segments + "\n      ;\n"
-say(f"{len(branches)} branches joined to their nets")
+    joined += 1
+say(f"{joined} branches joined to their nets")
 
 # Add the vias that the router made
 patched_vias = sections(patched, "VIAS")
