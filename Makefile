@@ -189,14 +189,15 @@ veto: spares veto_source
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_eco.tcl RUN_LOG_NAME_STEM=6_veto_eco \
 	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update VETO_SPEF_DIR=$(BUILD_PATH)/veto/signoff/parasitics && \
 	    python3 flow/veto_trim.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/veto_trims.tsv \
-	      $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_whole.txt && \
+	      $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_whole.txt $(BUILD)/veto/results/veto_split.txt && \
 	    for session in 1 2 3; do \
 	      $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_$$session \
 	        VETO_SESSION=$$session VETO_SESSIONS=3 || exit 1; \
 	      test -f $(BUILD)/veto/results/veto_routed.tsv && break; \
 	    done && \
 	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_routed.tsv \
-	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/veto_anchors.tsv $(BUILD)/veto/results/6_veto_routed.def && \
+	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/veto_anchors.tsv \
+	      $(BUILD)/veto/results/veto_bridges.tsv $(BUILD)/veto/results/6_veto_routed.def && \
 	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_final.tcl RUN_LOG_NAME_STEM=6_veto_final && \
 	    cp $(BUILD)/veto/results/6_veto.odb $(BUILD)/veto/results/5_route.odb && $(call orfs,veto) do-finish do-gds'
 	@$(call publish,$(BUILD)/veto/results/6_final.odb,$(BUILD)/veto/shaoxing_bft.odb)

@@ -1232,7 +1232,10 @@ New logic
 flow/veto_eco.tcl finds every cell and net by query. A group is taken only
 while it is complete and unused (every input of its 14 cells still on its tie
 net), and each new register takes the nearest such group to the clock leaf
-net of its neighbouring copy.
+net of its neighbouring copy. spare_g070, the nearest group to the
+control_gate leaf, is left out: once its cells are in use its tie net is
+routed again, and the router could not reach spare_g070_buf/A beside a start
+net in any seed or session (runs/r32_veto_route.rst).
 
 +--------------------------------+-------------------------------+------------------------------+-----------------+
 | Register or gate               | Spare cells                   | Clock leaf                   | Reset           |
@@ -1298,13 +1301,15 @@ Start wires stay where they are wherever the change allows it.
   then every wire, via and patch that led only to them, back to a junction or
   a kept pin. It stops on any DEF element that it does not parse and on a lost
   pin without a contact. Where the kept pins are no longer joined by what is
-  left (the router had run a wire through the lost pin's li1) or fewer than
-  two pins are kept, the net is routed whole instead, with the pins that it
-  gains.
+  left (the router had run a wire through the lost pin's li1), the parts are
+  joined to the largest by bridges, nets between two anchors of the kind
+  below, one on each part (on a small part the via may stand on a pin
+  contact). Where a part has no room for an anchor, or fewer than two pins are
+  kept, the net is routed whole instead, with the pins that it gains.
 * A start net that gains pins (clock leaves, reset and scan-enable nets, the
   tapped crossing nets, the scan nets of the splices) keeps its wires, and
   each new pin is joined by a branch: a net of its own from the new pin to an
-  anchor. The anchor is a via (M1M2_PR or M2M3_PR) from a met1 or met2 wire of
+  anchor. The anchor is a via (M1M2_PR, M2M3_PR or M3M4_PR) from a met1, met2 or met3 wire of
   the start net up to a pad on the layer above, at least 0.6 um from the
   wire's ends, with the via's enclosure on the wire's layer 0.15 um and the pad
   0.2 um clear of every other start shape, nearest to the new pin (a met1 wire

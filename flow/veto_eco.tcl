@@ -143,6 +143,19 @@ foreach inst [$block getInsts] {
 }
 puts "veto: $groups spare groups, [dict size $unused] complete and unused"
 
+# Groups not taken. spare_g070, nearest the control_gate leaf: with its cells in use, its tie
+# net must be routed again to the cells left on it, and the router could not reach
+# spare_g070_buf/A beside the held net11120 in any seed or session; taking net11120 up moved
+# the conflict to six other start nets (runs/r32_veto_route.rst).
+set skipped_groups {spare_g070}
+foreach prefix $skipped_groups {
+  if {![dict exists $unused $prefix]} {
+    error "veto: $prefix, to be left out, is not a complete unused group"
+  }
+  dict unset unused $prefix
+  puts "veto: $prefix left out"
+}
+
 # Take the unused group nearest to any of the given cells
 set used_groups {}
 proc take_group {cells purpose} {

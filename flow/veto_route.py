@@ -32,6 +32,8 @@ with open(f"{results}/veto_nets.txt") as handle:
     to_route = set(handle.read().split())
 with open(f"{results}/veto_whole.txt") as handle:
     whole = set(handle.read().split())
+with open(f"{results}/veto_split.txt") as handle:
+    split = set(handle.read().split())
 # Start nets that an earlier session found in the way of the routed nets are routed whole in
 # this one, with new guides and jumpers, like every other routed net
 session = int(os.environ.get("VETO_SESSION", "1"))
@@ -129,14 +131,14 @@ def find_iterm(pin):
     return iterm
 
 
-# Each branch ends on an anchor: a via from a met1 or met2 wire of its start net up to a
-# pad on the layer above, at least 0.6 um from the wire's ends, with the via's enclosure on
+# Each branch ends on an anchor: a via from a met1, met2 or met3 wire of its start net up to
+# a pad on the layer above, at least 0.6 um from the wire's ends, with the via's enclosure on
 # the wire's layer 0.15 um and the pad 0.2 um clear of every other held shape, nearest to the
 # new pin (a met1 wire counts as 10 um further, being crowded with pin access), on the 5 nm
 # grid. The pad stands as a port of the branch net, so that the router ends the branch on
 # it; the splice adds the via to the start net's wires. A start net with several branches
 # gets separate anchors.
-ANCHOR_VIAS = {"met1": ("M1M2_PR", "met2"), "met2": ("M2M3_PR", "met3")}
+ANCHOR_VIAS = {"met1": ("M1M2_PR", "met2"), "met2": ("M2M3_PR", "met3"), "met3": ("M3M4_PR", "met4")}
 END = 600
 SPACE = 150
 PAD_SPACE = 200
@@ -174,13 +176,13 @@ for number, (name, pin) in enumerate(branches):
         sys.exit(f"veto_route: {pin} is not a pin of the routed start net {name}")
     moves.append((number, name, pin, iterm))
 
-# Every shape on met1 to met3 of the start wires and the supply nets, by net, for the
+# Every shape on met1 to met4 of the start wires and the supply nets, by net, for the
 # anchors' clearance, and each net's wire segments as the anchors' candidates
 index = {}
 
 
 def add_to_index(layer_name, rect, name):
-    if layer_name not in ("met1", "met2", "met3"):
+    if layer_name not in ("met1", "met2", "met3", "met4"):
         return
     for gx in range(rect[0] // INDEX_GRID, rect[2] // INDEX_GRID + 1):
         for gy in range(rect[1] // INDEX_GRID, rect[3] // INDEX_GRID + 1):
@@ -217,23 +219,28 @@ def blocked(layer_name, rect, own):
     return False
 
 
-def choose_anchor(name, pin_box, taken):
-    px, py = pin_box.xCenter(), pin_box.yCenter()
+def choose_anchor(name, point, taken, candidates=None):
+    px, py = point
     best = None
-    for layer, box in segments.get(name, []):
+    for candidate in (segments.get(name, []) if candidates is None else candidates):
+        layer, box = candidate[:2]
         if layer.getName() not in ANCHOR_VIAS:
             continue
         via_name, upper = ANCHOR_VIAS[layer.getName()]
         via = tech_db.findVia(via_name)
-        upright = box[3] - box[1] > box[2] - box[0]
-        low, high = (box[1], box[3]) if upright else (box[0], box[2])
-        across = (box[0] + box[2]) // 2 if upright else (box[1] + box[3]) // 2
-        if high - low < 2 * END + GRID:
-            continue
-        along = min(max(py if upright else px, low + END), high - END) // GRID * GRID
-        if along < low + END:
-            along += GRID
-        cx, cy = (across, along) if upright else (along, across)
+        if len(candidate) == 3:
+            # A contact's met1 landing: the via stands on the contact
+            cx, cy = candidate[2]
+        else:
+            upright = box[3] - box[1] > box[2] - box[0]
+            low, high = (box[1], box[3]) if upright else (box[0], box[2])
+            across = (box[0] + box[2]) // 2 if upright else (box[1] + box[3]) // 2
+            if high - low < 2 * END + GRID:
+                continue
+            along = min(max(py if upright else px, low + END), high - END) // GRID * GRID
+            if along < low + END:
+                along += GRID
+            cx, cy = (across, along) if upright else (along, across)
         if any(avoid == name and abs(ax - cx) + abs(ay - cy) < AVOID for avoid, ax, ay in avoided):
             continue
         bottom = via_box(via, layer.getName(), cx, cy)
@@ -255,9 +262,9 @@ branch_nets = []
 pads = {}
 chosen = []
 for number, name, pin, iterm in moves:
-    best = choose_anchor(name, iterm.getBBox(), pads.get(name, []))
+    best = choose_anchor(name, (iterm.getBBox().xCenter(), iterm.getBBox().yCenter()), pads.get(name, []))
     if best is None:
-        say(f"{name} has no met1 or met2 wire with room for the anchor of {pin}, and is routed whole")
+        say(f"{name} has no met1, met2 or met3 wire with room for the anchor of {pin}, and is routed whole")
         whole.add(name)
         continue
     pads.setdefault(name, []).append(best[7])
@@ -285,6 +292,104 @@ for number, name, pin, iterm, best in chosen:
     branch_nets.append(branch.getName())
     say(f"veto_branch_{number}: {pin} to {name} by {via.getName()} on its {layer.getName()} wire at "
         f"({cx / 1000:.3f}, {cy / 1000:.3f}), {distance / 1000:.1f} um from the pin")
+
+
+# A start net that veto_trim.py left in parts keeps them, and each part is joined to the
+# largest by a bridge: a net between two anchors of the kind above, one on each part, the
+# first nearest to the largest part and the second nearest to the first; on a part, the via
+# may also stand on a pin contact. A part without room for an anchor, or a net taken up
+# whole, is routed whole.
+def parts_of(net):
+    found = []
+    for via, layer, box, x, y in wire_shapes(net):
+        if via is None:
+            found.append(([(layer.getName(), box)], (layer, box)))
+        else:
+            boxes = [(part.getTechLayer(), (part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y))
+                     for part in via.getBoxes() if part.getTechLayer().getType() == "ROUTING"]
+            landing = [(layer, box, (x, y)) for layer, box in boxes if layer.getName() == "met1" and via.getName().startswith("L1M1")]
+            found.append(([(layer.getName(), box) for layer, box in boxes], landing[0] if landing else None))
+    parent = list(range(len(found)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first in range(len(found)):
+        for second in range(first + 1, len(found)):
+            if any(layer_a == layer_b and a[0] <= b[2] and a[2] >= b[0] and a[1] <= b[3] and a[3] >= b[1]
+                   for layer_a, a in found[first][0] for layer_b, b in found[second][0]):
+                parent[root(first)] = root(second)
+    groups = {}
+    for index, (boxes, segment) in enumerate(found):
+        group = groups.setdefault(root(index), {"segments": [], "boxes": []})
+        group["boxes"].extend(boxes)
+        if segment is not None:
+            group["segments"].append(segment)
+    return sorted(groups.values(), key=lambda group: -len(group["boxes"]))
+
+
+bridges = {}
+for name in sorted(split - whole):
+    net = block.findNet(name)
+    groups = parts_of(net)
+    main = groups[0]
+    xs = [(box[0] + box[2]) // 2 for _, box in main["boxes"]]
+    ys = [(box[1] + box[3]) // 2 for _, box in main["boxes"]]
+    centre = (sum(xs) // len(xs), sum(ys) // len(ys))
+    chosen_bridges = []
+    for group in groups[1:]:
+        first = choose_anchor(name, centre, pads.get(name, []), group["segments"])
+        if first is None:
+            break
+        pads.setdefault(name, []).append(first[7])
+        second = choose_anchor(name, (first[5], first[6]), pads.get(name, []), main["segments"])
+        if second is None:
+            break
+        pads[name].append(second[7])
+        chosen_bridges.append((first, second))
+    if len(chosen_bridges) < len(groups) - 1:
+        say(f"{name}: a part of its wires has no room for a bridge's anchor, so it is routed whole")
+        odb.dbWire.destroy(net.getWire())
+        whole.add(name)
+        to_route.add(name)
+        # Its branches are given up: their pins go back to the net, routed whole with it
+        for branch_name in [branch for branch in branch_nets if anchors[branch][0] == name]:
+            branch = block.findNet(branch_name)
+            for iterm in list(branch.getITerms()):
+                iterm.disconnect()
+                iterm.connect(net)
+            for port in list(branch.getBTerms()):
+                odb.dbBTerm.destroy(port)
+            odb.dbNet.destroy(branch)
+            branch_nets.remove(branch_name)
+            del anchors[branch_name]
+            say(f"{branch_name} given up; its pin is routed with the whole of {name}")
+        continue
+    for first, second in chosen_bridges:
+        number = len(bridges)
+        bridge = odb.dbNet.create(block, f"veto_bridge_{number}")
+        bridge.setSigType("SIGNAL")
+        ends = []
+        for side, (cost, distance, layer, via, upper, cx, cy, pad) in enumerate((first, second)):
+            port = odb.dbBTerm.create(bridge, f"veto_bridge_{number}_{side}")
+            port.setIoType("INOUT")
+            port.setSigType("SIGNAL")
+            anchor = odb.dbBPin.create(port)
+            odb.dbBox.create(anchor, tech_db.findLayer(upper), *pad)
+            anchor.setPlacementStatus("FIRM")
+            ends.append((layer.getName(), cx, cy, via.getName()))
+        bridges[bridge.getName()] = (name, ends)
+        anchors[bridge.getName()] = (name, "bridge") + ends[0]
+        branch_nets.append(bridge.getName())
+        say(f"{bridge.getName()}: joins two parts of {name}, from ({ends[0][1] / 1000:.3f}, {ends[0][2] / 1000:.3f}) "
+            f"on {ends[0][0]} to ({ends[1][1] / 1000:.3f}, {ends[1][2] / 1000:.3f}) on {ends[1][0]}")
+    say(f"{name}: {len(groups)} parts, {len(chosen_bridges)} bridges")
+with open(f"{results}/veto_bridges.tsv", "w") as handle:
+    for bridge, (name, ends) in sorted(bridges.items()):
+        handle.write("\t".join([bridge, name] + [str(value) for end in ends for value in end]) + "\n")
 to_route |= set(branch_nets)
 
 for net in block.getNets():
@@ -297,6 +402,8 @@ if missing:
     sys.exit(f"veto_route: nets not in the patched design: {' '.join(missing)}")
 with open(f"{results}/veto_anchors.tsv", "w") as handle:
     for branch, (name, pin, layer, cx, cy, via) in sorted(anchors.items()):
+        if branch in bridges:
+            continue
         handle.write("\t".join([branch, name, pin, layer, str(cx), str(cy), via]) + "\n")
 
 

@@ -3,9 +3,9 @@
 import re
 import sys
 
-if len(sys.argv) != 6:
-    sys.exit("usage: veto_splice.py PATCHED.def ROUTED.tsv BRANCHES.tsv ANCHORS.tsv OUT.def")
-patched_file, routed_file, branches_file, anchors_file, out_file = sys.argv[1:]
+if len(sys.argv) != 7:
+    sys.exit("usage: veto_splice.py PATCHED.def ROUTED.tsv BRANCHES.tsv ANCHORS.tsv BRIDGES.tsv OUT.def")
+patched_file, routed_file, branches_file, anchors_file, bridges_file, out_file = sys.argv[1:]
 
 
 def say(text):
@@ -37,6 +37,10 @@ with open(routed_file) as handle:
     rows = [line.split("\t") for line in handle.read().splitlines() if line]
 with open(branches_file) as handle:
     branches = [line.split("\t") for line in handle.read().splitlines() if line]
+with open(bridges_file) as handle:
+    bridge_rows = [line.split("\t") for line in handle.read().splitlines() if line]
+if any(len(row) != 10 or not all(value.isdigit() for value in (row[3], row[4], row[7], row[8])) for row in bridge_rows):
+    sys.exit("veto_splice: unparsed line in the bridges")
 with open(anchors_file) as handle:
     anchor_rows = [line.split("\t") for line in handle.read().splitlines() if line]
 if any(len(row) != 2 for row in rows) or any(len(row) != 2 for row in branches) or any(
@@ -59,7 +63,7 @@ routed = {name: rounds[source][0].get(name, "") for name, source in rows}
 replaced = []
 taken = 0
 for name, entry in routed.items():
-    if name.startswith("veto_branch_"):
+    if name.startswith("veto_branch_") or name.startswith("veto_bridge_"):
         continue
     if name not in kept:
         sys.exit(f"veto_splice: {name} is not in the patched DEF")
@@ -103,6 +107,20 @@ for number, (name, pin) in enumerate(branches):
     kept[name] = target[:-1].rstrip() + "\n      " + segments + "\n      ;\n"
     joined += 1
 say(f"{joined} branches joined to their nets")
+
+# Add each bridge's wires to the start net whose parts it joins, with the vias at both ends
+for bridge, name, *ends in bridge_rows:
+    route = routed.get(bridge, "")
+    start = route.find("+ ROUTED ")
+    end = route.rstrip().rfind(";")
+    if start < 0 or end < start or "+" in route[start + 1:end]:
+        sys.exit(f"veto_splice: unparsed or missing route of {bridge} ({name})")
+    if name not in kept or "+ ROUTED" not in kept[name]:
+        sys.exit(f"veto_splice: {name} has no kept wires to join")
+    target = kept[name].rstrip()
+    vias = "".join(f"\n      NEW {ends[i]} ( {ends[i + 1]} {ends[i + 2]} ) {ends[i + 3]}" for i in (0, 4))
+    kept[name] = target[:-1].rstrip() + "\n      NEW " + route[start + len("+ ROUTED "):end].strip() + vias + "\n      ;\n"
+say(f"{len(bridge_rows)} bridges joined to their nets")
 
 # Add the vias that the router made
 patched_vias = sections(patched, "VIAS")

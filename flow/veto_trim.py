@@ -4,15 +4,16 @@
 # then every wire, via and patch that led only to them, step by step from the cut, until a
 # junction or a kept pin is reached. Nothing else of the net is changed, and no other net.
 # A net whose kept pins are no longer joined by what is left (a route that ran through the
-# lost pin), or that keeps fewer than two pins, loses all its wires and is listed to be
-# routed whole with the pins that it gains.
+# lost pin) is listed as split, and flow/veto_route.py joins its parts by bridges. A net that
+# keeps fewer than two pins, or a kept pin with no wire left, loses all its wires and is
+# listed to be routed whole with the pins that it gains.
 
 import re
 import sys
 
-if len(sys.argv) != 5:
-    sys.exit("usage: veto_trim.py PATCHED.def TRIMS.tsv OUT.def WHOLE.txt")
-patched_file, trims_file, out_file, whole_file = sys.argv[1:]
+if len(sys.argv) != 6:
+    sys.exit("usage: veto_trim.py PATCHED.def TRIMS.tsv OUT.def WHOLE.txt SPLIT.txt")
+patched_file, trims_file, out_file, whole_file, split_file = sys.argv[1:]
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 # Half the default wire width of each layer, in database units
 HALF_WIDTH = {"li1": 85, "met1": 70, "met2": 70, "met3": 150, "met4": 150, "met5": 800}
@@ -203,29 +204,40 @@ def trim(name, entry, net_pins):
     whole = None
     if len(kept_pins) < 2:
         whole = f"{len(kept_pins)} kept pin"
-    elif not set.intersection(*reached.values()):
-        whole = "kept pins no longer joined by the wires left"
+    elif not all(reached.values()):
+        whole = "a kept pin with no wire left"
     if whole:
         say(f"{name}: routed whole, {whole}; all {len(elements)} elements removed")
-        return entry[:start].rstrip() + " ;\n", True
+        return entry[:start].rstrip() + " ;\n", "whole"
+    state = "cut"
+    parts = len({root for roots in reached.values() for root in roots})
+    if not set.intersection(*reached.values()):
+        state = "split"
     result = (entry[:start] + "+ ROUTED " + "\n      NEW ".join(element["text"] for element in left)
               + "\n      ;\n")
     say(f"{name}: {cut} elements cut at {sum(1 for pin, state in net_pins if state == 'lost')} lost pins, "
-        f"{len(removed) - cut} more that led only to them removed, {len(left)} of {len(elements)} kept")
-    return result, False
+        f"{len(removed) - cut} more that led only to them removed, {len(left)} of {len(elements)} kept"
+        + (f"; the kept pins lie on {parts} parts, to be joined by bridges" if state == "split" else ""))
+    return result, state
 
 
 routed_whole = []
+split = []
 for name in sorted(pins):
     if name not in entries:
         fail(f"{name} is not in {patched_file}")
-    entries[name], whole = trim(name, entries[name], pins[name])
-    if whole:
+    entries[name], state = trim(name, entries[name], pins[name])
+    if state == "whole":
         routed_whole.append(name)
+    elif state == "split":
+        split.append(name)
 with open(whole_file, "w") as handle:
     handle.write("".join(f"{name}\n" for name in routed_whole))
+with open(split_file, "w") as handle:
+    handle.write("".join(f"{name}\n" for name in split))
 
 section = f"NETS {len(order)} ;\n{''.join(entries[name] for name in order)}END NETS\n"
 with open(out_file, "w") as handle:
     handle.write(text[:match.start()] + section + text[match.end():])
-say(f"{len(pins) - len(routed_whole)} nets cut, {len(routed_whole)} to route whole; wrote {out_file} and {whole_file}")
+say(f"{len(pins) - len(routed_whole)} nets cut, {len(split)} of them in parts to be joined by bridges, "
+    f"{len(routed_whole)} to route whole; wrote {out_file}, {whole_file} and {split_file}")
