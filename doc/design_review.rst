@@ -344,5 +344,12 @@ and veto_ring pass on the patched copy, with every release run (tb/README.rst),
 so VT-1, VT-2 and VT-5 hold in the RTL. On the trial database of r31, whose
 routing kept known violations, the insertion point has +2.297 ns at ss on
 sign-off's extraction (VT-3), equiv passes on the ECO netlist (VT-5), and
-base_layers passes while one new branch breaks the antenna rule (VT-4). VT-3
-and VT-4 are judged again on the first clean veto database.
+base_layers passes while one new branch breaks the antenna rule (VT-4). In
+trial r32 the stage finishes: sign-off's antenna check and frozen base_layers
+pass on its database, and flow/veto_final.tcl found no net over the ratio
+after the splice, so the antenna half of VT-4 holds there. Its other half does
+not: the new nets use met1 beyond pin stubs (up to 64.5 um), since with met1
+left out of global routing the router could not reach the new pins under held
+met2. That trial database fails electrical (five long nets from weak drivers)
+and routing (two met3 spacings at anchor vias), so VT-3 and VT-4 are judged
+again on the first signed-off veto database.

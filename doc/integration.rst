@@ -500,8 +500,8 @@ the masks of the layers that differ. scripts/mask_diff compares the two GDS
 files layer by layer (KLayout XOR), and the record of each sign-off run gives
 the list it printed. Every new contact on a cell pin comes with a small li1
 pad, so the list starts at li1, the kit's local interconnect; licon1 and the
-layers below it stay. On the trial database of run r31 the list was li1, mcon,
-met1, via, met2, via2, met3, via3 and met4.
+layers below it stay. On the trial databases of runs r31 and r32 the list was
+li1, mcon, met1, via, met2, via2, met3, via3 and met4.
 
 Scan
 ~~~~

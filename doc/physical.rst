@@ -1327,9 +1327,11 @@ does not count special wiring of signal nets, so the met2 to met4 shapes of
 the held wires are also given to it as blockages, except near the pins of the
 nets being routed, whose guides would otherwise miss them. Global routing uses
 met1 to met4: with met1 left out of the guides, the router could not reach
-li1 pins under held met2 and left about 80 shorts (trial r31); met1 keeps the
-global route's reservation of 20% there, so the new nets use it mainly for pin
-stubs (the metal per layer of each new net is in the stage log).
+li1 pins under held met2 and left 95 violations, most of them shorts at pins
+(trial r31). The router then also runs longer met1 pieces than pin stubs: up
+to 64.5 um on the nets of trial r32 (the metal per layer of each routed net is
+in the stage log and in build/veto/results/veto_metal.tsv), which VT-4 does
+not allow; this is open.
 
 Each round runs global routing, jumper-only antenna repair on the global
 routes, and detailed routing (six iterations), and then checks antennas.
@@ -1342,8 +1344,11 @@ pins, DRT-0218, trial r31): the session ends, and the next one, from the cut
 DEF again, routes those start nets whole as well, with new guides and jumpers.
 A supply net, or the start net that a branch joins, is never taken up.
 ``make veto`` runs at most three sessions and stops when a violation or an
-antenna remains after the last round of the last one. flow/veto_splice.py puts the routes and the branches
-into the cut DEF, and flow/veto_final.tcl reads it back, stops on any instance
+antenna remains after the last round of the last one. A round that leaves the
+same violations as the one before ends the session early, and a branch that
+stays too close to its own start net gets another anchor, 3 um or more away,
+in the next session. flow/veto_splice.py puts the routes, the branches and
+the bridges, with their anchor vias, into the cut DEF, and flow/veto_final.tcl reads it back, stops on any instance
 that differs from the spare-cell database, on any net over the antenna ratio
 (a branch is judged there with the start net that it joins) and on any
 unrouted net, and sets the dont_touch marks that the DEF does not carry. The
@@ -1367,6 +1372,20 @@ at the insertion point and on every other load of the tapped nets, and setup
 and hold of the new flops and their scan splices. On the trial database of
 r31, whose routing kept known violations, it gave +2.297 ns at the insertion
 point and +0.752 ns as the worst setup on the tapped nets' other loads.
+
+In trial r32 the stage finishes: the third session leaves 0 violations, and
+flow/veto_final.tcl finds 0 nets over the antenna ratio on the spliced
+design. Sign-off of that database fails electrical: the new nets and
+branches that run 300 um or more from a weak driver break the 1 ns slew
+limit at ss (spare_g055_sdfrtp/Q, 1.652 ns and 128.4 fF against 115.4 fF, to
+its scan splice 356 um away; the SCD branches from
+settings.staged_phase_start[279] and block_power.noise_level[4]; _001940_ into
+the read-back mux; block_power.crossing[2] into the veto gates). The fix, a
+spare buffer of the used groups on each of these nets or scan splices nearer
+the new flops, is open. Routing and the kit's DRC deck (m3.2) also fail at
+two anchor vias on met3 wires, where the via's met3 enclosure comes within
+0.095 um of another shape of the same net: the anchor check keeps the
+enclosure clear of other nets only (runs/r32_veto_route.rst).
 
 Sign-off
 --------

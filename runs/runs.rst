@@ -176,6 +176,14 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | routing   | +2.297      |         |           |          |     |           |                               |
 |     |        |       | unfinished|             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r32 | this   | 3     | trial,    | +0.297      | 0       | +0.053    | -        | 4   | 598,790   | r32_veto_route.rst            |
+|     | record | (veto | veto stage| (func ss)   |         |           |          |     |           |                               |
+|     |        | copy) | on r29's  |             |         |           |          |     |           |                               |
+|     |        |       | spare DB; |             |         |           |          |     |           |                               |
+|     |        |       | finished, |             |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
+|     |        |       | fails     |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -253,3 +261,10 @@ extraction, at 4 threads, in a build folder of its own. Its routing did not
 finish; the last round's routes were kept for a trial database, read by the
 sign-off groups of a metal-only change, with routing violations left in it,
 and nothing was signed off (r31_veto_trial.rst).
+
+r32 is the all-beam veto stage's routing as the commit that last changes its
+record has it (flow scripts of d05a9ca), on a scratch copy of r29's
+spare-cell database with r29's sign-off extraction, at 4 threads, in a build
+folder of its own. The stage finished; sign-off of its database, with its own
+--out, failed electrical and routing, and nothing was signed off
+(r32_veto_route.rst).

@@ -18,7 +18,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
 | 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
 | 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending) |
-| 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none yet | trial r31 (runs/r31_veto_trial.rst) | open: specified, patch and bench pass; the ECO stage's routing does not finish, nothing signed off |
+| 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none yet | trials r31 and r32 (runs/r31_veto_trial.rst, runs/r32_veto_route.rst) | open: specified, patch and bench pass; the ECO stage finishes in trial r32, whose sign-off fails electrical and routing; nothing signed off |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -110,27 +110,32 @@ tb/README.rst),
 coverage 100% of lines and 99.48% of branches, and the four-state
 simulation. These figures come from runs on eco/all_beam_veto.patch as
 committed in d796b6c and unchanged since; `make veto-function` (model
-self-test and bench) passed again at 6eacd03 in CI. Open: the ECO stage (`make veto`) wires five
-spare groups in (52 connection changes) and keeps every instance, fill
-included, but its routing with every start wire held does not finish in trial
-r31 (a met1 spacing conflict of one tie net, shorts among the new nets and
-branches, one branch over the antenna ratio), so `make veto` stops, and there
-is no veto database, no sign-off of shaoxing_bft-veto and no release. On a
-trial database that kept the last round's routes with those violations in
-them, the sign-off groups of a metal-only change gave PASS on frozen (ports,
-pins, pin order, outline, base_layers, and clock_tree with the four spare
-flops as its only exception), equiv, structure, crossings, parasitics, slack
-(setup +0.294 ns, hold +0.053 ns), clocks, and FAIL on antenna (one branch,
-490.72 against 400 on met3). The insertion point keeps +2.297 ns at ss and
-the new sinks' clock pin slews are 0.083 to 0.144 ns at tt
-(runs/r31_veto_trial.rst). The level's own checks (scripts/veto_checks.sh) on
-the trial database: the change list, 0 start cells changed and 0 diodes, the
-clock tree with the new sinks, timing, scan shift (795 794 795 795 795 795
-795 988), hold buffers, floorplan and four-state pass; the masks to make again
-are li1, mcon, met1, via, met2, via2, met3, via3 and met4 (mask_diff, after li1
-was counted with the metals); the spares left miss two targets that have no
-rows yet. The base layers are unchanged by sign-off's frozen check and by the
-XOR.
+self-test and bench) passed again at 6eacd03 in CI. Open: the ECO stage (`make veto`). Since
+d05a9ca its routing keeps every start wire that it can: start nets are cut off
+the pins that they lose (flow/veto_trim.py), gained pins join start nets by
+branches that end on a via pad over the start net's own wire, and start nets
+in the way are routed whole in a next session (doc/physical.rst, Routing). In
+trial r32 (runs/r32_veto_route.rst) on a scratch copy of r29's spare-cell
+database the stage finished: the third session left 0 router violations and
+0 nets over the antenna ratio on the spliced design, with every instance and
+the fill kept. Sign-off of that trial database (shaoxing_bft-veto, its own
+--out) gave SIGNOFF FAIL: 27 groups pass, among them antenna, equiv, frozen
+(base_layers, and clock_tree with the four spare flops as its only exception),
+lvs, slack (setup +0.297 ns, hold +0.053 ns) and clocks; electrical, routing
+and drc fail, and record fails as on any run without --record. Two faults keep release 1.3 open: electrical
+fails on five nets that run 300 um or more from a weak driver (worst slew
+1.652 ns against 1 ns at ss, spare_g055_sdfrtp/Q at 128.4 fF against 115.4),
+and routing and drc (m3.2, four markers) fail on two same-net met3 spacings
+beside anchor vias on met3 wires. The new nets also use met1 beyond pin stubs (up to 64.5 um), which
+VT-4 does not allow. There is no signed-off veto database and no release; `make
+signoff` runs the veto stage and then fails the veto level on these items.
+The level's own checks (scripts/veto_checks.sh) on that trial database pass
+but for the two spare targets on the groups left (115 of 201 groups beside a
+leaf, 12,201 of 12,594 control-unit cells within 100 um), which now have
+pending rows of their own (veto_spares_target_leaf,
+veto_spares_target_unit_spread); the insertion point keeps +2.252 ns at ss;
+the masks to make again are li1, mcon, met1, via, met2, via2, met3, via3 and
+met4.
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
@@ -218,8 +223,10 @@ with scripts/veto_checks.sh (change list, mask XOR, clock tree with the new
 sinks, timing at the insertion point, spares left, scan shift, hold buffers,
 floorplan, four-state) on the veto database, each judged against
 `signoff/pending`. Each level is signed off while the next ECO stage builds.
-The veto stage does not yet finish (Status), so `make signoff` at this
-commit signs off four levels and then stops on it. r29 took 5 hours 4 minutes for all
+The veto stage finishes in trial r32, but the veto level's sign-off fails
+electrical and routing there (Status), so `make signoff` at this commit is
+expected to sign off four levels and fail the fifth; it has not been run
+whole at this commit. r29 took 5 hours 4 minutes for all
 four levels at 8 threads, with trial runs and a CI run sharing the machine
 during its frozen stages. `make handoff` writes the hand-off views of all
 five databases after sign-off (doc/integration.rst); it took 17 minutes in
