@@ -1375,8 +1375,8 @@ point and +0.752 ns as the worst setup on the tapped nets' other loads.
 
 In trial r32 the stage finishes: the third session leaves 0 violations, and
 flow/veto_final.tcl finds 0 nets over the antenna ratio on the spliced
-design. Sign-off of that database fails electrical: the new nets and
-branches that run 300 um or more from a weak driver break the 1 ns slew
+design. Sign-off of that database fails electrical: five nets with long new
+wires (up to 356 um) from weak drivers break the 1 ns slew
 limit at ss (spare_g055_sdfrtp/Q, 1.652 ns and 128.4 fF against 115.4 fF, to
 its scan splice 356 um away; the SCD branches from
 settings.staged_phase_start[279] and block_power.noise_level[4]; _001940_ into

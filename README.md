@@ -123,12 +123,13 @@ the fill kept. Sign-off of that trial database (shaoxing_bft-veto, its own
 (base_layers, and clock_tree with the four spare flops as its only exception),
 lvs, slack (setup +0.297 ns, hold +0.053 ns) and clocks; electrical, routing
 and drc fail, and record fails as on any run without --record. Two faults keep release 1.3 open: electrical
-fails on five nets that run 300 um or more from a weak driver (worst slew
+fails on five nets with long new wires (up to 356 um) from weak drivers (worst slew
 1.652 ns against 1 ns at ss, spare_g055_sdfrtp/Q at 128.4 fF against 115.4),
 and routing and drc (m3.2, four markers) fail on two same-net met3 spacings
 beside anchor vias on met3 wires. The new nets also use met1 beyond pin stubs (up to 64.5 um), which
 VT-4 does not allow. There is no signed-off veto database and no release; `make
-signoff` runs the veto stage and then fails the veto level on these items.
+signoff` is expected to fail the veto level on these items (not run whole at
+this commit).
 The level's own checks (scripts/veto_checks.sh) on that trial database pass
 but for the two spare targets on the groups left (115 of 201 groups beside a
 leaf, 12,201 of 12,594 control-unit cells within 100 um), which now have
