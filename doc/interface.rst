@@ -67,7 +67,8 @@ Both resets are asserted asynchronously and released through a two-stage
 synchronizer. Call R the first rising edge of the clock at which the reset
 input is sampled high. The logic behind the reset stays in reset at R and at
 R+1, and runs from R+2 on. A beat or ring byte sampled at R or R+1 is ignored,
-and the one sampled at R+2 is the first that is taken.
+and the one sampled at R+2 is the first that is taken. Hold rst_n low for at
+least one clk cycle, so that the ring side sees the core reset too.
 
 A reset of one domain leaves the other running.
 
@@ -78,7 +79,10 @@ A reset of one domain leaves the other running.
 |                             | filling and no slot is busy.   |                                |
 +-----------------------------+--------------------------------+--------------------------------+
 | Blocks in flight, trigger   | Discarded. trig_valid is low   | Unaffected                     |
-| FIFO                        | from the assertion on.         |                                |
+| FIFO                        | from the assertion on. A lost  |                                |
+|                             | bit still owed is cleared, so  |                                |
+|                             | the first word after the reset |                                |
+|                             | has its lost bit at 0.         |                                |
 +-----------------------------+--------------------------------+--------------------------------+
 | Running medians, noise      | Cleared to 0. The first block  | Unaffected                     |
 | levels                      | after the reset reloads the    |                                |
@@ -101,14 +105,18 @@ A reset of one domain leaves the other running.
 +-----------------------------+--------------------------------+--------------------------------+
 | Commit or snapshot in       | The request stays open and is  | The request is withdrawn. A    |
 | flight                      | served again after the reset,  | commit whose staging copy was  |
-|                             | from the programmed setting    | not yet kept is discarded      |
-|                             | as it then stands              |                                |
+|                             | from the programmed setting    | not yet kept is discarded,     |
+|                             | as it then stands (see Core    | unless the reset is asserted   |
+|                             | reset during a request)        | less than two clk cycles       |
+|                             |                                | before the keep edge. The copy |
+|                             |                                | is then kept and the commit    |
+|                             |                                | takes effect whole             |
 +-----------------------------+--------------------------------+--------------------------------+
 | Ring port                   | Unaffected                     | Nothing accepted or forwarded, |
 |                             |                                | ring_tx_valid low. After the   |
 |                             |                                | reset, bytes before the first  |
-|                             |                                | idle cycle are discarded as    |
-|                             |                                | one run                        |
+|                             |                                | idle cycle sampled at R+2 or   |
+|                             |                                | later are discarded as one run |
 +-----------------------------+--------------------------------+--------------------------------+
 
 Spectrum stream
@@ -385,8 +393,10 @@ of exactly eight bytes:
 The node delays the stream by exactly nine ring_clk cycles: a byte sampled at
 edge t leaves on ring_tx_* in the cycle after edge t+9. A run of any length
 other than eight is neither executed nor forwarded, and is counted once in
-STATUS.discarded. So are the bytes that precede the first idle cycle after a
-ring reset. ring_tx_data is 0 while ring_tx_valid is low.
+STATUS.discarded. So are the bytes that precede the first idle cycle sampled
+at R+2 or later after a ring reset. An idle cycle sampled at R+1, while the
+node is still in reset, does not count. ring_tx_data is 0 while ring_tx_valid
+is low.
 
 +----------------------------------+----------------------------------------------+
 | Frame                            | Forwarded as                                 |
@@ -549,7 +559,9 @@ handshake whose idle state is the reset state of both sides.
    ring reset during the copy. STATUS.core_reset clears when a copy is kept.
 3. A kept copy becomes active at the next block boundary, or on the next edge
    when no block is in flight. The clk side then answers.
-4. The request closes when the handshake is idle again.
+4. The node withdraws the request when it sees the answer, and the clk side
+   drops the answer within four clk cycles of that. The request closes
+   two ring_clk cycles after the node sees the answer fall.
 
 A block's read starts two clk cycles after the edge that takes its last beat.
 A block is in flight from the start of its read to its trigger decision.
@@ -568,7 +580,34 @@ counter and noise level into holding registers within three clk cycles of
 seeing the synchronized request, without waiting for a block boundary, and
 answers. The ring side then copies the holding registers into the values that
 it returns. An event counted at the same edge as the copy is not in the
-snapshot and appears in the next one.
+snapshot and appears in the next one. The request closes as a commit's does.
+
+Core reset during a request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the clk side's part of the handshake, but the request
+stays open. The node has a synchronizer of its own on rst_n and sees the reset
+three or four ring_clk edges after it is asserted. It then withdraws the
+request, whether or not the clk side had answered it, and ignores any answer
+taken before. It raises the request again once it sees the core running, four
+or five ring_clk edges after the first edge at which rst_n is sampled high. After a core
+reset the clk side serves a request only after it has seen it withdrawn, so
+it never answers a request that the node is about to close on an earlier
+answer. The request is then served as any other: a commit from the programmed
+setting as it then stands, which clears STATUS.core_reset, and a snapshot from
+the counters and noise levels after the reset. The holding registers change
+only while the node waits for the answer, never while it copies them.
+
+This holds for a core reset asserted at any time from the write until the clk
+side drops its answer. A reset asserted after that, in the last ring_clk
+cycles before the request closes, may leave the request closed and served
+once, before the reset. After a commit, STATUS.core_reset then reads 1, and
+the commit must be written again.
+
+The databases of releases 1.0 to 1.2 close a request on an answer from before
+the reset. A commit answered before the reset is then lost, with
+STATUS.core_reset at 1 and the active setting at its defaults, and a snapshot
+can return counters from before the reset or a copy torn between the two.
 
 Collisions
 ----------
@@ -599,10 +638,17 @@ Collisions
 | FIFO full                                     | lost bit set                             |
 +-----------------------------------------------+------------------------------------------+
 | Beat, ring byte or trig_ready in the first    | Taken as in any other cycle (edge R+2    |
-| cycle after a reset ends                      | of the Resets section)                   |
+| cycle after a reset ends                      | of the Resets section). After a ring     |
+|                                               | reset, a ring byte at R+2 begins the run |
+|                                               | that is discarded up to the first idle   |
+|                                               | cycle                                    |
 +-----------------------------------------------+------------------------------------------+
 | Ring reset during a commit, before the        | Commit discarded, active setting         |
-| staging copy is kept                          | unchanged                                |
+| staging copy is kept                          | unchanged. A reset asserted less than    |
+|                                               | two clk cycles before the keep edge      |
+|                                               | leaves the copy kept, and the commit     |
+|                                               | takes effect whole                       |
 +-----------------------------------------------+------------------------------------------+
-| Core reset during a commit or snapshot        | Served again after the reset             |
+| Core reset during a commit or snapshot        | Served again after the reset (see Core   |
+|                                               | reset during a request)                  |
 +-----------------------------------------------+------------------------------------------+
