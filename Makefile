@@ -37,7 +37,7 @@ publish = cmp -s $(1) $(2) || cp $(1) $(2)
 # Copy the previous stage's results into a stage folder
 handover = mkdir -p $(BUILD)/$(2)/results && cp $(addprefix $(BUILD)/$(1)/results/,$(3)) $(BUILD)/$(2)/results/
 
-.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares veto veto_source veto_synth signoff handoff check-floorplan early image clean
+.PHONY: all views synth floorplan place cts route route_repair route_repair_final final eco spread_source spread_synth spread spares handshake_source handshake_synth handshake signoff handoff check-floorplan early image clean
 
 all: place
 
@@ -172,53 +172,37 @@ spares: spread
 	@$(call publish,$(BUILD)/spares/results/6_final.odb,$(BUILD)/spares/shaoxing_bft.odb)
 	@$(call publish,$(BUILD)/spares/results/6_final.gds,$(BUILD)/spares/shaoxing_bft.gds)
 
-# Release 1.3: the all-beam veto in metal alone on the spare-cell database. flow/veto_eco.tcl
-# wires spare cells in and writes the patched DEF, flow/veto_trim.py cuts the start nets'
-# wires off the pins that they lose, flow/veto_route.py routes the new nets and the branches
-# to start nets with every other wire held, flow/veto_splice.py puts their routes into the
-# cut DEF, and flow/veto_final.tcl reads that back and checks that no instance changed.
-VETO_HOOKS = flow/veto_eco.tcl flow/veto_trim.py flow/veto_route.py flow/veto_splice.py flow/veto_final.tcl flow/route_setup.tcl flow/padding.tcl
+# Release 1.2.1: the core-reset handshake mend by a functional ECO on the spare-cell database
+# (flow/handshake_eco.tcl), its patched copy (eco/mask_spread.patch, then
+# eco/core_reset_handshake.patch) and that copy's synthesis as the equivalence reference
+HANDSHAKE_CONFIG = signoff/shaoxing_bft-handshake.toml
+HANDSHAKE_SOURCES = eco/mask_spread.patch eco/core_reset_handshake.patch scripts/patched_source.sh design.json \
+  scripts/four_state.sh $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
+HANDSHAKE_HOOKS = flow/handshake_eco.tcl flow/eco_route.tcl flow/route_setup.tcl flow/padding.tcl
 
-veto: spares veto_source
-	@$(STAGE) $(BUILD)/veto $(BUILD)/spares/stamp $(CONFIG) $(CONSTRAINTS) $(VETO_HOOKS) $(VETO_CONFIG) -- \
-	  sh -c 'mkdir -p $(BUILD)/veto/results && \
-	    cp $(BUILD)/spares/results/6_final.odb $(BUILD)/veto/results/6_start.odb && \
-	    cp $(BUILD)/spares/results/6_final.sdc $(BUILD)/veto/results/5_route.sdc && \
-	    { signoff run $(VETO_CONFIG) --only parasitics -D build=$(BUILD) -D stage=spares --out $(BUILD)/veto/signoff; \
-	      echo "veto: sign-off extraction of the spares stage ended with status $$?"; } && \
-	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_eco.tcl RUN_LOG_NAME_STEM=6_veto_eco \
-	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update VETO_SPEF_DIR=$(BUILD_PATH)/veto/signoff/parasitics && \
-	    python3 flow/veto_trim.py $(BUILD)/veto/results/6_veto_patched.def $(BUILD)/veto/results/veto_trims.tsv \
-	      $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_whole.txt $(BUILD)/veto/results/veto_split.txt && \
-	    for session in 1 2 3; do \
-	      $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_route.py RUN_LOG_NAME_STEM=6_veto_route_$$session \
-	        VETO_SESSION=$$session VETO_SESSIONS=3 || exit 1; \
-	      test -f $(BUILD)/veto/results/veto_routed.tsv && break; \
-	    done && \
-	    python3 flow/veto_splice.py $(BUILD)/veto/results/6_veto_trimmed.def $(BUILD)/veto/results/veto_routed.tsv \
-	      $(BUILD)/veto/results/veto_branches.tsv $(BUILD)/veto/results/veto_anchors.tsv \
-	      $(BUILD)/veto/results/veto_bridges.tsv $(BUILD)/veto/results/6_veto_routed.def && \
-	    $(call orfs,veto) run RUN_SCRIPT=$(CURDIR)/flow/veto_final.tcl RUN_LOG_NAME_STEM=6_veto_final && \
-	    cp $(BUILD)/veto/results/6_veto.odb $(BUILD)/veto/results/5_route.odb && $(call orfs,veto) do-finish do-gds'
-	@$(call publish,$(BUILD)/veto/results/6_final.odb,$(BUILD)/veto/shaoxing_bft.odb)
-	@$(call publish,$(BUILD)/veto/results/6_final.gds,$(BUILD)/veto/shaoxing_bft.gds)
-	@$(call publish,$(BUILD)/veto/results/veto_changes.tsv,$(BUILD)/veto/veto_changes.tsv)
+handshake_source:
+	@$(STAGE) $(BUILD)/handshake_source $(HANDSHAKE_SOURCES) -- \
+	  scripts/patched_source.sh $(BUILD)/handshake_source eco/mask_spread.patch eco/core_reset_handshake.patch
 
-# Release 1.3: the patched copy (eco/mask_spread.patch, then eco/all_beam_veto.patch) and
-# its synthesis as the equivalence reference for the all-beam veto ECO
-VETO_CONFIG = signoff/shaoxing_bft-veto.toml
-VETO_SOURCES = eco/mask_spread.patch eco/all_beam_veto.patch scripts/patched_source.sh design.json scripts/four_state.sh \
-  $(sort $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*'))
-
-veto_source:
-	@$(STAGE) $(BUILD)/veto_source $(VETO_SOURCES) -- \
-	  scripts/patched_source.sh $(BUILD)/veto_source eco/mask_spread.patch eco/all_beam_veto.patch
-
-veto_synth: views veto_source
-	@$(STAGE) $(BUILD)/veto_synth $(BUILD)/views/stamp $(BUILD)/veto_source/rtl.sha256 $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
-	  sh -c '$(call orfs,veto_synth) VERILOG_FILES="$$(ls $(BUILD_PATH)/veto_source/src/rtl/*.sv | sort | tr "\n" " ")" \
+handshake_synth: views handshake_source
+	@$(STAGE) $(BUILD)/handshake_synth $(BUILD)/views/stamp $(BUILD)/handshake_source/rtl.sha256 $(CONFIG) $(SYNTH_HOOKS) constraints/func.sdc -- \
+	  sh -c '$(call orfs,handshake_synth) VERILOG_FILES="$$(ls $(BUILD_PATH)/handshake_source/src/rtl/*.sv | sort | tr "\n" " ")" \
 	    do-yosys-canonicalize do-yosys do-1_synth'
-	@$(call publish,$(BUILD)/veto_synth/results/1_2_yosys.v,$(BUILD)/veto_synth/shaoxing_bft.v)
+	@$(call publish,$(BUILD)/handshake_synth/results/1_2_yosys.v,$(BUILD)/handshake_synth/shaoxing_bft.v)
+
+handshake: spares handshake_synth
+	@$(STAGE) $(BUILD)/handshake $(BUILD)/spares/stamp $(BUILD)/handshake_synth/stamp $(CONFIG) $(CONSTRAINTS) $(HANDSHAKE_HOOKS) $(HANDSHAKE_CONFIG) -- \
+	  sh -c 'mkdir -p $(BUILD)/handshake/results && \
+	    cp $(BUILD)/spares/results/6_final.odb $(BUILD)/handshake/results/6_start.odb && \
+	    cp $(BUILD)/spares/results/6_final.sdc $(BUILD)/handshake/results/5_route.sdc && \
+	    { signoff run $(HANDSHAKE_CONFIG) --only parasitics -D build=$(BUILD) -D stage=spares --out $(BUILD)/handshake/signoff; \
+	      echo "handshake: sign-off extraction of the spares stage ended with status $$?"; } && \
+	    $(call orfs,handshake) run RUN_SCRIPT=$(CURDIR)/flow/handshake_eco.tcl RUN_LOG_NAME_STEM=6_handshake \
+	      ECO_KIT_DIR=$(BUILD_PATH)/kit_update HANDSHAKE_SPEF_DIR=$(BUILD_PATH)/handshake/signoff/parasitics \
+	      HANDSHAKE_SYNTH=$(BUILD_PATH)/handshake_synth/shaoxing_bft.v HANDSHAKE_BUDGET_PERCENT=1 && \
+	    cp $(BUILD)/handshake/results/6_handshake.odb $(BUILD)/handshake/results/5_route.odb && $(call orfs,handshake) do-finish do-gds'
+	@$(call publish,$(BUILD)/handshake/results/6_final.odb,$(BUILD)/handshake/shaoxing_bft.odb)
+	@$(call publish,$(BUILD)/handshake/results/6_final.gds,$(BUILD)/handshake/shaoxing_bft.gds)
 
 # The patched copy's model self-test and bench, for CI. The level's corners name the kit
 # update's extraction rules, which must exist even where nothing is extracted.
@@ -227,16 +211,16 @@ spread-function: spread_source
 	python3 scripts/kit_update.py --out $(BUILD)/kit_update
 	signoff run $(SPREAD_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spread_function
 
-veto-function: veto_source
-	cd $(BUILD)/veto_source/src && python3 -m pytest model -q --cases tests/cases
+handshake-function: handshake_source
+	cd $(BUILD)/handshake_source/src && python3 -m pytest model -q --cases tests/cases
 	python3 scripts/kit_update.py --out $(BUILD)/kit_update
-	signoff run $(VETO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/veto_function
+	signoff run $(HANDSHAKE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/handshake_function
 
 # Full sign-off from a clean checkout: every stage to the GDS, and each level's sign-off
 # and own checks while the next ECO stage builds from its database. The frozen database is
 # signed off while the kit-update ECO builds, the kit-update ECO database while the
 # mask-spread ECO builds, the mask-spread database while the spare-cell ECO builds, the
-# spare-cell database while the veto ECO builds, and last the veto database. The frozen
+# spare-cell database while the handshake ECO builds, and last the handshake database. The frozen
 # database's ECO report is kept as a record only:
 # it fails on the banned cells that the frozen design still holds.
 signoff: final
@@ -264,21 +248,21 @@ signoff: final
 	    echo $$status > $(BUILD)/signoff/spread.status ) > $(BUILD)/signoff/spread.log 2>&1 & \
 	  $(MAKE) --no-print-directory spares; spares=$$?; \
 	  [ $$spares = 0 ] || { wait; cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log \
-	    $(BUILD)/signoff/spread.log; echo "signoff: the spares stage failed, so neither the spare-cell nor the veto database is signed off"; exit 1; }; \
+	    $(BUILD)/signoff/spread.log; echo "signoff: the spares stage failed, so neither the spare-cell nor the handshake database is signed off"; exit 1; }; \
 	  ( status=0; \
 	    signoff run $(SPARES_CONFIG) || status=1; \
 	    scripts/spares_checks.sh $(BUILD) || status=1; \
 	    echo $$status > $(BUILD)/signoff/spares.status ) > $(BUILD)/signoff/spares.log 2>&1 & \
-	  $(MAKE) --no-print-directory veto veto_synth; veto=$$?; wait; \
+	  $(MAKE) --no-print-directory handshake; handshake=$$?; wait; \
 	  cat $(BUILD)/signoff/frozen.log $(BUILD)/signoff/own_checks.log $(BUILD)/signoff/eco.log $(BUILD)/signoff/spread.log \
 	    $(BUILD)/signoff/spares.log; \
 	  status=0; \
 	  for level in frozen own_checks eco spread spares; do \
 	    [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level failed"; status=1; }; \
 	  done; \
-	  [ $$veto = 0 ] || { echo "signoff: the veto stage failed, so the veto database is not signed off"; exit 1; }; \
-	  signoff run $(VETO_CONFIG) || status=1; \
-	  scripts/veto_checks.sh $(BUILD) || status=1; \
+	  [ $$handshake = 0 ] || { echo "signoff: the handshake stage failed, so the handshake database is not signed off"; exit 1; }; \
+	  signoff run $(HANDSHAKE_CONFIG) || status=1; \
+	  scripts/handshake_checks.sh $(BUILD) || status=1; \
 	  exit $$status
 
 # Hand-off views of the five databases, each from sign-off's extraction of it.
@@ -288,7 +272,7 @@ handoff:
 	scripts/handoff_views.sh $(BUILD)/eco $(BUILD)/signoff/shaoxing_bft-eco $(BUILD)/handoff/eco
 	scripts/handoff_views.sh $(BUILD)/spread $(BUILD)/signoff/shaoxing_bft-spread $(BUILD)/handoff/spread
 	scripts/handoff_views.sh $(BUILD)/spares $(BUILD)/signoff/shaoxing_bft-spares $(BUILD)/handoff/spares
-	scripts/handoff_views.sh $(BUILD)/veto $(BUILD)/signoff/shaoxing_bft-veto $(BUILD)/handoff/veto
+	scripts/handoff_views.sh $(BUILD)/handshake $(BUILD)/signoff/shaoxing_bft-handshake $(BUILD)/handoff/handshake
 
 check-floorplan: place
 	scripts/check_floorplan $(BUILD)/place/shaoxing_bft.odb
@@ -311,7 +295,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) four-state
-	$(MAKE) veto-function
+	$(MAKE) handshake-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
@@ -323,6 +307,6 @@ image: place
 	convert runs/img/placement.png -resize 640x -colors 16 runs/img/layout.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares veto veto_source veto_synth)
+	rm -rf $(addprefix $(BUILD)/,views synth floorplan place cts route route_repair route_repair_final final kit_update eco spread_source spread_synth spread spares handshake_source handshake_synth handshake)
 
 -include model/cases.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Patched copy of the release 1.0 sources for a later release: the patches are applied in
-# the order given (release 1.1: eco/mask_spread.patch; release 1.3: then eco/all_beam_veto.patch)
+# the order given (release 1.1: eco/mask_spread.patch; release 1.2.1: then eco/core_reset_handshake.patch)
 
 set -euo pipefail
 
