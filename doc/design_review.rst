@@ -11,8 +11,8 @@ frozen design from run r09 and the kit-update trial r10, and DR-25 to DR-27
 in the plan of the kit-update ECO. SR-1 to SR-4 come from the review of the
 release 1.1 change (CONTROL.mask_spread by functional ECO), and SP-1 to SP-6
 from the review of the release 1.2 plan (spare-cell groups on the mask-spread
-database). They are kept in the same form. The review of the release 1.3 plan
-has its own section below.
+database). They are kept in the same form. The reviews of the release 1.3 plan
+and of the release 1.2.1 mend have their own sections below.
 
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | ID    | Severity | Failing case                       | Fix                                | Covered by               |
@@ -353,3 +353,59 @@ left out of global routing the router could not reach the new pins under held
 met2. That trial database fails electrical (five long nets from weak drivers)
 and routing (two met3 spacings at anchor vias), so VT-3 and VT-4 are judged
 again on the first signed-off veto database.
+
+Release 1.2.1 mend
+------------------
+
+The mend of the commit and snapshot handshakes across a core reset
+(eco/core_reset_handshake.patch; Shaoxing-BFT plan, Configuration crossing)
+was reviewed on its RTL and its text in the interface specification. The
+review read the diffs and the full text of ring_node, config_registers and
+the top, the synchronizer and clock gate wrappers, and the specification's
+sections on resets, the ring, commit, snapshot and collisions. It worked cases
+in an Icarus harness of the two reset synchronizers, ring_node and
+config_registers (107,192 runs, each core reset swept over offset and length,
+with the acknowledge or the rst_n path delayed by 45 or 99 ns in either order
+to move the two synchronizers an edge apart). The harness is not in the tree.
+It did not read the other RTL, the model, the ECO script or the sign-off
+files, and it ran neither the bench nor the flow.
+
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| ID    | Severity | Failing case                       | Fix                                | Covered by               |
++=======+==========+====================================+====================================+==========================+
+| HS-1  | Serious  | The armed flags were set two clk   | The flags count a low only once    | core_reset on the        |
+|       |          | edges after every core reset,      | two clk edges after the reset have | patched copy (STATUS     |
+|       |          | because the request synchronizer   | refilled the synchronizer          | reads after the reset);  |
+|       |          | reads its reset value 0 then. A    | (request_sync_filled). The review  | the review's harness     |
+|       |          | snapshot answered before a 33 ns   | ran 51,956 cases on the mended     | for the holding-register |
+|       |          | reset was served again at once,    | RTL: no reload near a copy, each   | timing, which no port    |
+|       |          | and the node copied the reloaded   | withdrawn request kept once, the   | shows                    |
+|       |          | holding registers 10.6 ns later on | raise always at R+4.               |                          |
+|       |          | its old answer, which can tear.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| HS-2  | Minor    | The integration notes and the      | Both now give fourteen registers,  | handshake_checks.sh scan |
+|       |          | physical description disagreed on  | four on the clk chains and ten on  | shift and eco_report on  |
+|       |          | the number of new registers and    | chain 7.                           | the new database         |
+|       |          | the chains that they join.         |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+| HS-3  | Minor    | The interface text said a request  | The text now closes a request as   | core_reset on the        |
+|       |          | is open until the handshake is     | step 4 of Commit gives and keeps   | patched copy             |
+|       |          | idle (it stays two ring_clk cycles | it open through a core reset,      |                          |
+|       |          | longer and through a core reset),  | bounds the 3 to 12 clk cycles to   |                          |
+|       |          | bounded the commit's keep to 3 to  | commits without a core reset, and  |                          |
+|       |          | 12 clk cycles also for a COMMIT    | times the withdrawal at the third  |                          |
+|       |          | written while the core is in       | or fourth edge.                    |                          |
+|       |          | reset, and timed the node's        |                                    |                          |
+|       |          | seeing the reset one edge late.    |                                    |                          |
++-------+----------+------------------------------------+------------------------------------+--------------------------+
+
+Cases worked through that held up in the harness: a core reset at every point
+of a commit and of a snapshot, from 6 ns to 1 us long, served again when it
+was asserted before the clk side dropped its answer and served again or
+closed once when asserted later; the two synchronizers resolving an edge
+apart in either order; two core resets close together; COMMIT or SNAPSHOT
+written while the core is in reset, and a frame in the first ring cycle after
+it; a ring reset alone and both resets together, with the commit lost or
+whole and never mixed; power-up with both release orders; no deadlock, every
+request closed within 50 us. The new reset synchronizer's scan_mode bypass is
+the same as the other two.

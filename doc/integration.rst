@@ -15,12 +15,13 @@ Views
 ``make handoff`` builds the views of the frozen database into
 build/handoff/frozen, those of the kit-update ECO database into
 build/handoff/eco, those of the mask-spread database (release 1.1) into
-build/handoff/spread, and those of the spare-cell database (release 1.2) into
-build/handoff/spares. It runs scripts/handoff_views.sh on each database
-(build/final, build/eco, build/spread and build/spares) with sign-off's
-extraction of it (build/signoff/shaoxing_bft, shaoxing_bft-eco,
-shaoxing_bft-spread and shaoxing_bft-spares), so `make signoff` must have
-run first. The script can also be run on any other
+build/handoff/spread, those of the spare-cell database (release 1.2) into
+build/handoff/spares, and those of the handshake database (release 1.2.1)
+into build/handoff/handshake. It runs scripts/handoff_views.sh on each
+database (build/final, build/eco, build/spread, build/spares and
+build/handshake) with sign-off's extraction of it (build/signoff/shaoxing_bft,
+shaoxing_bft-eco, shaoxing_bft-spread, shaoxing_bft-spares and
+shaoxing_bft-handshake), so `make signoff` must have run first. The script can also be run on any other
 database with its own sign-off folder:
 
 .. code-block:: sh
@@ -324,7 +325,8 @@ A reset of one domain leaves the other running:
 |             | low. The active setting returns to its defaults, which disable  |
 |             | every trigger. The programmed setting in the ring is kept, so a |
 |             | write to COMMIT restores operation, and STATUS.core_reset reads |
-|             | 1 until then.                                                   |
+|             | 1 until then. From release 1.2.1 on, a commit or snapshot open  |
+|             | at the reset is served again after it.                          |
 +-------------+-----------------------------------------------------------------+
 | ring_rst_n  | The programmed setting and the holding registers read 0, and a  |
 |             | commit or snapshot in flight is withdrawn. The clk side keeps   |
@@ -466,47 +468,43 @@ A later metal-only change keeps the footprint, the pins, the base layers and
 the power feed. It needs new views but no change to the chip top's floorplan
 or feed.
 
-All-beam veto (release 1.3)
----------------------------
+Core-reset handshake (release 1.2.1)
+------------------------------------
 
-Release 1.3 is the spare-cell database with CONTROL.all_beam_veto added in
-the metal and via layers alone (Physical design, All-beam veto ECO). It is the
-fifth database, built by ``make veto`` into build/veto, and ``make handoff``
-writes its views into build/handoff/veto from build/signoff/shaoxing_bft-veto.
+Release 1.2.1 is the spare-cell database with the commit and snapshot
+handshakes mended across a core reset (Physical design, Core-reset handshake
+ECO). It is the fifth database, built by ``make handshake`` into
+build/handshake, and ``make handoff`` writes its views into
+build/handoff/handshake from build/signoff/shaoxing_bft-handshake.
 
-Register map
-~~~~~~~~~~~~
+In releases 1.0 to 1.2, a core reset that comes after the clk side has
+answered a commit or snapshot can let the node close the request on that old
+answer. A commit is then lost (STATUS.core_reset reads 1 with no request open
+and the active setting is at its defaults), and a snapshot returns counters
+from before the reset or a copy torn between the two. With those releases,
+write COMMIT again whenever STATUS.core_reset reads 1 after a request closes,
+and take a second snapshot after any core reset. From release 1.2.1 on the
+request is served again after the reset (Shaoxing-BFT interface, Core reset
+during a request).
 
-+----------------+--------------------------+--------------------------------------------+
-| Register       | Release 1.2 (version 2)  | Release 1.3 (version 3)                    |
-+================+==========================+============================================+
-| ID             | 0x42465423               | 0x42465433                                 |
-+----------------+--------------------------+--------------------------------------------+
-| CONTROL bit 13 | reserved, reads 0        | all_beam_veto, RW, reset 0                 |
-+----------------+--------------------------+--------------------------------------------+
+Nothing changes at the ports, and the register map (version 2) and ID
+0x42465423 are those of releases 1.1 and 1.2, so software cannot tell a
+release 1.2.1 chip by its ID. STATUS shows a request open for two ring_clk
+cycles longer than before, after the clk side's answer falls, and through a
+core reset.
 
-Read ID bits 7:4 to tell a release 1.3 chip from the others. With
-all_beam_veto at 0, a release 1.3 chip gives the trigger words, counters and
-noise levels of release 1.2 bit for bit, and its ring traffic differs only in
-ID bits 7:4 and CONTROL bit 13. The rule and what a vetoed block does are in
-Shaoxing-BFT interface, All-beam veto. The ports, pins, footprint, power feed
-and trigger latency (75 cycles) do not change.
-
-Masks
-~~~~~
-
-The base layers are those of release 1.2, so a release 1.3 wafer needs only
-the masks of the layers that differ. scripts/mask_diff compares the two GDS
-files layer by layer (KLayout XOR), and the record of each sign-off run gives
-the list it printed. Every new contact on a cell pin comes with a small li1
-pad, so the list starts at li1, the kit's local interconnect; licon1 and the
-layers below it stay. On the trial databases of runs r31 and r32 the list was
-li1, mcon, met1, via, met2, via2, met3, via3 and met4.
+The new cells stand in free sites beside the ring and settings registers and
+change every layer, so a release 1.2.1 wafer needs the full mask set. The
+spare-cell groups of release 1.2 are kept, and none is used.
 
 Scan
 ~~~~
 
-The four new registers are on the chains: the programmed copy on the ring_clk
-chain 7, which grows to 988 flops, and the three clk copies one each on three
-of the four clk chains that had 794 flops, so that six clk chains hold 795
-flops and one 794. A full load takes 988 shifts.
+Fourteen new registers are on the chains: the four clk registers one each on
+the four clk chains that held 794 flops, so that every clk chain holds 795,
+and the ten ring_clk registers on chain 7, which grows to 997 flops. A full
+load takes 997 shifts.
+
+Release 1.3 (the all-beam veto in the metal and via layers alone) is not
+built. Its stage ran at commit 6909ef2 on the spare-cell database and is
+outside the build.

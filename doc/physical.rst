@@ -1213,11 +1213,93 @@ and no spare flop is on a chain. scripts/check_floorplan leaves unused spare
 flops (spare_*, with Q driving nothing) out of its scan chain rule, and still
 fails on a functional flop that is left off a chain.
 
+Core-reset handshake ECO
+------------------------
+
+Release 1.2.1 mends the commit and snapshot handshakes across a core reset
+(Shaoxing-BFT interface, Core reset during a request; Shaoxing-BFT plan,
+Configuration crossing) by a functional ECO on the spare-cell database, with
+the kit update in force. It needs fourteen new registers, more than the spare
+groups can give beside the ring and settings registers, and the metal-only
+flow of release 1.3 does not yet route clean, so the new cells are placed in
+free sites and every layer changes. Three stages build it:
+
+* ``make handshake_source`` copies the sources as ``make spread_source`` does
+  and applies eco/mask_spread.patch, then eco/core_reset_handshake.patch.
+* ``make handshake_synth`` synthesizes that copy. The netlist is the
+  equivalence reference of shaoxing_bft-handshake.
+* ``make handshake`` copies the spare-cell database, extracts it with the
+  update's rules (``signoff run signoff/shaoxing_bft-handshake.toml --only
+  parasitics -D stage=spares``) and runs flow/handshake_eco.tcl on it.
+
+flow/handshake_eco.tcl finds every object by register name. Each new
+register is an sdfrtp_1 beside a register of the same clock leaf, reset and
+scan enable, named as the patched synthesis names it, and each new gate
+stands beside the register that it serves. The change is small enough to be
+written in the script as kit cells:
+
++---------------------------------+----------------------------------------------+
+| Cells                           | Function                                     |
++=================================+==============================================+
+| settings.request_sync_filled    | Ones shifted in after the core reset, from a |
+| (two stages), conb_1            | new tie cell                                 |
++---------------------------------+----------------------------------------------+
+| settings.commit_armed,          | Set while the synchronized request is low    |
+| settings.snapshot_armed,        | once the filled flag is high (and2b_1,       |
+| and2b_1, or2_1 and and2_1 each  | or2_1). Every load of the synchronized       |
+|                                 | request moves to its and with the armed flag |
++---------------------------------+----------------------------------------------+
+| core_reset_ring (two stages),   | Reset synchronizer of rst_n on ring_clk,     |
+| mux2_1                          | bypassed in scan_mode, beside ring_reset     |
++---------------------------------+----------------------------------------------+
+| ring.core_running_sync (two     | core_running                                 |
+| stages)                         |                                              |
++---------------------------------+----------------------------------------------+
+| ring.commit_closing[1:0],       | The acknowledge held two edges (or4_1). Only |
+| ring.snapshot_closing[1:0],     | the open-request gate moves to it. The gate  |
+| or4_1 each                      | that forms the request's next state and the  |
+|                                 | holding copy's enable keep the acknowledge   |
++---------------------------------+----------------------------------------------+
+| ring.commit_retry,              | The request's D pin moves from the start     |
+| ring.snapshot_retry, and2b_1,   | design's next state to o21a_1, the retry's D |
+| o21a_1, or3_1, and2_1, mux2_1   | comes from mux2_1 on core_running            |
+| each                            |                                              |
++---------------------------------+----------------------------------------------+
+| and2_1                          | held_gate's enable and core_running          |
++---------------------------------+----------------------------------------------+
+
+The start design's next state of each request stays as it was and becomes an
+input of the new gates (request <= core_running and (next or retry without an
+answer)), and it also stands for the served write in the retry's next state,
+since it equals the write whenever no request is open. The script prints each
+pin that it moves.
+
+Scan, legalization, repair and routing are those of the mask-spread ECO. The
+four clk registers go to four different clk chains chosen as there, and the
+ten ring_clk registers to chain 7, each after its nearest chain member. Every
+start cell is locked while the new cells are legalized. Slew, capacitance and
+setup of the new nets are repaired on the placement estimate, hold on the
+start database's extraction, all within HANDSHAKE_BUDGET_PERCENT (1%) of the
+standard cells beyond the new logic, and only nets whose pins changed are
+routed again (flow/eco_route.tcl).
+
+You check the result with ``signoff run signoff/shaoxing_bft-handshake.toml``.
+Its [frozen] table starts from build/spares/shaoxing_bft.odb and keeps the
+ports, pin shapes, pin order, outline and logic, except the registers listed
+there with their reasons. scripts/handshake_checks.sh runs the own checks:
+the clock tree report with the update's extraction, the scan shift
+simulation, eco_report against the spare-cell database with the 1% target
+and the new logic counted apart, the floorplan check and the four-state
+simulation of the patched copy.
+
 All-beam veto ECO
 -----------------
 
 Release 1.3 adds CONTROL.all_beam_veto (Shaoxing-BFT interface, All-beam
-veto) to the spare-cell database in the metal and via layers alone. Every cell
+veto) to the spare-cell database in the metal and via layers alone. Its stage
+is outside the build: ``make veto`` and its sign-off ran at commit 6909ef2,
+before release 1.2.1, and the files that this section names stay in the tree
+as they were then. Every cell
 of release 1.2 keeps its master, place and orientation, fill included, and no
 cell or antenna diode is added. Spare cells are taken off their tie nets and
 wired in, start nets are cut and joined where the new logic enters, and the

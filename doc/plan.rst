@@ -183,6 +183,48 @@ clk side sees the request fall only two or three edges later. A staging copy
 taken at edge E is therefore kept only if the synchronized request is still
 high at E+3, and neither the active load nor the acknowledge happens before.
 
+A core reset clears the clk side's half of a handshake at once, while the ring
+side may hold the old acknowledge in its synchronizer for two more ring_clk
+edges. From release 1.2.1 on, eco/core_reset_handshake.patch closes that gap.
+The ring side has its own reset_sync on rst_n (core_reset_ring), whose output
+passes one more sync_2ff (core_running) before any ring logic reads it. While
+core_running is low, ring_node withdraws an open request and marks it for a
+retry, and it raises the request again once core_running is high and the old
+acknowledge has fallen. The acknowledge synchronizer and core_running can
+resolve a reset one ring_clk edge apart, so a request counts as open for two
+edges after its acknowledge falls (commit_closing and snapshot_closing), and a
+reset that cleared the acknowledge is always seen while the request is still
+open. The holding copy loads only while core_running is high. On the clk side,
+after a core reset, config_registers takes a request only once it has seen it
+low (commit_armed and snapshot_armed). The request synchronizers are cleared
+by the same reset, so a low counts only once they have refilled from the
+ring side, two clk edges after the reset ends (request_sync_filled). The clk
+side therefore never answers a
+request that the ring side may still close on an older acknowledge, and the
+holding registers never change while held_gate can load them.
+
++--------------------------------------+----------+------------+-------------------------------------------+
+| Register                             | Clock    | Reset      | Function                                  |
++======================================+==========+============+===========================================+
+| core_reset_ring.first_stage,         | ring_clk | rst_n      | Reset synchronizer of the core reset in   |
+| core_reset_ring.second_stage         |          |            | the ring domain, bypassed in scan_mode    |
++--------------------------------------+----------+------------+-------------------------------------------+
+| ring.core_running_sync (two stages)  | ring_clk | ring_rst_n | core_running, read by the ring logic      |
++--------------------------------------+----------+------------+-------------------------------------------+
+| ring.commit_retry,                   | ring_clk | ring_rst_n | Request withdrawn by a core reset, to be  |
+| ring.snapshot_retry                  |          |            | raised again                              |
++--------------------------------------+----------+------------+-------------------------------------------+
+| ring.commit_closing[1:0],            | ring_clk | ring_rst_n | Acknowledge delayed by one and two edges, |
+| ring.snapshot_closing[1:0]           |          |            | part of the open request                  |
++--------------------------------------+----------+------------+-------------------------------------------+
+| settings.request_sync_filled[1:0]    | clk      | rst_n      | Ones shifted in after the core reset, so  |
+|                                      |          |            | that the request synchronizers have       |
+|                                      |          |            | refilled when the second is high          |
++--------------------------------------+----------+------------+-------------------------------------------+
+| settings.commit_armed,               | clk      | rst_n      | Request seen low since the core reset,    |
+| settings.snapshot_armed              |          |            | counted once the synchronizer has refilled|
++--------------------------------------+----------+------------+-------------------------------------------+
+
 Neighbour masking (map version 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
