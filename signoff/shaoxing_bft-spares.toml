@@ -142,7 +142,7 @@ reason = "the programmed copy is held while a commit request is open, and the st
 scheme = "qualified"
 from = ["settings.hold_noise_level", "settings.hold_counters"]
 to = ["ring.held_noise_level", "ring.held_counters"]
-reason = "the holding registers change only before the snapshot acknowledge rises, and the ring side loads them on the synchronized acknowledge"
+reason = "the holding registers change when the clk side takes a snapshot request, before its acknowledge rises, and the ring side loads them on the synchronized acknowledge; this RTL does not hold it across a core reset after the acknowledge, where the clk side can take the still-open request again while the ring side loads on the old acknowledge (doc/integration.rst, Core-reset handshake), which the handshake level mends"
 
 [[crossing]]
 scheme = "reset"
