@@ -436,8 +436,8 @@ error wins over busy.
 | Any other write                  | 0       | 0     | Writes the value             |
 +----------------------------------+---------+-------+------------------------------+
 
-A request is open from the execution of a write to COMMIT or SNAPSHOT until the
-clk side has answered and the handshake has returned to idle
+A request is open from the execution of a write to COMMIT or SNAPSHOT until it
+closes as step 4 of Commit describes, and it stays open through a core reset
 (STATUS.commit_open or STATUS.snapshot_open). Reads of the programmed setting
 and of STATUS are always served, and return values that cannot change while a
 request is open.
@@ -568,9 +568,9 @@ A block is in flight from the start of its read to its trigger decision.
 Every block uses, in every stage, the setting that was active when its read
 started, so no block mixes two settings. The first block of a new setting is
 the first block whose read starts after the edge that keeps the staging copy.
-Blocks whose read started earlier finish with the old setting. The copy is
-kept between 3 and 12 clk cycles after the ring_clk edge at which the COMMIT
-frame takes effect.
+Blocks whose read started earlier finish with the old setting. When no core
+reset comes between, the copy is kept between 3 and 12 clk cycles after the
+ring_clk edge at which the COMMIT frame takes effect.
 
 Snapshot
 ~~~~~~~~
@@ -586,20 +586,21 @@ Core reset during a request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears the clk side's part of the handshake, but the request
-stays open. The node has a synchronizer of its own on rst_n and sees the reset
-three or four ring_clk edges after it is asserted. It then withdraws the
-request, whether or not the clk side had answered it, and ignores any answer
-taken before. It raises the request again once it sees the core running, four
+stays open. The node has a synchronizer of its own on rst_n, and it withdraws
+the request at the third or fourth ring_clk edge after the reset is asserted,
+whether or not the clk side had answered it, and ignores any answer taken
+before. It raises the request again once it sees the core running, four
 or five ring_clk edges after the first edge at which rst_n is sampled high. After a core
-reset the clk side serves a request only after it has seen it withdrawn, so
-it never answers a request that the node is about to close on an earlier
-answer. The request is then served as any other: a commit from the programmed
+reset the clk side serves a request only after it has seen the request low,
+so it never answers a request raised before the reset, which the node may
+still close on an earlier answer. The request is then served as any other: a commit from the programmed
 setting as it then stands, which clears STATUS.core_reset, and a snapshot from
 the counters and noise levels after the reset. The holding registers change
 only while the node waits for the answer, never while it copies them.
 
 This holds for a core reset asserted at any time from the write until the clk
-side drops its answer. A reset asserted after that, in the last ring_clk
+side drops its answer. A COMMIT or SNAPSHOT that is executed before the node
+sees an earlier core reset is withdrawn and served again in the same way. A reset asserted after that, in the last ring_clk
 cycles before the request closes, may leave the request closed and served
 once, before the reset. After a commit, STATUS.core_reset then reads 1, and
 the commit must be written again.
