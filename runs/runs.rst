@@ -184,6 +184,13 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 |     |        |       | fails     |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r33 | 91a8033| 3     | netlist   | -           | -       | -         | -        | -   | -         | r33_handshake_trial.rst       |
+|     |        | (hand-| edits of  |             |         |           |          |     |           |                               |
+|     |        | shake | the hand- |             |         |           |          |     |           |                               |
+|     |        | copy) | shake ECO |             |         |           |          |     |           |                               |
+|     |        |       | on a      |             |         |           |          |     |           |                               |
+|     |        |       | placed DB |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -268,3 +275,8 @@ spare-cell database with r29's sign-off extraction, at 4 threads, in a build
 folder of its own. The stage finished; sign-off of its database, with its own
 --out, failed electrical and routing, and nothing was signed off
 (r32_veto_route.rst).
+
+r33 is the new-logic part of the handshake ECO (flow/handshake_eco.tcl at
+91a8033, cut before legalization) on the placed database of a fresh build of
+6909ef2's flow, at 4 threads in a folder of its own. No routing, timing or
+sign-off was run (r33_handshake_trial.rst).
