@@ -38,12 +38,13 @@ rcx = "$build/kit_update/rules.openrcx.sky130A.min.kit_update"
 
 # The ECO starts from the spare-cell database and adds the new logic in free sites beside
 # the registers that it serves, with every start cell locked. The except list holds the
-# twelve new registers, the registers whose next state the change rewrites, and the scan
-# successors of the spliced registers.
+# fourteen new registers and the registers whose next state the change rewrites, as far as
+# they are known before the stage has run on the spare-cell database; the scan successors
+# of the spliced registers are added from the first run's frozen report.
 [frozen]
 start = "$build/spares/shaoxing_bft.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-except = ["settings.commit_armed", "settings.snapshot_armed", "core_reset_ring.first_stage", "core_reset_ring.second_stage", "ring.core_running_sync.first_stage", "ring.core_running_sync.q", "ring.commit_closing[0]", "ring.commit_closing[1]", "ring.commit_retry", "ring.snapshot_closing[0]", "ring.snapshot_closing[1]", "ring.snapshot_retry", "ring.commit_request", "ring.snapshot_request"]
+except = ["settings.request_sync_filled[0]", "settings.request_sync_filled[1]", "settings.commit_armed", "settings.snapshot_armed", "core_reset_ring.first_stage", "core_reset_ring.second_stage", "ring.core_running_sync.first_stage", "ring.core_running_sync.q", "ring.commit_closing[0]", "ring.commit_closing[1]", "ring.commit_retry", "ring.snapshot_closing[0]", "ring.snapshot_closing[1]", "ring.snapshot_retry", "ring.commit_request", "ring.snapshot_request"]
 reason = "new registers of the core-reset handshake mend; registers whose next state the mend rewrites (the ring side's requests, and on the clk side every register that takes the synchronized request), proved by equiv against the patched synthesis; and scan successors whose scan input moves to a spliced register, tested by the scan shift simulation"
 
 [[mode]]

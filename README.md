@@ -18,7 +18,8 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
 | 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
 | 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending) |
-| 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none yet | trials r31 and r32 (runs/r31_veto_trial.rst, runs/r32_veto_route.rst) | open: specified, patch and bench pass; the ECO stage finishes in trial r32, whose sign-off fails electrical and routing; nothing signed off |
+| 1.2.1 | core-reset handshake ECO (build/handshake), built from the spare-cell database | version 2 | none yet | none yet | open: specified, patch and bench pass on the patched copy; the ECO stage is written and its netlist edits were run on a placed database; no layout of the change exists yet and nothing is signed off |
+| 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none | trials r31 and r32 (runs/r31_veto_trial.rst, runs/r32_veto_route.rst), stage scripts of 6909ef2 | not built: outside the build since release 1.2.1 was begun; at 6909ef2 the ECO stage finished in trial r32, whose sign-off failed electrical and routing |
 
 The repository holds no release tag; a release is named by its commit and run.
 
@@ -98,45 +99,54 @@ failure of scripts/spares_report itself is never excused by them;
 scripts/spares_checks.sh counted a failing limit item of spares_report as an
 unlisted failure on a bad scratch database with the three rows present.
 
-Release 1.3 adds CONTROL.all_beam_veto (doc/interface.rst, All-beam veto; map
-version 3, ID 0x42465433) to the spare-cell database in the metal and via
-layers alone (doc/physical.rst, All-beam veto ECO). Closed: the
-specification, eco/all_beam_veto.patch on top of the mask-spread patch, and
-its tests on the patched copy: model self-test (125 tests), every bench run
-including the five veto cases (latency 75, 64 cycles per block), mutants
-(29 of 30 and 18 of 20 caught; the survivors are release 1.0's two and a lost
-reset on settings.staged_all_beam_veto, a listed miss in the patched copy's
-tb/README.rst),
-coverage 100% of lines and 99.48% of branches, and the four-state
-simulation. These figures come from runs on eco/all_beam_veto.patch as
-committed in d796b6c and unchanged since; `make veto-function` (model
-self-test and bench) passed again at 6eacd03 in CI. Open: the ECO stage (`make veto`). Since
-d05a9ca its routing keeps every start wire that it can: start nets are cut off
-the pins that they lose (flow/veto_trim.py), gained pins join start nets by
-branches that end on a via pad over the start net's own wire, and start nets
-in the way are routed whole in a next session (doc/physical.rst, Routing). In
-trial r32 (runs/r32_veto_route.rst) on a scratch copy of r29's spare-cell
-database the stage finished: the third session left 0 router violations and
-0 nets over the antenna ratio on the spliced design, with every instance and
-the fill kept. Sign-off of that trial database (shaoxing_bft-veto, its own
---out) gave SIGNOFF FAIL: 27 groups pass, among them antenna, equiv, frozen
-(base_layers, and clock_tree with the four spare flops as its only exception),
-lvs, slack (setup +0.297 ns, hold +0.053 ns) and clocks; electrical, routing
-and drc fail, and record fails as on any run without --record. Two faults keep release 1.3 open: electrical
-fails on five nets with long new wires (up to 356 um) from weak drivers (worst slew
-1.652 ns against 1 ns at ss, spare_g055_sdfrtp/Q at 128.4 fF against 115.4),
-and routing and drc (m3.2, four markers) fail on two same-net met3 spacings
-beside anchor vias on met3 wires. The new nets also use met1 beyond pin stubs (up to 64.5 um), which
-VT-4 does not allow. There is no signed-off veto database and no release; `make
-signoff` is expected to fail the veto level on these items (not run whole at
-this commit).
-The level's own checks (scripts/veto_checks.sh) on that trial database pass
-but for the two spare targets on the groups left (115 of 201 groups beside a
-leaf, 12,201 of 12,594 control-unit cells within 100 um), which now have
-pending rows of their own (veto_spares_target_leaf,
-veto_spares_target_unit_spread); the insertion point keeps +2.252 ns at ss;
-the masks to make again are li1, mcon, met1, via, met2, via2, met3, via3 and
-met4.
+Releases 1.0 to 1.2 share a defect of the commit and snapshot handshakes: a
+core reset that comes after the clk side has answered a request can let the
+ring side close the request on that old answer, so a commit is lost
+(STATUS.core_reset reads 1 and the active setting is at its defaults) or a
+snapshot returns counters from before the reset, and the holding copy can be
+torn. doc/integration.rst gives the workaround for those releases.
+
+Release 1.2.1 mends it (doc/interface.rst, Core reset during a request;
+doc/plan.rst, Configuration crossing) by a functional ECO on the spare-cell
+database (doc/physical.rst, Core-reset handshake ECO). The ring side follows
+the core reset through a reset synchronizer of its own and one more
+synchronizer, withdraws an open request while the core is in reset and raises
+it again once the core runs, and keeps a request open two ring_clk cycles
+after its answer falls, so that a reset seen an edge late still finds it
+open. The clk side takes a request after a core reset only once it has seen
+it low from a refilled synchronizer. The change is
+eco/core_reset_handshake.patch on top of the mask-spread patch, with fourteen
+new registers. Closed: the specification, the patch, and the review of the
+mend (doc/design_review.rst, HS-1 to HS-3; the serious row was mended before
+the bench was final). `signoff run signoff/shaoxing_bft-handshake.toml --only
+lock,design,bench,mutants,coverage` on the patched copy at 1eadd74 passes:
+design 14 of 14, bench 16 of 16 (latency 75, 64 cycles per block), coverage
+100% of lines and 99.50% of branches, and mutants with release 1.0's two
+survivors alone. The bench's core_reset run sweeps the core reset across 243
+commits and snapshots (5 and 300 clk cycles) and fails on the mask-spread
+copy. The model self-test (112 tests) and the four-state simulation pass on
+the copy. The ECO stage (`make handshake`, flow/handshake_eco.tcl) and its
+sign-off configuration (signoff/shaoxing_bft-handshake.toml, with
+scripts/handshake_checks.sh) are written, and the stage's netlist edits and
+scan splices ran on a placed database of 6909ef2's flow
+(runs/r33_handshake_trial.rst). Open: the stage has not run on the spare-cell
+database, so there is no layout of the mend, no sign-off of
+shaoxing_bft-handshake and no release 1.2.1.
+
+Release 1.3 (CONTROL.all_beam_veto in the metal and via layers alone; map
+version 3) is outside the build since the mend was begun. Its patch,
+eco/all_beam_veto.patch, applies on top of the mask-spread patch alone and
+does not carry the mend. Its stage scripts (flow/veto_*), sign-off
+configuration (signoff/shaoxing_bft-veto.toml) and own checks
+(scripts/veto_checks.sh, scripts/veto_report, scripts/veto_timing,
+scripts/mask_diff) stay in the tree and run at 6909ef2, where `make veto` and
+`make veto-function` build them; since then only the veto configuration's
+holding-register reason has changed. At that commit the specification, the
+patch and its bench passed, the stage finished in trial r32
+(runs/r32_veto_route.rst), and sign-off of the trial database failed
+electrical (five long new nets, worst slew 1.652 ns against 1 ns at ss) and
+routing and drc (m3.2 at two met3 anchor vias); the new nets also used met1
+beyond pin stubs, which VT-4 does not allow.
 
 Open: the 0.4 ns clk skew target of doc/physical.rst is missed at ss on the
 frozen database (0.511 ns; the 0.6 ns limit is met, and both ECO databases
@@ -177,10 +187,14 @@ beam_power and event_beat_repeated in spectrum_input) whose inputs are
 cleared by the same reset while the clock runs. By that reasoning no port can
 show them, and no test catches them (tb/README.rst).
 
-RTL freeze was declared at commit 6ff8369. One RTL change followed, in
+RTL freeze was declared at commit 6ff8369. One change to rtl/ followed, in
 5cdb0c6: a registered bank index per antenna in the read rotator, for the
 kit-update timing report of run r10 (runs/r10_kit_update_trial.rst), where
-the shared rotator select failed setup by 0.5 ns. The outline is fixed with
+the shared rotator select failed setup by 0.5 ns. Later function changes are
+patches applied to a copy (eco/), and rtl/ still builds release 1.0. The
+handshake mend of eco/core_reset_handshake.patch answers a failing bench
+case, the core reset swept across a commit and a snapshot, which fails on the
+mask-spread copy. The outline is fixed with
 the freeze: die 2586.72 x 1724.48 um (4,460,747 um2), core 2566.34 x
 1702.72 um (4,369,758 um2). Any later RTL change names, in its commit
 message, the report, review row or failing test that calls for it.
@@ -202,36 +216,35 @@ message, the report, review row or failing test that calls for it.
 
 This is the command that `.ci/run` calls. It runs the model's self-test, the
 sign-off groups `lock,design,bench,mutants,coverage`, the four-state
-simulation, the release 1.3 patched copy's model self-test and bench (`make
-veto-function`, whose bench runs include those of release 1.1), synthesis,
-floorplan and placement with scan stitching, the floorplan check, the scan
-shift simulation, and `signoff run --early` on the placed database in both
-modes. It took about 22 minutes at 8 threads with release 1.1's copy in its
-place; the veto copy's bench took 89 s against about 80 s.
+simulation, the release 1.2.1 patched copy's model self-test and bench (`make
+handshake-function`, whose bench runs include those of release 1.1),
+synthesis, floorplan and placement with scan stitching, the floorplan check,
+the scan shift simulation, and `signoff run --early` on the placed database in
+both modes. At cee7713 it took 49 minutes (exit 0) in a clean clone at 8
+threads, with an 8-thread build of the frozen stages sharing the machine;
+with the machine to itself it took about 22 minutes at earlier commits.
 
 `make signoff THREADS=8` builds every stage to the GDS and the four ECO
-stages (kit update, mask spread, spare cells, all-beam veto). It runs `signoff run
-signoff/shaoxing_bft.toml` and the project's own checks
+stages (kit update, mask spread, spare cells, core-reset handshake). It runs
+`signoff run signoff/shaoxing_bft.toml` and the project's own checks
 (scripts/own_checks.sh: scan shift, four-state, clock tree, hold buffers,
 floorplan), then `signoff run signoff/shaoxing_bft-eco.toml` with the clock
 tree report, scan shift simulation and scripts/eco_report on the ECO
 database, then `signoff run signoff/shaoxing_bft-spread.toml` with
-scripts/spread_checks.sh on the mask-spread database, and last `signoff run
+scripts/spread_checks.sh on the mask-spread database, then `signoff run
 signoff/shaoxing_bft-spares.toml` with scripts/spares_checks.sh (clock tree,
 scripts/spares_report, scan shift, eco_report, floorplan, four-state) on the
-spare-cell database, and last `signoff run signoff/shaoxing_bft-veto.toml`
-with scripts/veto_checks.sh (change list, mask XOR, clock tree with the new
-sinks, timing at the insertion point, spares left, scan shift, hold buffers,
-floorplan, four-state) on the veto database, each judged against
-`signoff/pending`. Each level is signed off while the next ECO stage builds.
-The veto stage finishes in trial r32, but the veto level's sign-off fails
-electrical and routing there (Status), so `make signoff` at this commit is
-expected to sign off four levels and fail the fifth; it has not been run
-whole at this commit. r29 took 5 hours 4 minutes for all
-four levels at 8 threads, with trial runs and a CI run sharing the machine
-during its frozen stages. `make handoff` writes the hand-off views of all
-five databases after sign-off (doc/integration.rst); it took 17 minutes in
-r29 at 4 threads.
+spare-cell database, and last `signoff run
+signoff/shaoxing_bft-handshake.toml` with scripts/handshake_checks.sh (clock
+tree, scan shift, eco_report against the spare-cell database, floorplan,
+four-state) on the handshake database, each judged against `signoff/pending`.
+Each level is signed off while the next ECO stage builds. The handshake stage
+has not yet run on the spare-cell database, so `make signoff` has not been run
+whole at this commit, and whether its fifth level passes is open. r29 took
+5 hours 4 minutes for four levels at 8 threads, with trial runs and a CI run
+sharing the machine during its frozen stages. `make handoff` writes the
+hand-off views of all five databases after sign-off (doc/integration.rst); it
+took 17 minutes in r29 at 4 threads for four.
 
 ## Tools
 
