@@ -15,9 +15,9 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 
 | Release | Databases | Register map | Commit | Run | State |
 |---|---|---|---|---|---|
-| 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both |
-| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread |
-| 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending) |
+| 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both; carries the core-reset handshake defect (Status) |
+| 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread; carries the core-reset handshake defect (Status) |
+| 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending); carries the core-reset handshake defect (Status) |
 | 1.2.1 | core-reset handshake ECO (build/handshake), built from the spare-cell database | version 2 | none yet | none yet | open: specified, patch and bench pass on the patched copy; the ECO stage is written and its netlist edits were run on a placed database; no layout of the change exists yet and nothing is signed off |
 | 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none | trials r31 and r32 (runs/r31_veto_trial.rst, runs/r32_veto_route.rst), stage scripts of 6909ef2 | not built: outside the build since release 1.2.1 was begun; at 6909ef2 the ECO stage finished in trial r32, whose sign-off failed electrical and routing |
 
