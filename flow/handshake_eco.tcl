@@ -227,11 +227,11 @@ set file [open $::env(HANDSHAKE_SYNTH)]
 set synthesized [read $file]
 close $file
 
-proc add_register {name neighbour} {
+proc add_register {name neighbour {master sdfrtp_1}} {
   if {[string first "\\$name " $::synthesized] < 0} {
     error "handshake: the patched synthesis has no register $name"
   }
-  set inst [create_inst $name sdfrtp_1]
+  set inst [create_inst $name $master]
   foreach pin {CLK SCE RESET_B} {
     [$inst findITerm $pin] connect [pin_net $neighbour $pin]
   }
@@ -269,11 +269,31 @@ proc output_net {inst pin name} {
   return $net
 }
 
-# Move every load of a net but those given, and scan inputs, to another net
+# The loads of a net, followed through buffers and delay cells
+proc leaf_loads {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf|clkdlybuf4s|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend leaves {*}[leaf_loads $out]
+      }
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Move every load of a net, through its buffers, to another net, but those given and scan
+# inputs. A repair or hold buffer can carry both a functional load and the next chain
+# member's scan input, so each end load moves on its own and the buffers stay.
 proc move_loads {from to keep} {
   set moved {}
-  foreach iterm [$from getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getInst] in $keep || [[$iterm getMTerm] getName] eq "SCD"} continue
+  foreach iterm [leaf_loads $from] {
+    if {[$iterm getInst] in $keep || [[$iterm getMTerm] getName] eq "SCD"} continue
     $iterm disconnect
     $iterm connect $to
     lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -281,6 +301,26 @@ proc move_loads {from to keep} {
   puts "handshake: [llength $moved] loads of [$from getName] now on [$to getName]: [join $moved { }]"
   if {![llength $moved]} {
     error "handshake: no load of [$from getName] was moved"
+  }
+  remove_idle_buffers $from
+}
+
+# Remove the buffers behind a net that the moves left without a load
+proc remove_idle_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|clkbuf|clkdlybuf4s|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out ne "NULL"} {
+      remove_idle_buffers $out
+      if {[llength [$out getITerms]] > 1 || [llength [$out getBTerms]]} continue
+    }
+    puts "handshake: [$inst getName] drives nothing after the moves and is removed"
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
   }
 }
 
@@ -347,22 +387,26 @@ foreach request {commit snapshot} {
 }
 
 # Follow the core reset on the ring side: a reset synchronizer on rst_n, bypassed in
-# scan_mode as the others are, and a synchronizer of its output
-set tie_high [pin_net ring_reset.first_stage D]
+# scan_mode as the others are, and a synchronizer of its output. All of it stands beside the
+# ring's own synchronizers, so that rst_n carries the long wire and no new gate does: a
+# bypass placed beside ring_reset drove 0.22 pF at 3.0 ns of slew on the placement estimate.
+set anchor [register ring.core_reset_flag_sync.first_stage]
 set core_reset_port [pin_net core_reset.first_stage RESET_B]
 set scan_mode [[$block findBTerm scan_mode] getNet]
-set first [add_register "core_reset_ring.first_stage\$_DFF_PN0_" ring_reset.first_stage]
-set second [add_register "core_reset_ring.second_stage\$_DFF_PN0_" ring_reset.second_stage]
+set first [add_register "core_reset_ring.first_stage\$_DFF_PN0_" ring.core_reset_flag_sync.first_stage]
+set second [add_register "core_reset_ring.second_stage\$_DFF_PN0_" ring.core_reset_flag_sync.first_stage]
 foreach inst [list $first $second] {
   [$inst findITerm RESET_B] disconnect
   [$inst findITerm RESET_B] connect $core_reset_port
 }
-[$first findITerm D] connect $tie_high
+set tie [add_gate core_reset_ring_tie conb_1 $anchor {}]
+[$first findITerm D] connect [output_net $tie HI core_reset_ring_tie]
 [$second findITerm D] connect [q_net $first]
 set bypass [add_gate core_reset_ring_bypass mux2_1 $second [dict create A0 [q_net $second] A1 $core_reset_port S $scan_mode]]
 set ring_view [output_net $bypass X core_reset_ring_rst_n_sync]
 set running_first [add_register "ring.core_running_sync.first_stage\$_DFF_PN0_" ring.core_reset_flag_sync.first_stage]
-set running [add_register "ring.core_running_sync.q\$_DFF_PN0_" ring.core_reset_flag_sync.q]
+# core_running loads both requests' gates and the holding copy's enable
+set running [add_register "ring.core_running_sync.q\$_DFF_PN0_" ring.core_reset_flag_sync.q sdfrtp_4]
 [$running_first findITerm D] connect $ring_view
 [$running findITerm D] connect [q_net $running_first]
 set core_running [q_net $running]
@@ -581,7 +625,20 @@ dict for {name chain} $chosen {
   }
   [$inst findITerm SCD] connect $scan_net
   $scd disconnect
-  $scd connect [[$inst findITerm Q] getNet]
+
+  # Drive a far successor from a buffer beside the new register. The clk registers go to
+  # whichever chains keep the lengths within one flop, which can be 900 um away.
+  if {[distance $inst $successor] > 100 * $dbu} {
+    set buffer [create_inst handshake_scan_out_buffer_[llength $spliced] buf_8]
+    [$buffer findITerm A] connect [[$inst findITerm Q] getNet]
+    set out_net [create_net handshake_scan_out_net_[llength $spliced]]
+    [$buffer findITerm X] connect $out_net
+    $scd connect $out_net
+    place_at $buffer {*}[centre $inst]
+    puts "handshake: [$buffer getName] beside [$inst getName] drives the splice over [expr {[distance $inst $successor] / $dbu}] um"
+  } else {
+    $scd connect [[$inst findITerm Q] getNet]
+  }
   dict set following $member $inst
   dict set following $inst $successor
   dict set members $chain [concat [dict get $members $chain] [list $inst]]
