@@ -1233,9 +1233,13 @@ free sites and every layer changes. Three stages build it:
   parasitics -D stage=spares``) and runs flow/handshake_eco.tcl on it.
 
 flow/handshake_eco.tcl finds every object by register name. Each new
-register is an sdfrtp_1 beside a register of the same clock leaf, reset and
-scan enable, named as the patched synthesis names it, and each new gate
-stands beside the register that it serves. The change is small enough to be
+register is an sdfrtp_1 (core_running an sdfrtp_4, for its five loads) beside
+a register of the same clock leaf, reset and scan enable, named as the
+patched synthesis names it, and each new gate stands beside the register that
+it serves. The ring side's reset synchronizer, its bypass and its tie cell
+stand beside the ring's own synchronizers, and rst_n and scan_mode reach
+them through a buf_8 each, placed beside their nearest start load, so that
+neither port net nor a new gate carries the long wire. The change is small enough to be
 written in the script as kit cells:
 
 +---------------------------------+----------------------------------------------+
@@ -1250,7 +1254,8 @@ written in the script as kit cells:
 |                                 | request moves to its and with the armed flag |
 +---------------------------------+----------------------------------------------+
 | core_reset_ring (two stages),   | Reset synchronizer of rst_n on ring_clk,     |
-| mux2_1                          | bypassed in scan_mode, beside ring_reset     |
+| mux2_1, conb_1, buf_8 on rst_n  | bypassed in scan_mode                        |
+| and on scan_mode                |                                              |
 +---------------------------------+----------------------------------------------+
 | ring.core_running_sync (two     | core_running                                 |
 | stages)                         |                                              |
@@ -1268,15 +1273,20 @@ written in the script as kit cells:
 | and2_1                          | held_gate's enable and core_running          |
 +---------------------------------+----------------------------------------------+
 
-The start design's next state of each request stays as it was and becomes an
-input of the new gates (request <= core_running and (next or retry without an
+A load moves from the synchronized request or answer one end load at a time,
+followed through buffers and delay cells, so that a repair or hold buffer
+that also feeds the next chain member's scan input stays on the old net, and
+a buffer left without a load is removed. The start design's next state of
+each request stays as it was and becomes an input of the new gates (request <= core_running and (next or retry without an
 answer)), and it also stands for the served write in the retry's next state,
 since it equals the write whenever no request is open. The script prints each
 pin that it moves.
 
 Scan, legalization, repair and routing are those of the mask-spread ECO. The
 four clk registers go to four different clk chains chosen as there, and the
-ten ring_clk registers to chain 7, each after its nearest chain member. Every
+ten ring_clk registers to chain 7, each after its nearest chain member. A
+splice over 100 um is driven by a buf_8 on each side, beside the chain member
+and beside the new register. Every
 start cell is locked while the new cells are legalized. Slew, capacitance and
 setup of the new nets are repaired on the placement estimate, hold on the
 start database's extraction, all within HANDSHAKE_BUDGET_PERCENT (1%) of the

@@ -391,8 +391,17 @@ foreach request {commit snapshot} {
 # ring's own synchronizers, so that rst_n carries the long wire and no new gate does: a
 # bypass placed beside ring_reset drove 0.22 pF at 3.0 ns of slew on the placement estimate.
 set anchor [register ring.core_reset_flag_sync.first_stage]
-set core_reset_port [pin_net core_reset.first_stage RESET_B]
-set scan_mode [[$block findBTerm scan_mode] getNet]
+
+# Take rst_n and scan_mode to it through a buf_8 beside their nearest start load, so that
+# neither port net carries the long wire (3.7 and 1.3 ns of slew on the placement estimate
+# without them)
+proc port_tap {net beside name} {
+  set buffer [add_gate ${name}_tap buf_8 $beside [dict create A $net]]
+  return [output_net $buffer X ${name}_tap]
+}
+set core_reset_port [port_tap [pin_net core_reset.first_stage RESET_B] [register core_reset.first_stage] core_reset]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set scan_mode [port_tap $scan_mode_net [register ring_reset.first_stage] scan_mode]
 set first [add_register "core_reset_ring.first_stage\$_DFF_PN0_" ring.core_reset_flag_sync.first_stage]
 set second [add_register "core_reset_ring.second_stage\$_DFF_PN0_" ring.core_reset_flag_sync.first_stage]
 foreach inst [list $first $second] {
