@@ -3,8 +3,8 @@ r33: handshake ECO, netlist edits on a placed database
 
 The core-reset handshake ECO (flow/handshake_eco.tcl, Physical design,
 Core-reset handshake ECO) is meant for the spare-cell database, which no build
-folder held when the stage was written. Its new-logic part was therefore run
-on the placed database of a fresh build of 6909ef2's flow
+folder held when the stage was written. Its new-logic part was therefore first
+run on the placed database of a fresh build of 6909ef2's flow
 (build/place/results/3_place.odb, the flow of release 1.0 up to placement,
 with its scan chains), with the patched synthesis of eco/core_reset_handshake.patch
 for the register names. The script ran as committed in 91a8033, in a copy cut
@@ -55,10 +55,61 @@ takes the ten ring_clk registers. On the spare-cell database the chains
 start at release 1.1's lengths (794, 794, 794, 795, 795, 795, 794 and 987),
 so the four clk registers go to the four chains of 794.
 
+Third and fourth attempts: the route-stage database
+---------------------------------------------------
+
+Once the build's route stage had finished, the whole script ran on its
+routed database (build/route/results/5_route.odb, before the two repair
+rounds of the frozen flow) with sign-off's extraction of it by the
+handshake configuration, at 4 threads in folders of their own. That database
+breaks the tie cells' padding at one SRAM tie (banks[4].bank_memory.sram_40,
+DPL-0033), which the later stages' legalization mends, so the test copies of
+the script printed the placement check's failure and went on. Its timing is
+that of a database before repair (slow setup -0.174 ns and 764 slew
+violations on its own extraction), so no timing figure of the mend comes from
+it.
+
+The third attempt, at 91a8033's scan and load rules, printed::
+
+    handshake: 2 loads of ring.snapshot_acknowledge_seen now on handshake_snapshot_answer_held: hold15402/A _091570_/B
+    handshake: chain lengths 794 794 794 795 795 795 794 175
+
+hold15402, a hold buffer of the route stage, drives both the open-request gate
+and the next chain member's scan input, so moving it put the or4 into chain 7
+and broke the chain. The new-logic nets also broke the slew limit on the
+placement estimate, and design repair left them: the bypass of the ring-side
+reset synchronizer, beside ring_reset, drove 0.22 pF at 3.00 ns to
+core_running's first stage; core_running's sdfrtp_1 reached 1.45 ns at its
+five loads; and the clk registers' splices to successors up to 931 um away
+read 2.44 ns. At 577edc8 the loads move one end load at a time through
+buffers with scan inputs left behind, and a buffer left unloaded is removed;
+the reset synchronizer, its bypass and a tie cell stand beside the ring's
+synchronizers; core_running is an sdfrtp_4; and a splice over 100 um gets a
+buf_8 beside the new register as well. That run read 3.67 ns at the bypass's
+rst_n input and 1.26 ns at its scan_mode input, since the port nets then
+carried the long wire. At this record's commit rst_n and scan_mode reach the
+synchronizer through a buf_8 each, beside their nearest start load. The
+fourth attempt, with that, printed::
+
+    handshake: 1 loads of ring.snapshot_acknowledge_seen now on handshake_snapshot_answer_held: _091570_/B
+    handshake: 14 registers and 24 gates added
+    handshake: chain lengths 794 794 794 795 795 795 794 996
+    handshake: budget after new logic: 43 new-logic cells; beyond them 0 added, 0 removed, 0 resized, 0 moved, 0 of 748 (0.00% of 74886 cells)
+
+and the placement estimate showed no new cell over a slew or capacitance
+limit. Hold repair added 19 cells within the 1% budget. The fourth attempt
+was stopped after the placement estimate. The third attempt went on to
+routing (116 nets to route again). Its first detailed route stopped on a pin
+without an access point, ring.prog_requant_shift[26]/RESET_B, whose cell the
+stage then legalizes with a free site on each side before routing again
+(flow/eco_route.tcl); that second route had not finished when this record was
+written, so no routed database of the mend exists.
+
 Not run
 -------
 
-The stage has not run on the spare-cell database: legalization, repair and
-routing of the new cells, and therefore no timing, clock tree, antenna, DRC,
-LVS, equivalence or frozen figure of the mend exists. Those come with the
-first run of ``make handshake`` and the sign-off of shaoxing_bft-handshake.
+The stage has not run on the spare-cell database, and no run of it has
+reached a database that sign-off could read. No timing, clock tree, antenna,
+DRC, LVS, equivalence or frozen figure of the mend exists. Those come with
+the first run of ``make handshake`` and the sign-off of
+shaoxing_bft-handshake.

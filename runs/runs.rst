@@ -184,7 +184,7 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | sign-off  |             |         |           |          |     |           |                               |
 |     |        |       | fails     |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
-| r33 | 91a8033| 3     | netlist   | -           | -       | -         | -        | -   | -         | r33_handshake_trial.rst       |
+| r33 | 55e2991| 3     | netlist   | -           | -       | -         | -        | -   | -         | r33_handshake_trial.rst       |
 |     |        | (hand-| edits of  |             |         |           |          |     |           |                               |
 |     |        | shake | the hand- |             |         |           |          |     |           |                               |
 |     |        | copy) | shake ECO |             |         |           |          |     |           |                               |
@@ -276,7 +276,8 @@ folder of its own. The stage finished; sign-off of its database, with its own
 --out, failed electrical and routing, and nothing was signed off
 (r32_veto_route.rst).
 
-r33 is the new-logic part of the handshake ECO (flow/handshake_eco.tcl at
-91a8033, cut before legalization) on the placed database of a fresh build of
-6909ef2's flow, at 4 threads in a folder of its own. No routing, timing or
-sign-off was run (r33_handshake_trial.rst).
+r33 is the handshake ECO (flow/handshake_eco.tcl from 91a8033 to 55e2991):
+its new-logic part on the placed database of a fresh build of 6909ef2's flow,
+then the whole script on that build's route-stage database, which is not yet
+repaired, each at 4 threads in a folder of its own. No sign-off was run and no
+timing figure of the mend comes from it (r33_handshake_trial.rst).

@@ -127,9 +127,12 @@ commits and snapshots (5 and 300 clk cycles) and fails on the mask-spread
 copy. The model self-test (112 tests) and the four-state simulation pass on
 the copy. The ECO stage (`make handshake`, flow/handshake_eco.tcl) and its
 sign-off configuration (signoff/shaoxing_bft-handshake.toml, with
-scripts/handshake_checks.sh) are written, and the stage's netlist edits and
-scan splices ran on a placed database of 6909ef2's flow
-(runs/r33_handshake_trial.rst). Open: the stage has not run on the spare-cell
+scripts/handshake_checks.sh) are written. In run r33 (runs/r33_handshake_trial.rst) the
+stage's netlist edits and scan splices ran on a placed database of 6909ef2's
+flow, and the stage ran up to its detailed route on that build's
+route-stage database, before the frozen flow's repair rounds, which found and
+mended three faults of the stage (a hold buffer shared with a scan input,
+long new nets, port nets carrying the long wire). Open: the stage has not run on the spare-cell
 database, so there is no layout of the mend, no sign-off of
 shaoxing_bft-handshake and no release 1.2.1.
 
