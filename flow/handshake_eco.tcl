@@ -197,6 +197,9 @@ proc place_at {inst x y} {
 }
 
 proc create_inst {name master} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "handshake: a net is named $name already"
+  }
   set inst [odb::dbInst_create $::block [find_master $master] $name]
   if {$inst eq "NULL"} {
     error "handshake: cannot create $name"
@@ -206,6 +209,9 @@ proc create_inst {name master} {
 }
 
 proc create_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "handshake: an instance is named $name already"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "handshake: net $name exists already"
@@ -247,10 +253,11 @@ proc q_net {inst} {
   [$inst findITerm Q] getNet
 }
 
-# Add a gate beside a register, with its pins given as name and net pairs
+# Add a gate beside a register, with its pins given as name and net pairs. Its name ends in
+# _cell, because a Verilog netlist cannot hold a cell and a net of one name.
 set gate_count 0
 proc add_gate {name master beside pins} {
-  set inst [create_inst handshake_$name $master]
+  set inst [create_inst handshake_${name}_cell $master]
   dict for {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -884,5 +891,42 @@ hold_round $percent
 set_case_analysis 0 [get_ports scan_en]
 report_budget "hold repair"
 timing_report "after repair"
+
+# Lock every placed cell while antenna repair places its diodes. Unlocked, the diodes'
+# legalization moved routed cells, among them new registers beside the spliced scan nets,
+# off their wires, and sign-off's extraction found 35 nets open.
+rename repair_antennas repair_antennas_unlocked
+proc repair_antennas {args} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas_unlocked {*}$args
+
+  # Give the new diodes a free site each side, as legalize gives every new cell: a diode
+  # placed against a tie cell broke the tie's padding
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dpl::set_padding_inst $inst 1 1
+      lappend ::padded $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Save the database when a placement check fails, so that the failure can be read
+rename check_placement check_placement_strict
+proc check_placement {args} {
+  if {[catch {check_placement_strict {*}$args} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/6_handshake_unchecked.odb
+    error $message
+  }
+}
 
 source $project/flow/eco_route.tcl

@@ -8,7 +8,7 @@ handshake="$build/handshake/shaoxing_bft.odb"
 start="$build/spares/shaoxing_bft.odb"
 tree="$build/cts/results/4_1_pre_repair.odb"
 parasitics="$build/signoff/shaoxing_bft-handshake/parasitics"
-new_logic="handshake_*,settings.commit_armed*,settings.snapshot_armed*,core_reset_ring.*,ring.core_running_sync.*,ring.commit_closing*,ring.snapshot_closing*,ring.commit_retry*,ring.snapshot_retry*"
+new_logic="handshake_*,settings.request_sync_filled*,settings.commit_armed*,settings.snapshot_armed*,core_reset_ring.*,ring.core_running_sync.*,ring.commit_closing*,ring.snapshot_closing*,ring.commit_retry*,ring.snapshot_retry*"
 logs="$build/signoff/own_handshake"
 mkdir -p "$logs"
 

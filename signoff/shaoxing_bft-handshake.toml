@@ -38,14 +38,13 @@ rcx = "$build/kit_update/rules.openrcx.sky130A.min.kit_update"
 
 # The ECO starts from the spare-cell database and adds the new logic in free sites beside
 # the registers that it serves, with every start cell locked. The except list holds the
-# fourteen new registers and the registers whose next state the change rewrites, as far as
-# they are known before the stage has run on the spare-cell database; the scan successors
-# of the spliced registers are added from the first run's frozen report.
+# fourteen new registers, every register whose next state or clock enable reads one of them,
+# and the scan successors of the spliced registers.
 [frozen]
 start = "$build/spares/shaoxing_bft.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-except = ["settings.request_sync_filled[0]", "settings.request_sync_filled[1]", "settings.commit_armed", "settings.snapshot_armed", "core_reset_ring.first_stage", "core_reset_ring.second_stage", "ring.core_running_sync.first_stage", "ring.core_running_sync.q", "ring.commit_closing[0]", "ring.commit_closing[1]", "ring.commit_retry", "ring.snapshot_closing[0]", "ring.snapshot_closing[1]", "ring.snapshot_retry", "ring.commit_request", "ring.snapshot_request"]
-reason = "new registers of the core-reset handshake mend; registers whose next state the mend rewrites (the ring side's requests, and on the clk side every register that takes the synchronized request), proved by equiv against the patched synthesis; and scan successors whose scan input moves to a spliced register, tested by the scan shift simulation"
+except = ["settings.request_sync_filled[0]", "settings.request_sync_filled[1]", "settings.commit_armed", "settings.snapshot_armed", "core_reset_ring.first_stage", "core_reset_ring.second_stage", "ring.core_running_sync.first_stage", "ring.core_running_sync.q", "ring.commit_closing[0]", "ring.commit_closing[1]", "ring.commit_retry", "ring.snapshot_closing[0]", "ring.snapshot_closing[1]", "ring.snapshot_retry", "ring.commit_request", "ring.snapshot_request", "ring.prog_*", "ring.phase_register[*].*", "ring.threshold_register[*].threshold", "ring.delay_line[2][*]", "ring.delay_line[3][*]", "ring.delay_line[4][*]", "ring.delay_line[5][*]", "ring.delay_line[8][6]", "ring.held_*", "settings.staged_*", "settings.cfg_*", "settings.hold_*", "settings.commit_state[0]", "settings.commit_state[1]", "settings.commit_state[3]", "settings.commit_state[4]", "settings.commit_acknowledge", "settings.snapshot_acknowledge", "settings.core_reset_flag", "block_power.bounds[0].stored[30]", "ring.commit_acknowledge_sync.first_stage", "ring.core_reset_flag_sync.first_stage", "ring.discarded_runs[9]", "ring.discarded_runs[12]"]
+reason = "new registers of the core-reset handshake mend; registers whose next state or clock enable the mend rewrites, proved by equiv against the patched synthesis: on the ring side the requests, the programmed copy, phase and threshold registers and the read-back delay line, which the extended open request holds or reads, and the held copy, which waits for core_running; on the clk side the commit state machine, the acknowledges and the core-reset flag, and the staging, active and holding copies, which follow the armed request; and scan successors whose scan input moves to a spliced register, tested by the scan shift simulation"
 
 [[mode]]
 name = "func"
