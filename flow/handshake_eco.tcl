@@ -904,12 +904,22 @@ proc repair_antennas {args} {
       lappend locked $inst
     }
   }
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] 1
+  }
   repair_antennas_unlocked {*}$args
 
-  # Give the new diodes a free site each side, as legalize gives every new cell: a diode
-  # placed against a tie cell broke the tie's padding
+  # Lock again the sinks that the repair frees, and legalize the new diodes with a free
+  # site each side, as legalize does for every new cell. The repair places a diode FIRM
+  # against its sink and frees the sink: a diode stood against spare_g066_conb, breaking
+  # the tie's padding, and three scan successors moved.
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus PLACED
       dpl::set_padding_inst $inst 1 1
       lappend ::padded $inst
     }
