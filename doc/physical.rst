@@ -1291,12 +1291,20 @@ start cell is locked while the new cells are legalized. Slew, capacitance and
 setup of the new nets are repaired on the placement estimate, hold on the
 start database's extraction, all within HANDSHAKE_BUDGET_PERCENT (1%) of the
 standard cells beyond the new logic, and only nets whose pins changed are
-routed again (flow/eco_route.tcl).
+routed again (flow/eco_route.tcl). Antenna repair runs with every placed cell
+locked, and the diodes that it adds are then legalized with a free site each
+side, as the new cells are. Unlocked, the diodes' legalization moved routed
+cells off their wires, and a diode placed by the repair against its sink can
+abut a tie cell (runs/r34_handshake.rst). A new gate's name ends in _cell, since a
+netlist cannot hold a cell and a net of one name.
 
 You check the result with ``signoff run signoff/shaoxing_bft-handshake.toml``.
 Its [frozen] table starts from build/spares/shaoxing_bft.odb and keeps the
 ports, pin shapes, pin order, outline and logic, except the registers listed
-there with their reasons. scripts/handshake_checks.sh runs the own checks:
+there with their reasons: the new registers, every register whose next state
+or clock enable reads one of them (about 2,450, most of them the programmed,
+staging, active and holding copies behind the changed request and
+acknowledge), and the scan successors of the splices. scripts/handshake_checks.sh runs the own checks:
 the clock tree report with the update's extraction, the scan shift
 simulation, eco_report against the spare-cell database with the 1% target
 and the new logic counted apart, the floorplan check and the four-state

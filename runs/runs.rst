@@ -191,6 +191,13 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | on a      |             |         |           |          |     |           |                               |
 |     |        |       | placed DB |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r34 | this   | 3     | routed    | +0.297      | -       | +0.053    | -        | not | -         | r34_handshake.rst             |
+|     |        | (hand-| on spares | (stage      |         | (stage    |          | run |           |                               |
+|     |        | shake | DB; stops | estimate)   |         | estimate) |          |     |           |                               |
+|     |        | copy) | at own    |             |         |           |          |     |           |                               |
+|     |        |       | placement |             |         |           |          |     |           |                               |
+|     |        |       | check     |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -281,3 +288,11 @@ its new-logic part on the placed database of a fresh build of 6909ef2's flow,
 then the whole script on that build's route-stage database, which is not yet
 repaired, each at 4 threads in a folder of its own. No sign-off was run and no
 timing figure of the mend comes from it (r33_handshake_trial.rst).
+
+r34 is the handshake ECO on a spare-cell database rebuilt at 6909ef2, five
+attempts at 8 threads with the stage scripts of c3fbaa0 and a2433ee and
+changes between them. Its slack figures are the stage's estimate with the
+start database's extraction. The first attempt's sign-off failed on names and
+open nets, the second was checked in part, and the third to fifth stop at the
+stage's final placement check. The stage as committed with the record has not
+run (r34_handshake.rst).
