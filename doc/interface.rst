@@ -510,11 +510,14 @@ ID bits 7:4 tell you which map a database carries.
 +---------+--------------------------------------------+-------------+------------------------------------+
 | 2       | Release 1.1: the mask-spread ECO database, | 0x42465423  | CONTROL bit 12 is mask_spread      |
 |         | built from the kit-update ECO database.    |             | (RW, reset 0)                      |
-|         | Release 1.2: its spare-cell database       |             |                                    |
+|         | Release 1.2: its spare-cell database.      |             |                                    |
+|         | Release 1.2.1: the core-reset handshake    |             |                                    |
+|         | ECO database, built from the spare-cell    |             |                                    |
+|         | database                                   |             |                                    |
 +---------+--------------------------------------------+-------------+------------------------------------+
 | 3       | Release 1.3: the all-beam veto ECO         | 0x42465433  | As version 2, and CONTROL bit 13   |
 |         | database, built from the spare-cell        |             | is all_beam_veto (RW, reset 0)     |
-|         | database                                   |             |                                    |
+|         | database. Release 1.3 is not built         |             |                                    |
 +---------+--------------------------------------------+-------------+------------------------------------+
 
 With mask_spread = 0 a version 2 database gives the same trigger words, status
