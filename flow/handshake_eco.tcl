@@ -233,15 +233,22 @@ set file [open $::env(HANDSHAKE_SYNTH)]
 set synthesized [read $file]
 close $file
 
+# Escape the brackets of a synthesized name as the database does. With bare brackets a name
+# reads as a bus bit after a round trip through SPEF, and in r35 sign-off found the pins of
+# the six bracketed registers without parasitics.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc add_register {name neighbour {master sdfrtp_1}} {
   if {[string first "\\$name " $::synthesized] < 0} {
     error "handshake: the patched synthesis has no register $name"
   }
-  set inst [create_inst $name $master]
+  set inst [create_inst [database_name $name] $master]
   foreach pin {CLK SCE RESET_B} {
     [$inst findITerm $pin] connect [pin_net $neighbour $pin]
   }
-  set q [create_net [string range $name 0 [expr {[string first {$_} $name] - 1}]]]
+  set q [create_net [database_name [string range $name 0 [expr {[string first {$_} $name] - 1}]]]]
   [$inst findITerm Q] connect $q
   place_at $inst {*}[centre [register $neighbour]]
   lappend ::new_registers $name
@@ -488,7 +495,7 @@ foreach request {commit snapshot} {
 global_connect
 puts "handshake: [llength $new_registers] registers and $gate_count gates added"
 foreach name $new_registers {
-  dict set full_name [string range $name 0 [expr {[string first {$_} $name] - 1}]] $name
+  dict set full_name [string range $name 0 [expr {[string first {$_} $name] - 1}]] [database_name $name]
 }
 
 # Splice each new register into a scan chain of its clock after its nearest chain member.
