@@ -1296,7 +1296,10 @@ locked, and the diodes that it adds are then legalized with a free site each
 side, as the new cells are. Unlocked, the diodes' legalization moved routed
 cells off their wires, and a diode placed by the repair against its sink can
 abut a tie cell (runs/r34_handshake.rst). A new gate's name ends in _cell, since a
-netlist cannot hold a cell and a net of one name.
+netlist cannot hold a cell and a net of one name. A new register and its
+output net take the database's escaped brackets
+(settings.request_sync_filled\\[0\\]), because a bare bracket reads as a bus
+bit once the name has passed through SPEF (runs/r35_handshake.rst).
 
 You check the result with ``signoff run signoff/shaoxing_bft-handshake.toml``.
 Its [frozen] table starts from build/spares/shaoxing_bft.odb and keeps the

@@ -198,6 +198,13 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | placement |             |         |           |          |     |           |                               |
 |     |        |       | check     |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r35 | this   | 3     | GDS, hand-| +0.290      | 0       | +0.052    | -        | 0   | 600,019   | r35_handshake.rst             |
+|     |        | (hand-| shake ECO |             |         |           |          |     |           |                               |
+|     |        | shake | on spares |             |         |           |          |     |           |                               |
+|     |        | copy) | DB; SIGN- |             |         |           |          |     |           |                               |
+|     |        |       | OFF PASS  |             |         |           |          |     |           |                               |
+|     |        |       | (trial)   |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -296,3 +303,10 @@ start database's extraction. The first attempt's sign-off failed on names and
 open nets, the second was checked in part, and the third to fifth stop at the
 stage's final placement check. The stage as committed with the record has not
 run (r34_handshake.rst).
+
+r35 is the handshake ECO on r34's spare-cell database, two more attempts at 8
+threads with the stage scripts of 1edf839 and 2a82b2c. The first failed
+sign-off's parasitics check on six new registers' bracketed names; the
+second gave SIGNOFF PASS on shaoxing_bft-handshake and 0 unlisted own-check
+failures. Its figures are sign-off's, on a trial build whose earlier stages
+come from 6909ef2, so it is not a release run (r35_handshake.rst).

@@ -29,6 +29,21 @@ shaoxing_bft-eco,setup_slack_ns,0.294484
 shaoxing_bft-eco,synth_cells,60081
 shaoxing_bft-eco,timed_endpoints,39821
 shaoxing_bft-eco,wire_length_um,3.20662e+06
+shaoxing_bft-handshake,bench_cycles_per_block,64
+shaoxing_bft-handshake,bench_trigger_latency_cycles,75
+shaoxing_bft-handshake,cell_area_um2,600019
+shaoxing_bft-handshake,core_area_um2,4.36976e+06
+shaoxing_bft-handshake,die_area_um2,4.46075e+06
+shaoxing_bft-handshake,excepted_endpoints,22438
+shaoxing_bft-handshake,exceptions,14
+shaoxing_bft-handshake,hold_slack_ns,0.052249
+shaoxing_bft-handshake,max_delays_ns,93.121
+shaoxing_bft-handshake,period_ns,12.121
+shaoxing_bft-handshake,power_mw,125.374
+shaoxing_bft-handshake,setup_slack_ns,0.290294
+shaoxing_bft-handshake,synth_cells,59909
+shaoxing_bft-handshake,timed_endpoints,39947
+shaoxing_bft-handshake,wire_length_um,3.24113e+06
 shaoxing_bft-spares,bench_cycles_per_block,64
 shaoxing_bft-spares,bench_trigger_latency_cycles,75
 shaoxing_bft-spares,cell_area_um2,598786

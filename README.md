@@ -18,7 +18,7 @@ register ring. It is one block on sky130hd at 82.5 MHz.
 | 1.0 | frozen (build/final), kit-update ECO (build/eco) | version 1 | 501dfc7 | r19, one `make signoff` from an empty build folder | signed off: SIGNOFF PASS on shaoxing_bft and shaoxing_bft-eco, every own check passed, `--release` passed on both; carries the core-reset handshake defect (Status) |
 | 1.1 | mask-spread ECO (build/spread), built from the kit-update ECO database | version 2 (CONTROL.mask_spread) | f12e113 | r26, one `make signoff` from an empty build folder (runs/r26_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco and shaoxing_bft-spread, every own check passed, `--release` passed on shaoxing_bft-spread; carries the core-reset handshake defect (Status) |
 | 1.2 | spare-cell ECO (build/spares), built from the mask-spread database | version 2 | 616744f | r29, one `make signoff` from an empty build folder (runs/r29_release.rst) | signed off: SIGNOFF PASS on shaoxing_bft, shaoxing_bft-eco, shaoxing_bft-spread and shaoxing_bft-spares, every own check passed, `--release` passed on shaoxing_bft-spares; three design targets of the stage missed (signoff/pending); carries the core-reset handshake defect (Status) |
-| 1.2.1 | core-reset handshake ECO (build/handshake), built from the spare-cell database | version 2 | none yet | trials r33 and r34 (runs/r34_handshake.rst) | open: specified, patch and bench pass on the patched copy; on the spare-cell database the stage routed the change, and its latest attempts stopped at its own placement check (a diode against a tie cell after antenna repair); the mended stage has not run; nothing is signed off |
+| 1.2.1 | core-reset handshake ECO (build/handshake), built from the spare-cell database | version 2 | none yet | trials r33 to r35 (runs/r35_handshake.rst) | open: SIGNOFF PASS on shaoxing_bft-handshake and every own check passed on a trial database (r35) whose earlier stages come from a build of 6909ef2; the release run (`make signoff` from an empty build folder) has not run |
 | 1.3 | all-beam veto ECO (build/veto), built from the spare-cell database in metal and via layers alone | version 3 (CONTROL.all_beam_veto) | none | trials r31 and r32 (runs/r31_veto_trial.rst, runs/r32_veto_route.rst), stage scripts of 6909ef2 | not built: outside the build since release 1.2.1 was begun; at 6909ef2 the ECO stage finished in trial r32, whose sign-off failed electrical and routing |
 
 The repository holds no release tag; a release is named by its commit and run.
@@ -134,29 +134,23 @@ route-stage database, before the frozen flow's repair rounds, which found and
 mended three faults of the stage (a hold buffer shared with a scan input,
 long new nets, port nets carrying the long wire).
 
-In run r34 (runs/r34_handshake.rst) the stage ran five times on a spare-cell
-database rebuilt by `make spares` at 6909ef2, whose stage scripts up to the
-spare-cell stage are those of this commit. The first attempt routed the
-change (setup +0.297 ns and hold +0.053 ns on the stage's estimate with the
-start database's extraction, 253 changed cells, 0.32% against 1%), and its
-sign-off failed on two faults of the stage, both mended: a new gate and its
-output net shared a name, which no netlist reader accepts, and the antenna
-repair's legalization moved routed cells off their wires (35 open nets). On
-the second attempt's database rtl, equiv, structure and crossings pass, the
-frozen check passes with the except list that this commit gives (every
-register whose next state or clock enable reads a new register, about 2,450
-of them), and the own checks pass apart from the clock tree report, which
-needs sign-off's extraction: scan shift of eight chains (795 x 7 clk, 997
-ring_clk), eco_report (0 banned cells, 0.32% changed), the floorplan check and
-the four-state simulation. With the cells locked during antenna repair the
-stage stopped at its final placement check in three more attempts: the repair
-places each diode against its sink, and one abutted a spare group's tie cell
-(spare_g066_conb). The stage at this commit legalizes the repair's diodes
-with a free site each side and has not run. Open: a run of the stage that
-passes its own checks, and so any layout of the mend that sign-off can pass; there is no
-sign-off of shaoxing_bft-handshake and no release 1.2.1. The antenna repair
-places about 190 diodes, most of them on the four clk registers' scan splices
-(up to 992 um).
+In run r35 (runs/r35_handshake.rst) the stage as committed at 2a82b2c ran on
+a spare-cell database rebuilt by `make spares` at 6909ef2, whose stage
+scripts up to the spare-cell stage are those of this commit, and `signoff
+run signoff/shaoxing_bft-handshake.toml --record` on the result gave SIGNOFF
+PASS (30 checks passed, DRC and LVS among them). scripts/handshake_checks.sh
+gave 0 unlisted failures. The figures: setup +0.290 ns at func ss (a start
+path from bank 2's read register, +0.297 ns on the spare-cell level), hold
++0.052 ns at ff, clk insertion 2.973 ns and skew 0.401 ns at ss (the
+0.4 ns design target missed by 1 ps, the 0.6 ns limit met), clock pin slew
+147 ps at tt, IR drop 0.74% on VDD at 125.4 mW, 45 new-logic cells and 193
+other added cells (2 hold buffers and 191 antenna diodes; 0.25% against
+1%), no start cell moved, removed or resized, and scan shift of eight chains
+(795 x 7 clk, 997 ring_clk). Most of the diodes sit on the scan splices of
+the four new clk registers, which run up to 992 um. Open: the release run,
+one `make signoff` from an empty build folder that builds every level at one
+commit, then `signoff run --release` on the handshake level and `make
+handoff`. Until then release 1.2.1 is not signed off.
 
 Release 1.3 (CONTROL.all_beam_veto in the metal and via layers alone; map
 version 3) is outside the build since the mend was begun. Its patch,
@@ -264,11 +258,13 @@ signoff/shaoxing_bft-handshake.toml` with scripts/handshake_checks.sh (clock
 tree, scan shift, eco_report against the spare-cell database, floorplan,
 four-state) on the handshake database, each judged against `signoff/pending`.
 Each level is signed off while the next ECO stage builds. The handshake
-stage at this commit has not run (r34 ran its earlier forms), so whether
-`make signoff` passes its fifth level is open; the four levels of release 1.2 are built by the
-same scripts as in r29. r29 took
-5 hours 4 minutes for four levels at 8 threads, with trial runs and a CI run
-sharing the machine during its frozen stages. `make handoff` writes the
+stage at this commit passed sign-off on a trial build (r35), and the four
+levels of release 1.2 are built by the same scripts as in r29. r29 took 5
+hours 4 minutes for four levels at 8 threads. On the machine of r34 and r35
+the stages up to the spare-cell database took about 8.3 hours at 8 threads,
+so a release run there spans more than one working window; the stage stamps
+let a second `make signoff` at the same commit take up the stages already
+built. `make handoff` writes the
 hand-off views of all five databases after sign-off (doc/integration.rst); it
 took 17 minutes in r29 at 4 threads for four.
 
