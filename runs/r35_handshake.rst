@@ -61,7 +61,13 @@ backslashes. ``signoff run signoff/shaoxing_bft-handshake.toml -j 6 --record
     SIGNOFF PASS shaoxing_bft-handshake: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record check was not applicable because the run wrote the level's first
-rows to runs/signoff.csv. The mutants group reports release 1.0's two
+rows to runs/signoff.csv. A second run on the same database, ``signoff run
+signoff/shaoxing_bft-handshake.toml -j 6 --release -D build=...`` with an
+``--out`` of its own, after those rows were committed, gave::
+
+    SIGNOFF PASS shaoxing_bft-handshake: 31 passed; not applicable: rebuilt, levels, faults
+
+The mutants group reports release 1.0's two
 survivors alone. Worst paths by mode and corner, from the timing group's
 reports:
 

@@ -138,7 +138,8 @@ In run r35 (runs/r35_handshake.rst) the stage as committed at 2a82b2c ran on
 a spare-cell database rebuilt by `make spares` at 6909ef2, whose stage
 scripts up to the spare-cell stage are those of this commit, and `signoff
 run signoff/shaoxing_bft-handshake.toml --record` on the result gave SIGNOFF
-PASS (30 checks passed, DRC and LVS among them). scripts/handshake_checks.sh
+PASS (30 checks passed, DRC and LVS among them), and `--release` on the same
+database passed 31 with the record compared. scripts/handshake_checks.sh
 gave 0 unlisted failures. The figures: setup +0.290 ns at func ss (a start
 path from bank 2's read register, +0.297 ns on the spare-cell level), hold
 +0.052 ns at ff, clk insertion 2.973 ns and skew 0.401 ns at ss (the
@@ -239,8 +240,9 @@ simulation, the release 1.2.1 patched copy's model self-test and bench (`make
 handshake-function`, whose bench runs include those of release 1.1),
 synthesis, floorplan and placement with scan stitching, the floorplan check,
 the scan shift simulation, and `signoff run --early` on the placed database in
-both modes. At cee7713 it took 49 minutes (exit 0) in a clean clone at 8
-threads, with an 8-thread build of the frozen stages sharing the machine;
+both modes. At 8d9c366 it took 40 minutes (exit 0) in a clean clone at 6
+threads (THREADS=6 in the environment), with an 8-thread build of the frozen
+stages sharing the machine;
 with the machine to itself it took about 22 minutes at earlier commits.
 
 `make signoff THREADS=8` builds every stage to the GDS and the four ECO
