@@ -86,9 +86,9 @@ and of the release 1.2.1 mend have their own sections below.
 |       |          | seven read-address bits per bank   | channels.                          |                          |
 |       |          | face the outer channel.            |                                    |                          |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
-| DR-12 | Minor    | From the south pin, bank 4's clk0  | Target 3.3 ns. A planned trunk of  | Insertion and skew       |
-|       |          | is about 2.6 mm away, and a stock  | clkbuf_16 stages, clock gates at   | script after the clock   |
-|       |          | tree reaches 3.3 to 3.6 ns.        | the leaves.                        | tree (not yet built)     |
+| DR-12 | Minor    | From the south pin, bank 4's clk0  | Target 3.3 ns. A planned trunk of  | scripts/clock_tree_report|
+|       |          | is about 2.6 mm away, and a stock  | clkbuf_16 stages, clock gates at   | on every database (r36:  |
+|       |          | tree reaches 3.3 to 3.6 ns.        | the leaves.                        | 2.957 to 2.973 ns at ss) |
 +-------+----------+------------------------------------+------------------------------------+--------------------------+
 | DR-13 | Serious  | ring_rst_n falls just before the   | The staging copy is kept only if   | ring_reset               |
 |       |          | staging copy edge E. The           | the synchronized request is still  |                          |

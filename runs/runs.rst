@@ -205,6 +205,28 @@ standard-cell area with scan flops, taps and repair buffers, macros aside.
 |     |        |       | OFF PASS  |             |         |           |          |     |           |                               |
 |     |        |       | (trial)   |             |         |           |          |     |           |                               |
 +-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r36 | 6d4395e| 3     | GDS, full | +0.833      | 0       | +0.037    | 0        | 0   | 568,343   | r36_release.rst               |
+|     | (clean,|       | sign-off  | (func ss)   |         |           |          |     |           |                               |
+|     | 1.2.1) |       |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r36 | 6d4395e| 3     | kit-update| +0.294      | 0       | +0.049    | -        | 0   | 570,112   | r36_release.rst               |
+| ECO | (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2.1) |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r36 | 6d4395e| 3     | mask-     | +0.299      | 0       | +0.052    | -        | 0   | 571,965   | r36_release.rst               |
+| spr.| (clean,|       | spread    | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2.1) |       | ECO, full | update)     |         |           |          |     |           |                               |
+|     |        |       | sign-off  |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r36 | 6d4395e| 3     | spare-cell| +0.297      | 0       | +0.052    | -        | 0   | 598,786   | r36_release.rst               |
+| spa.| (clean,|       | ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2.1) |       | sign-off  | update)     |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
+| r36 | 6d4395e| 3     | handshake | +0.290      | 0       | +0.052    | -        | 0   | 600,019   | r36_release.rst               |
+| hs. | (clean,| (hand-| ECO, full | (func ss,   |         |           |          |     |           |                               |
+|     | 1.2.1) | shake | sign-off  | update)     |         |           |          |     |           |                               |
+|     |        | copy) |           |             |         |           |          |     |           |                               |
++-----+--------+-------+-----------+-------------+---------+-----------+----------+-----+-----------+-------------------------------+
 
 r03 to r05 were run with the flow hooks as committed in adf783e. r04 and r05 started from r02's placed
 database, without scan chains. r04's slack uses placement parasitics and
@@ -310,3 +332,9 @@ sign-off's parasitics check on six new registers' bracketed names; the
 second gave SIGNOFF PASS on shaoxing_bft-handshake and 0 unlisted own-check
 failures. Its figures are sign-off's, on a trial build whose earlier stages
 come from 6909ef2, so it is not a release run (r35_handshake.rst).
+
+r36 is the release run of 1.2.1: every stage built from an empty build
+folder, the stages up to final by ``make final`` at f0abbec and the rest by
+``make signoff`` at 6d4395e on the same folder, with the same stage inputs.
+It gave SIGNOFF PASS on all five levels, and its databases are byte-identical
+to the base build of r34 and r35 (r36_release.rst).
