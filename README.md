@@ -150,10 +150,9 @@ sign-off groups `lock,design,bench,mutants,coverage`, the four-state
 simulation, the release 1.2.1 patched copy's model self-test and bench (`make
 handshake-function`), synthesis, floorplan and placement with scan stitching,
 the floorplan check, the scan shift simulation, and `signoff run --early` on
-the placed database in both modes. At 8d9c366 it took 40 minutes (exit 0)
-in a clean clone at 6 threads (THREADS=6 in the environment) with an
-8-thread build sharing the machine, and about 22 minutes with the machine to
-itself at earlier commits.
+the placed database in both modes. At 153f22a it took about 40 minutes
+(exit 0) in a clean clone with an empty HOME at 8 threads (THREADS=8 in the
+environment), with the machine to itself.
 
 `make signoff THREADS=8` builds every stage to the GDS and the four ECO
 stages (kit update, mask spread, spare cells, core-reset handshake) and signs
